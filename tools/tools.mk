@@ -1,0 +1,22 @@
+# Tools of the flow and how each is called
+#
+# The rest of the build names only these variables: SYNTHESIZE runs the
+# synthesis script, ROUTER runs a layout script, SIMULATE and PROVE stand for
+# the simulator and the equivalence checker.
+
+# Synthesis
+SYNTH_TOOL := gatesyn
+SYNTHESIZE = $(SYNTH_TOOL) tools/synth.tcl
+SYNTH_SCRIPT := tools/synth.tcl
+
+# Place and route
+ROUTER_TOOL := laypnr
+ROUTER = $(ROUTER_TOOL) -threads 8 -no_splash -exit
+
+# Simulation
+SIMULATOR_TOOL := poppy
+SIMULATE = $(SIMULATOR_TOOL) sim
+
+# Equivalence
+PROVER_TOOL := eqcheck
+PROVE = $(PROVER_TOOL) --config
