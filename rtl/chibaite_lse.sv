@@ -57,4 +57,597 @@ module chibaite_lse
   output logic [63:0]  scan_out
 );
 
+  // clocks, resets and engine clear
+  logic                                   scan_shift;
+  logic                                   clk_core;
+  logic                                   cfg_clk_core;
+  logic                                   rst_n_sync;
+  logic                                   cfg_rst_n_sync;
+  logic [NUM_PARTS-1:0]                   part_rst_n;
+  logic [NUM_PARTS-1:0]                   part_clear;
+  logic                                   top_rst_n;
+  logic                                   engine_rst_n;
+
+  // configuration and status
+  logic                                   enable;
+  logic                                   flush;
+  logic [LINE_BITS-1:0]                   table_base;
+  logic [31:0]                            table_size;
+  logic [4:0]                             bank_shift;
+  logic [BANK_BITS-1:0]                   bank_mask;
+  logic [HOP_BITS-1:0]                    hop_limit;
+  logic [LINE_BITS-1:0]                   counter_base;
+  logic [7:0]                             counter_age;
+  logic                                   table_busy;
+  logic                                   table_load;
+  logic                                   engine_idle;
+  logic                                   flush_busy;
+  logic                                   key_taken;
+  logic                                   released;
+  logic [1:0]                             released_outcome;
+
+  // register port crossing
+  logic                                   cfg_request;
+  logic                                   cfg_write;
+  logic [11:0]                            cfg_address;
+  logic [31:0]                            cfg_write_data;
+  logic                                   cfg_done;
+  logic [31:0]                            cfg_read_data;
+
+  // dispatch
+  logic                                   key_accepting;
+  logic                                   dispatch_allow;
+  logic                                   dispatch_empty;
+  logic                                   slot_release;
+  logic [NUM_PARTS-1:0]                   disp_valid;
+  logic [SEQ_BITS-1:0]                    disp_seq;
+  logic [KEY_BITS-1:0]                    disp_key;
+
+  // partition outputs
+  logic [NUM_PARTS-1:0]                   ctx_free;
+  logic [NUM_PARTS-1:0]                   addr_idle;
+  logic [NUM_PARTS-1:0]                   tbl_ready;
+  logic [NUM_PARTS-1:0]                   preq_valid;
+  logic [NUM_PARTS-1:0][7:0]              preq_ctx;
+  logic [NUM_PARTS-1:0][LINE_BITS-1:0]    preq_line;
+  logic [NUM_PARTS-1:0][BANK_BITS-1:0]    preq_bank;
+  logic [NUM_PARTS-1:0][1:0]              rbuf_release;
+  logic [NUM_PARTS-1:0]                   pres_valid;
+  logic [NUM_PARTS-1:0][SEQ_BITS-1:0]     pres_seq;
+  logic [NUM_PARTS-1:0][1:0]              pres_outcome;
+  logic [NUM_PARTS-1:0][RESULT_BITS-1:0]  pres_result;
+  logic [NUM_PARTS-1:0][CIDX_BITS-1:0]    pres_cidx;
+  logic [NUM_PARTS-1:0]                   restart_pulse;
+  logic [NUM_PARTS-1:0]                   part_mbist_done;
+  logic [NUM_PARTS-1:0][6:0]              part_mbist_fail;
+
+  // partition inputs
+  logic [NUM_PARTS-1:0]                   preq_credit;
+  logic [NUM_PARTS-1:0]                   prsp_valid;
+  logic                                   west_beat;
+  logic [7:0]                             west_ctx;
+  logic [255:0]                           west_data;
+  logic                                   east_beat;
+  logic [7:0]                             east_ctx;
+  logic [255:0]                           east_data;
+  logic [NUM_PARTS-1:0]                   pres_credit;
+
+  // requests, responses and results
+  logic                                   read_sent;
+  logic                                   arbiter_idle;
+  logic                                   crossbar_idle;
+  logic                                   result_valid;
+  logic [SEQ_BITS-1:0]                    result_seq;
+  logic [63:0]                            result_word;
+  logic                                   merge_idle;
+  logic                                   reorder_empty;
+  logic                                   hit_valid;
+  logic [CIDX_BITS-1:0]                   hit_cidx;
+  logic                                   hit_ready;
+  logic                                   add_valid;
+  logic [LINE_BITS-1:0]                   add_line;
+  logic [BANK_BITS-1:0]                   add_bank;
+  logic [2:0]                             add_word;
+  logic [15:0]                            add_operand;
+  logic                                   add_grant;
+  logic                                   counter_empty;
+
+  // memory test
+  logic                                   tap_start;
+  logic                                   mbist_hold;
+  logic                                   mbist_drain;
+  logic                                   mbist_clear;
+  logic                                   mbist_mode;
+  logic                                   bist_start;
+  logic                                   drained;
+  logic                                   bist_ren;
+  logic [6:0]                             bist_raddr;
+  logic                                   bist_wen;
+  logic [6:0]                             bist_waddr;
+  logic [63:0]                            bist_wdata;
+  logic [3:0][63:0]                       bank_rdata;
+  logic                                   reorder_bist_done;
+  logic [3:0]                             reorder_bist_fail;
+  logic                                   mbist_done;
+  logic                                   mbist_fail;
+  logic                                   mbist_active;
+  logic [31:0]                            mbist_fail_map;
+
+  // pass-through links between partitions
+  logic [2:0][255:0]                      tm_link_data;
+  logic [2:0][15:0]                       tm_link_ctrl;
+
+  // the top's own chains are stitched by the flow
+  logic [15:0]                            unused_scan_in;
+
+  // test clock for scan shift
+  assign scan_shift = test_mode && scan_en;
+
+  lse_clock_mux u_clk_mux (
+    .clk_func    (clk),
+    .clk_test    (tck),
+    .select_test (scan_shift),
+    .clk_out     (clk_core)
+  );
+
+  lse_clock_mux u_cfg_clk_mux (
+    .clk_func    (cfg_clk),
+    .clk_test    (tck),
+    .select_test (scan_shift),
+    .clk_out     (cfg_clk_core)
+  );
+
+  lse_reset_sync u_rst_sync (
+    .clk        (clk_core),
+    .rst_n_raw  (rst_n),
+    .rst_n_sync (rst_n_sync)
+  );
+
+  lse_reset_sync u_cfg_rst_sync (
+    .clk        (cfg_clk_core),
+    .rst_n_raw  (cfg_rst_n),
+    .rst_n_sync (cfg_rst_n_sync)
+  );
+
+  // One register stage from the synchronizer to every partition and to the
+  // top's own logic, so that all of clk leaves reset in the same cycle. The
+  // engine clear takes the same stage.
+  always_ff @(posedge clk_core) begin
+    part_rst_n <= {NUM_PARTS{rst_n_sync}};
+    part_clear <= {NUM_PARTS{mbist_clear}};
+    top_rst_n <= rst_n_sync;
+    engine_rst_n <= rst_n_sync && !mbist_clear;
+  end
+
+  // register port
+  lse_reg_port u_reg_port (
+    .clk        (cfg_clk_core),
+    .rst_n      (cfg_rst_n_sync),
+    .cfg_req    (cfg_req),
+    .cfg_we     (cfg_we),
+    .cfg_addr   (cfg_addr),
+    .cfg_wdata  (cfg_wdata),
+    .cfg_ack    (cfg_ack),
+    .cfg_rdata  (cfg_rdata),
+    .request    (cfg_request),
+    .write      (cfg_write),
+    .address    (cfg_address),
+    .write_data (cfg_write_data),
+    .done       (cfg_done),
+    .read_data  (cfg_read_data)
+  );
+
+  assign engine_idle = dispatch_empty && reorder_empty;
+
+  lse_reg_file u_reg_file (
+    .clk              (clk_core),
+    .rst_n            (top_rst_n),
+    .engine_rst_n     (engine_rst_n),
+    .test_enable      (scan_shift),
+    .request          (cfg_request),
+    .write            (cfg_write),
+    .address          (cfg_address),
+    .write_data       (cfg_write_data),
+    .done             (cfg_done),
+    .read_data        (cfg_read_data),
+    .enable           (enable),
+    .flush            (flush),
+    .table_base       (table_base),
+    .table_size       (table_size),
+    .bank_shift       (bank_shift),
+    .bank_mask        (bank_mask),
+    .hop_limit        (hop_limit),
+    .counter_base     (counter_base),
+    .counter_age      (counter_age),
+    .table_busy       (table_busy),
+    .table_load       (table_load),
+    .addr_idle        (addr_idle),
+    .tbl_ready        (tbl_ready),
+    .idle             (engine_idle),
+    .mbist_active     (mbist_active),
+    .flush_busy       (flush_busy),
+    .key_taken        (key_taken),
+    .released         (released),
+    .released_outcome (released_outcome),
+    .restart_pulse    (restart_pulse)
+  );
+
+  // key ingress and dispatch
+  // Keys already in the port buffer are still dispatched once enable falls or
+  // the MBIST drain starts, so that they finish like every accepted key.
+  assign key_accepting = enable && !table_busy && !mbist_hold;
+  assign dispatch_allow = !table_busy && !mbist_mode;
+
+  lse_key_dispatch u_key_dispatch (
+    .clk          (clk_core),
+    .rst_n        (engine_rst_n),
+    .test_enable  (scan_shift),
+    .accepting    (key_accepting),
+    .allow        (dispatch_allow),
+    .key_valid    (key_valid),
+    .key_ready    (key_ready),
+    .key_data     (key_data),
+    .slot_release (slot_release),
+    .ctx_free     (ctx_free),
+    .disp_valid   (disp_valid),
+    .disp_seq     (disp_seq),
+    .disp_key     (disp_key),
+    .key_taken    (key_taken),
+    .empty        (dispatch_empty)
+  );
+
+  // request arbiter
+  lse_req_arbiter u_req_arbiter (
+    .clk         (clk_core),
+    .rst_n       (engine_rst_n),
+    .test_enable (scan_shift),
+    .preq_valid  (preq_valid),
+    .preq_ctx    (preq_ctx),
+    .preq_line   (preq_line),
+    .preq_bank   (preq_bank),
+    .preq_credit (preq_credit),
+    .add_valid   (add_valid),
+    .add_line    (add_line),
+    .add_bank    (add_bank),
+    .add_word    (add_word),
+    .add_operand (add_operand),
+    .add_grant   (add_grant),
+    .mreq_valid  (mreq_valid),
+    .mreq_data   (mreq_data),
+    .mreq_credit (mreq_credit),
+    .read_sent   (read_sent),
+    .idle        (arbiter_idle)
+  );
+
+  // response ingress and crossbar
+  lse_rsp_crossbar u_rsp_crossbar (
+    .clk          (clk_core),
+    .rst_n        (engine_rst_n),
+    .test_enable  (scan_shift),
+    .mrsp_valid   (mrsp_valid),
+    .mrsp_tag     (mrsp_tag),
+    .mrsp_data    (mrsp_data),
+    .mrsp_credit  (mrsp_credit),
+    .read_sent    (read_sent),
+    .rbuf_release (rbuf_release),
+    .prsp_valid   (prsp_valid),
+    .west_beat    (west_beat),
+    .west_ctx     (west_ctx),
+    .west_data    (west_data),
+    .east_beat    (east_beat),
+    .east_ctx     (east_ctx),
+    .east_data    (east_data),
+    .idle         (crossbar_idle)
+  );
+
+  // results into the reorder window and the counter unit
+  lse_result_merge u_result_merge (
+    .clk          (clk_core),
+    .rst_n        (engine_rst_n),
+    .test_enable  (scan_shift),
+    .pres_valid   (pres_valid),
+    .pres_seq     (pres_seq),
+    .pres_outcome (pres_outcome),
+    .pres_result  (pres_result),
+    .pres_cidx    (pres_cidx),
+    .pres_credit  (pres_credit),
+    .result_valid (result_valid),
+    .result_seq   (result_seq),
+    .result_word  (result_word),
+    .hit_ready    (hit_ready),
+    .hit_valid    (hit_valid),
+    .hit_cidx     (hit_cidx),
+    .idle         (merge_idle)
+  );
+
+  lse_reorder_window u_reorder_window (
+    .clk              (clk_core),
+    .rst_n            (engine_rst_n),
+    .result_valid     (result_valid),
+    .result_seq       (result_seq),
+    .result_word      (result_word),
+    .res_valid        (res_valid),
+    .res_ready        (res_ready),
+    .res_data         (res_data),
+    .slot_release     (slot_release),
+    .released         (released),
+    .released_outcome (released_outcome),
+    .mbist_mode       (mbist_mode),
+    .bist_ren         (bist_ren),
+    .bist_raddr       (bist_raddr),
+    .bist_wen         (bist_wen),
+    .bist_waddr       (bist_waddr),
+    .bist_wdata       (bist_wdata),
+    .bank_rdata       (bank_rdata),
+    .empty            (reorder_empty)
+  );
+
+  lse_counter_unit u_counter_unit (
+    .clk          (clk_core),
+    .rst_n        (engine_rst_n),
+    .test_enable  (scan_shift),
+    .hit_valid    (hit_valid),
+    .hit_cidx     (hit_cidx),
+    .hit_ready    (hit_ready),
+    .counter_base (counter_base),
+    .counter_age  (counter_age),
+    .bank_shift   (bank_shift),
+    .bank_mask    (bank_mask),
+    .flush        (flush),
+    .drain_flush  (mbist_drain),
+    .add_valid    (add_valid),
+    .add_line     (add_line),
+    .add_bank     (add_bank),
+    .add_word     (add_word),
+    .add_operand  (add_operand),
+    .add_grant    (add_grant),
+    .flush_busy   (flush_busy),
+    .empty        (counter_empty)
+  );
+
+  // TAP and MBIST
+  lse_tap u_tap (
+    .tck             (tck),
+    .trst_n          (trst_n),
+    .tms             (tms),
+    .tdi             (tdi),
+    .tdo             (tdo),
+    .mbist_start     (tap_start),
+    .status_done     (mbist_done),
+    .status_fail     (mbist_fail),
+    .status_active   (mbist_active),
+    .status_fail_map (mbist_fail_map)
+  );
+
+  assign drained = dispatch_empty && reorder_empty && merge_idle && counter_empty && arbiter_idle && crossbar_idle && !table_busy;
+
+  lse_mbist_ctrl u_mbist_ctrl (
+    .clk             (clk_core),
+    .rst_n           (top_rst_n),
+    .start_level     (tap_start),
+    .drained         (drained),
+    .hold            (mbist_hold),
+    .drain_flush     (mbist_drain),
+    .clear           (mbist_clear),
+    .mbist_mode      (mbist_mode),
+    .bist_start      (bist_start),
+    .part_done       (part_mbist_done),
+    .part_fail       (part_mbist_fail),
+    .top_done        (reorder_bist_done),
+    .top_fail        (reorder_bist_fail),
+    .status_done     (mbist_done),
+    .status_fail     (mbist_fail),
+    .status_active   (mbist_active),
+    .status_fail_map (mbist_fail_map)
+  );
+
+  lse_reorder_bist u_reorder_bist (
+    .clk        (clk_core),
+    .rst_n      (engine_rst_n),
+    .start      (bist_start),
+    .bist_ren   (bist_ren),
+    .bist_raddr (bist_raddr),
+    .bist_wen   (bist_wen),
+    .bist_waddr (bist_waddr),
+    .bist_wdata (bist_wdata),
+    .bank_rdata (bank_rdata),
+    .done       (reorder_bist_done),
+    .fail       (reorder_bist_fail)
+  );
+
+  // partitions, west to east
+  lse_partition u_part0 (
+    .clk           (clk_core),
+    .rst_n         (part_rst_n[0]),
+    .eng_clear     (part_clear[0]),
+    .test_mode     (test_mode),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in[11:0]),
+    .scan_out      (scan_out[11:0]),
+    .part_id       (2'd0),
+    .disp_valid    (disp_valid[0]),
+    .disp_seq      (disp_seq),
+    .disp_key      (disp_key),
+    .ctx_free      (ctx_free[0]),
+    .tbl_load      (table_load),
+    .tbl_base      (table_base),
+    .tbl_size      (table_size),
+    .bank_shift    (bank_shift),
+    .bank_mask     (bank_mask),
+    .hop_limit     (hop_limit),
+    .addr_idle     (addr_idle[0]),
+    .tbl_ready     (tbl_ready[0]),
+    .preq_valid    (preq_valid[0]),
+    .preq_ctx      (preq_ctx[0]),
+    .preq_line     (preq_line[0]),
+    .preq_bank     (preq_bank[0]),
+    .preq_credit   (preq_credit[0]),
+    .prsp_valid    (prsp_valid[0]),
+    .prsp_beat     (west_beat),
+    .prsp_ctx      (west_ctx),
+    .prsp_data     (west_data),
+    .rbuf_release  (rbuf_release[0]),
+    .pres_valid    (pres_valid[0]),
+    .pres_seq      (pres_seq[0]),
+    .pres_outcome  (pres_outcome[0]),
+    .pres_result   (pres_result[0]),
+    .pres_cidx     (pres_cidx[0]),
+    .pres_credit   (pres_credit[0]),
+    .restart_pulse (restart_pulse[0]),
+    .mbist_mode    (mbist_mode),
+    .mbist_start   (bist_start),
+    .mbist_done    (part_mbist_done[0]),
+    .mbist_fail    (part_mbist_fail[0]),
+    .tm_in_data    (tm_in_data),
+    .tm_in_ctrl    (tm_in_ctrl),
+    .tm_out_data   (tm_link_data[0]),
+    .tm_out_ctrl   (tm_link_ctrl[0])
+  );
+
+  lse_partition u_part1 (
+    .clk           (clk_core),
+    .rst_n         (part_rst_n[1]),
+    .eng_clear     (part_clear[1]),
+    .test_mode     (test_mode),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in[23:12]),
+    .scan_out      (scan_out[23:12]),
+    .part_id       (2'd1),
+    .disp_valid    (disp_valid[1]),
+    .disp_seq      (disp_seq),
+    .disp_key      (disp_key),
+    .ctx_free      (ctx_free[1]),
+    .tbl_load      (table_load),
+    .tbl_base      (table_base),
+    .tbl_size      (table_size),
+    .bank_shift    (bank_shift),
+    .bank_mask     (bank_mask),
+    .hop_limit     (hop_limit),
+    .addr_idle     (addr_idle[1]),
+    .tbl_ready     (tbl_ready[1]),
+    .preq_valid    (preq_valid[1]),
+    .preq_ctx      (preq_ctx[1]),
+    .preq_line     (preq_line[1]),
+    .preq_bank     (preq_bank[1]),
+    .preq_credit   (preq_credit[1]),
+    .prsp_valid    (prsp_valid[1]),
+    .prsp_beat     (west_beat),
+    .prsp_ctx      (west_ctx),
+    .prsp_data     (west_data),
+    .rbuf_release  (rbuf_release[1]),
+    .pres_valid    (pres_valid[1]),
+    .pres_seq      (pres_seq[1]),
+    .pres_outcome  (pres_outcome[1]),
+    .pres_result   (pres_result[1]),
+    .pres_cidx     (pres_cidx[1]),
+    .pres_credit   (pres_credit[1]),
+    .restart_pulse (restart_pulse[1]),
+    .mbist_mode    (mbist_mode),
+    .mbist_start   (bist_start),
+    .mbist_done    (part_mbist_done[1]),
+    .mbist_fail    (part_mbist_fail[1]),
+    .tm_in_data    (tm_link_data[0]),
+    .tm_in_ctrl    (tm_link_ctrl[0]),
+    .tm_out_data   (tm_link_data[1]),
+    .tm_out_ctrl   (tm_link_ctrl[1])
+  );
+
+  lse_partition u_part2 (
+    .clk           (clk_core),
+    .rst_n         (part_rst_n[2]),
+    .eng_clear     (part_clear[2]),
+    .test_mode     (test_mode),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in[35:24]),
+    .scan_out      (scan_out[35:24]),
+    .part_id       (2'd2),
+    .disp_valid    (disp_valid[2]),
+    .disp_seq      (disp_seq),
+    .disp_key      (disp_key),
+    .ctx_free      (ctx_free[2]),
+    .tbl_load      (table_load),
+    .tbl_base      (table_base),
+    .tbl_size      (table_size),
+    .bank_shift    (bank_shift),
+    .bank_mask     (bank_mask),
+    .hop_limit     (hop_limit),
+    .addr_idle     (addr_idle[2]),
+    .tbl_ready     (tbl_ready[2]),
+    .preq_valid    (preq_valid[2]),
+    .preq_ctx      (preq_ctx[2]),
+    .preq_line     (preq_line[2]),
+    .preq_bank     (preq_bank[2]),
+    .preq_credit   (preq_credit[2]),
+    .prsp_valid    (prsp_valid[2]),
+    .prsp_beat     (east_beat),
+    .prsp_ctx      (east_ctx),
+    .prsp_data     (east_data),
+    .rbuf_release  (rbuf_release[2]),
+    .pres_valid    (pres_valid[2]),
+    .pres_seq      (pres_seq[2]),
+    .pres_outcome  (pres_outcome[2]),
+    .pres_result   (pres_result[2]),
+    .pres_cidx     (pres_cidx[2]),
+    .pres_credit   (pres_credit[2]),
+    .restart_pulse (restart_pulse[2]),
+    .mbist_mode    (mbist_mode),
+    .mbist_start   (bist_start),
+    .mbist_done    (part_mbist_done[2]),
+    .mbist_fail    (part_mbist_fail[2]),
+    .tm_in_data    (tm_link_data[1]),
+    .tm_in_ctrl    (tm_link_ctrl[1]),
+    .tm_out_data   (tm_link_data[2]),
+    .tm_out_ctrl   (tm_link_ctrl[2])
+  );
+
+  lse_partition u_part3 (
+    .clk           (clk_core),
+    .rst_n         (part_rst_n[3]),
+    .eng_clear     (part_clear[3]),
+    .test_mode     (test_mode),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in[47:36]),
+    .scan_out      (scan_out[47:36]),
+    .part_id       (2'd3),
+    .disp_valid    (disp_valid[3]),
+    .disp_seq      (disp_seq),
+    .disp_key      (disp_key),
+    .ctx_free      (ctx_free[3]),
+    .tbl_load      (table_load),
+    .tbl_base      (table_base),
+    .tbl_size      (table_size),
+    .bank_shift    (bank_shift),
+    .bank_mask     (bank_mask),
+    .hop_limit     (hop_limit),
+    .addr_idle     (addr_idle[3]),
+    .tbl_ready     (tbl_ready[3]),
+    .preq_valid    (preq_valid[3]),
+    .preq_ctx      (preq_ctx[3]),
+    .preq_line     (preq_line[3]),
+    .preq_bank     (preq_bank[3]),
+    .preq_credit   (preq_credit[3]),
+    .prsp_valid    (prsp_valid[3]),
+    .prsp_beat     (east_beat),
+    .prsp_ctx      (east_ctx),
+    .prsp_data     (east_data),
+    .rbuf_release  (rbuf_release[3]),
+    .pres_valid    (pres_valid[3]),
+    .pres_seq      (pres_seq[3]),
+    .pres_outcome  (pres_outcome[3]),
+    .pres_result   (pres_result[3]),
+    .pres_cidx     (pres_cidx[3]),
+    .pres_credit   (pres_credit[3]),
+    .restart_pulse (restart_pulse[3]),
+    .mbist_mode    (mbist_mode),
+    .mbist_start   (bist_start),
+    .mbist_done    (part_mbist_done[3]),
+    .mbist_fail    (part_mbist_fail[3]),
+    .tm_in_data    (tm_link_data[2]),
+    .tm_in_ctrl    (tm_link_ctrl[2]),
+    .tm_out_data   (tm_out_data),
+    .tm_out_ctrl   (tm_out_ctrl)
+  );
+  assign scan_out[63:48] = '0;
+  assign unused_scan_in = scan_in[63:48];
+
 endmodule
