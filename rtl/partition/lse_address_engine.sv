@@ -48,9 +48,33 @@ module lse_address_engine
     carry_save = {carry, 1'b0, sum};
   endfunction
 
+  logic                 load_q;
+  logic [LINE_BITS-1:0] load_base;
+  logic [31:0]          load_size;
+  logic [4:0]           load_shift;
+  logic [BANK_BITS-1:0] load_mask;
   logic [LINE_BITS-1:0] table_base;
   logic [31:0]          table_size;
   logic [31:0]          reciprocal;
+
+  // table input register
+  // The pulse and the values are registered before use, because the top
+  // drives them from across the strip and the load enable fans out to every
+  // configuration register. The table therefore loads a cycle after the pin.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      load_q <= 1'b0;
+    end else begin
+      load_q <= tbl_load;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    load_base <= tbl_base;
+    load_size <= tbl_size;
+    load_shift <= bank_shift;
+    load_mask <= bank_mask;
+  end
 
   // configuration
   always_ff @(posedge clk) begin
@@ -59,21 +83,24 @@ module lse_address_engine
       table_size <= 32'd1;
       config_bank_shift <= '0;
       config_bank_mask <= '0;
-    end else if (tbl_load) begin
-      table_base <= tbl_base;
-      table_size <= (tbl_size == 32'd0) ? 32'd1 : tbl_size;
-      config_bank_shift <= bank_shift;
-      config_bank_mask <= bank_mask;
+    end else if (load_q) begin
+      table_base <= load_base;
+      table_size <= (load_size == 32'd0) ? 32'd1 : load_size;
+      config_bank_shift <= load_shift;
+      config_bank_mask <= load_mask;
     end
   end
 
+  // The pin itself drops tbl_ready in the cycle after tbl_load, and the
+  // division restarts from the registered pulse.
   lse_reciprocal u_reciprocal (
-    .clk      (clk),
-    .rst_n    (rst_n),
-    .start    (tbl_load),
-    .divisor  (table_size),
-    .quotient (reciprocal),
-    .ready    (tbl_ready)
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .invalidate (tbl_load),
+    .start      (load_q),
+    .divisor    (table_size),
+    .quotient   (reciprocal),
+    .ready      (tbl_ready)
   );
 
   // stage 2, products of h * m

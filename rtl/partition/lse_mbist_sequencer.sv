@@ -21,6 +21,8 @@ module lse_mbist_sequencer (
   output logic [6:0]   fail
 );
 
+  logic       start_q;
+  logic       finish;
   logic       running;
   logic [2:0] element;
   logic       phase;
@@ -59,38 +61,64 @@ module lse_mbist_sequencer (
     end
   end
 
-  // sequence
+  // start register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      start_q <= 1'b0;
+    end else begin
+      start_q <= start;
+    end
+  end
+
+  // The start pin clears done directly, so done falls in the cycle after
+  // start, while the run itself begins a cycle later from the register.
+  assign finish = running & phase & last_address & (element == 3'd5) & ~start_q;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       running <= 1'b0;
-      element <= '0;
-      phase <= 1'b0;
-      address <= '0;
-      done <= 1'b0;
-      fail <= '0;
-    end else if (start) begin
+    end else if (start_q) begin
       running <= 1'b1;
+    end else if (finish) begin
+      running <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || start) begin
+      done <= 1'b0;
+    end else if (finish) begin
+      done <= 1'b1;
+    end
+  end
+
+  // march position
+  // It has no reset, because start loads it and nothing reads it while the
+  // sequencer is idle. This keeps the engine reset out of the address logic.
+  always_ff @(posedge clk) begin
+    if (start_q) begin
       element <= '0;
       phase <= 1'b0;
       address <= '0;
-      done <= 1'b0;
-      fail <= '0;
     end else if (running) begin
       phase <= ~phase;
       if (phase) begin
-        if (has_read) begin
-          fail <= fail | mismatch;
-        end
         if (!last_address) begin
           address <= descending ? address - 7'd1 : address + 7'd1;
-        end else if (element == 3'd5) begin
-          running <= 1'b0;
-          done <= 1'b1;
-        end else begin
+        end else if (element != 3'd5) begin
           element <= element + 3'd1;
           address <= (element == 3'd2) | (element == 3'd3) ? 7'd127 : 7'd0;
         end
       end
+    end
+  end
+
+  // read checks
+  always_ff @(posedge clk) begin
+    if (!rst_n || start_q) begin
+      fail <= '0;
+    end else if (running && phase && has_read) begin
+      fail <= fail | mismatch;
     end
   end
 

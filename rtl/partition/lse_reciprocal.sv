@@ -4,6 +4,7 @@
 module lse_reciprocal (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        invalidate,
   input  logic        start,
   input  logic [31:0] divisor,
   output logic [31:0] quotient,
@@ -19,23 +20,32 @@ module lse_reciprocal (
   logic        fits;
 
   // The dividend is all ones, so every step shifts in a one. The remainder
-  // stays below the divisor, so 32 bits hold it.
-  assign shifted = {remainder, 1'b1};
+  // stays below the divisor, so 32 bits hold it. The first step starts from
+  // zero instead of the register, so only the step count needs a reset.
+  assign shifted = {(remaining == 6'd32) ? 32'd0 : remainder, 1'b1};
   assign difference = {1'b0, shifted} - {2'b0, divisor};
   assign fits = ~difference[33];
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || start) begin
       remaining <= 6'd32;
-      remainder <= '0;
-      ready <= 1'b0;
-    end else if (start) begin
-      remaining <= 6'd32;
-      remainder <= '0;
-      ready <= 1'b0;
     end else if (remaining != 6'd0) begin
       remaining <= remaining - 6'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (remaining != 6'd0) begin
       remainder <= fits ? difference[31:0] : shifted[31:0];
+    end
+  end
+
+  // Invalidate comes straight from the load pin, a cycle ahead of start. It
+  // only clears ready, so the pin meets a single gate here.
+  always_ff @(posedge clk) begin
+    if (!rst_n || invalidate || start) begin
+      ready <= 1'b0;
+    end else if (remaining != 6'd0) begin
       ready <= (remaining == 6'd1);
     end
   end

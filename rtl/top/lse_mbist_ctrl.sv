@@ -133,9 +133,19 @@ module lse_mbist_ctrl
   assign clear = clear_q;
   assign mbist_mode = mode_q;
   assign bist_start = start_q;
-  assign status_done = state == MBIST_DONE;
-  assign status_fail = fail_map != '0;
-  assign status_active = state == MBIST_DRAIN || state == MBIST_TEST || state == MBIST_CLEAR;
   assign status_fail_map = fail_map;
+
+  // status flags leave from registers, since the TAP synchronizes them into tck
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      status_done <= 1'b0;
+      status_fail <= 1'b0;
+      status_active <= 1'b0;
+    end else begin
+      status_done <= state == MBIST_DONE;
+      status_fail <= fail_map != '0;
+      status_active <= state == MBIST_DRAIN || state == MBIST_TEST || state == MBIST_CLEAR;
+    end
+  end
 
 endmodule

@@ -36,7 +36,7 @@ module lse_req_arbiter
 );
 
   localparam int SOURCES = NUM_PARTS + 1;
-  localparam int ENTRY_BITS = BANK_BITS + LINE_BITS + 8;
+  localparam int ENTRY_BITS = BANK_BITS + LINE_BITS + CTX_BITS;
   localparam int CREDIT_BITS = $clog2(REQ_CREDITS + 1);
   localparam logic [CREDIT_BITS-1:0] CREDIT_FULL = CREDIT_BITS'(REQ_CREDITS);
 
@@ -87,7 +87,7 @@ module lse_req_arbiter
       .rst_n     (rst_n),
       .test_enable (test_enable),
       .push      (preq_valid[p]),
-      .push_data ({preq_bank[p], preq_line[p], preq_ctx[p]}),
+      .push_data ({preq_bank[p], preq_line[p], preq_ctx[p][CTX_BITS-1:0]}),
       .pop       (grant[p]),
       .not_empty (head_valid[p]),
       .full      (unused_full[p]),
@@ -110,9 +110,9 @@ module lse_req_arbiter
     pick_line = grant[NUM_PARTS] ? add_line : '0;
     for (int p = 0; p < NUM_PARTS; p++) begin
       if (grant[p]) begin
-        pick_tag = {2'(p), head[p][7:0]};
+        pick_tag = {2'(p), 8'(head[p][CTX_BITS-1:0])};
         pick_bank = head[p][ENTRY_BITS-1 -: BANK_BITS];
-        pick_line = head[p][8 +: LINE_BITS];
+        pick_line = head[p][CTX_BITS +: LINE_BITS];
       end
     end
   end
