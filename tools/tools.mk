@@ -2,7 +2,8 @@
 #
 # The rest of the build names only these variables: SYNTHESIZE runs the
 # synthesis script, ROUTER runs a layout script, SIMULATE and PROVE stand for
-# the simulator and the equivalence checker.
+# the simulator and the equivalence checker, and EQUIVALENCE proves a
+# netlist equal to its RTL.
 
 # Synthesis
 SYNTH_TOOL := gatesyn
@@ -17,6 +18,8 @@ ROUTER = $(ROUTER_TOOL) -threads 8 -no_splash -exit
 SIMULATOR_TOOL := poppy
 SIMULATE = $(SIMULATOR_TOOL) sim
 
-# Equivalence
+# Equivalence: the reference from the RTL, the job and the proof
 PROVER_TOOL := eqcheck
 PROVE = $(PROVER_TOOL) --config
+EQUIVALENCE_SCRIPT := tools/equiv.sh
+EQUIVALENCE = $(EQUIVALENCE_SCRIPT)
