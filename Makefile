@@ -1,0 +1,68 @@
+# Chibaite-LSE build: synthesis, layout, checks and the sign-off runs
+#
+# The tools are named only in tools/tools.mk. Results go under build/, which
+# may be a link to a cache folder; every result can be rebuilt from the
+# committed files.
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+include tools/tools.mk
+include flow/flow.mk
+include flow/top.mk
+-include model/model.mk
+
+SIGNOFF ?= signoff
+SIGNOFF_OUT = $(BUILD_ROOT)/signoff
+
+.PHONY: help
+help:
+	@echo "make ci              checks run on every landing (the README's test command)"
+	@echo "make bench           the testbench in the sign-off command's simulator (lock, design, bench)"
+	@echo "make mutants         mutant runs of the testbench"
+	@echo "make place-lse_partition / place-chibaite_lse   flow through global placement"
+	@echo "make equiv-lse_partition   placed partition netlist against its RTL"
+	@echo "make early-lse_partition / early-chibaite_lse   sign-off's early checks on the placed DEF"
+	@echo "make check-floorplan-lse_partition / check-floorplan-chibaite_lse   floorplan and scan targets"
+	@echo "make model           protocol model checks (outside CI)"
+
+# Testbench and mutants through the sign-off command
+.PHONY: bench bench-lse_partition mutants
+bench:
+	$(SIGNOFF) run signoff/chibaite_lse.toml --only lock,design,bench --out $(SIGNOFF_OUT)/chibaite_lse.bench
+
+bench-lse_partition:
+	$(SIGNOFF) run signoff/lse_partition.toml --only lock,design --out $(SIGNOFF_OUT)/lse_partition.bench
+
+mutants:
+	$(SIGNOFF) run signoff/chibaite_lse.toml --only mutants --out $(SIGNOFF_OUT)/chibaite_lse.mutants
+
+# Own checks of the placed design against the floorplan and scan targets
+.PHONY: check-floorplan-lse_partition test-check-floorplan
+PARTITION_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,$(VT_FLAVOURS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+check-floorplan-lse_partition: $(LAYOUT_PARTITION)/place.odb
+	python3 scripts/check_floorplan.py $(LAYOUT_PARTITION)/place.def $(addprefix --lef ,$(PARTITION_LEFS)) \
+	  --settings flow/lse_partition --stage place
+
+test-check-floorplan:
+	python3 -m unittest -v tests.test_check_floorplan
+
+# Constraints and taps before routing, on every level
+.PHONY: early-lse_partition early-chibaite_lse
+early-lse_partition: $(LAYOUT_PARTITION)/place.odb
+	$(SIGNOFF) run signoff/lse_partition.toml --early $(LAYOUT_PARTITION)/place.def --out $(SIGNOFF_OUT)/lse_partition.early
+
+early-chibaite_lse: $(LAYOUT_TOP)/place.odb
+	$(SIGNOFF) run signoff/chibaite_lse.toml --early $(LAYOUT_TOP)/place.def --out $(SIGNOFF_OUT)/chibaite_lse.early
+
+# Before the top is placed: its synthesized netlist, without taps
+.PHONY: early-chibaite_lse-synth
+early-chibaite_lse-synth: $(SYNTH_CHIP)/chibaite_lse.v
+	$(SIGNOFF) run signoff/chibaite_lse.toml --early $< --out $(SIGNOFF_OUT)/chibaite_lse.early_synth
+
+# Landing checks
+.PHONY: ci
+ci:
+	scripts/ci_checks.sh

@@ -1,0 +1,190 @@
+# Top floorplan: partitions along the north edge, reorder window and ports in the south strip
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$tech getDbUnitsPerMicron]
+
+proc um {value} {
+  return [expr {double($value) / [[ord::get_db_tech] getDbUnitsPerMicron]}]
+}
+
+proc snap {value step} {
+  return [format %.3f [expr {round($value / $step) * $step}]]
+}
+
+proc instances_of {master} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master} {
+      lappend names [$inst getName]
+    }
+  }
+  return [lsort -dictionary $names]
+}
+
+# Moves a placed macro up and right by the least amount that puts the centre of every signal
+# pin on its layer's tracks, and fixes it there.
+proc place_on_tracks {name x y orientation} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
+  set inst [$block findInst $name]
+  $inst setPlacementStatus PLACED
+  set rules {x {} y {}}
+  foreach term [$inst getITerms] {
+    if {[[$term getMTerm] getSigType] ne "SIGNAL"} continue
+    set shape [lindex [[lindex [[$term getMTerm] getMPins] 0] getGeometry] 0]
+    set layer [$shape getTechLayer]
+    set box [$term getBBox]
+    if {[$layer getDirection] eq "HORIZONTAL"} {
+      set axis y
+      set tracks [[$block findTrackGrid $layer] getGridY]
+      set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+    } else {
+      set axis x
+      set tracks [[$block findTrackGrid $layer] getGridX]
+      set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+    }
+    set pitch [expr {[lindex $tracks 1] - [lindex $tracks 0]}]
+    set rule [list [expr {($centre - [lindex $tracks 0]) % $pitch}] $pitch]
+    if {$rule ni [dict get $rules $axis]} {
+      dict lappend rules $axis $rule
+    }
+  }
+  set shift {}
+  foreach axis {x y} {
+    for {set step 0} {$step < $dbu} {incr step} {
+      set fits 1
+      foreach rule [dict get $rules $axis] {
+        lassign $rule residue pitch
+        if {($residue + $step) % $pitch != 0} {
+          set fits 0
+          break
+        }
+      }
+      if {$fits} break
+    }
+    if {!$fits} {
+      error "no track offset under 1 um fits every pin of $name along $axis"
+    }
+    lappend shift [expr {$step / double($dbu)}]
+  }
+  place_macro -macro_name $name -location [list [expr {$x + [lindex $shift 0]}] [expr {$y + [lindex $shift 1]}]] \
+    -orientation $orientation -exact
+  $inst setPlacementStatus FIRM
+}
+
+# Die from the partition outline
+# The partition's abstract is 140.6 x 102.1 um, a core of 138.5 x 99.9 um that
+# its synthesized cells fill to 54%, and a margin of four rows. Four of them in
+# a row with three 10 um channels and 5 um to the west and east edges make
+# 2 x 5 + 4 x 140.6 + 3 x 10 = 602.5 um, which the track steps below bring to
+# 602.0 um (channels of 9.7 um). At 3.5:1 the die is then 172.0 um high.
+#
+# What is left under the partitions is the south strip, 172.0 - 2 - 102.1 =
+# 67.8 um. Its worst vertical cut carries about 930 signals: the response bus
+# once (267), the key broadcast (169), and the request and result buses of up
+# to three partitions. Long runs use M4 and M6 alone (M2 is about four times as
+# resistive, and over the partitions the top has only M7, which runs
+# north-south), at 60% of their tracks: 0.6 x (1 / 0.048 + 1 / 0.064) = 21.9
+# signals a micron, so 42.5 um of the strip must be free of macros. With the
+# reorder macros lying on their side (8.36 um deep), their halos and the core
+# margin the strip needs 56.0 um, and the rest (about 12 um) gives the strip's
+# own logic room beside the macros.
+#
+# Steps of 0.576 um in x and 0.192 um in y are whole multiples of the M3 to M7
+# track pitches, so the four partitions stand alike on the tracks and the
+# channels come out equal.
+set partition_master [[ord::get_db] findMaster lse_partition]
+set partition_width [um [$partition_master getWidth]]
+set partition_height [um [$partition_master getHeight]]
+set partition_step [snap [expr {$partition_width + $partition_channel}] 0.576]
+set edge_gap [snap $partition_edge_gap 0.576]
+set die_width [expr {2 * $edge_gap + 3 * $partition_step + $partition_width}]
+set die_height [snap [expr {$die_width / $die_aspect}] 0.270]
+
+set strip_signals 930
+set strip_track_use 0.6
+set tracks_per_um 0.0
+foreach layer {M4 M6} {
+  set tracks_per_um [expr {$tracks_per_um + 1.0 / [um [[$tech findLayer $layer] getPitch]]}]
+}
+set strip_wiring [expr {$strip_signals / ($strip_track_use * $tracks_per_um)}]
+set reorder_master [[ord::get_db] findMaster fakeregfile_128x64]
+set reorder_depth [um [$reorder_master getWidth]]
+set reorder_length [um [$reorder_master getHeight]]
+set partition_y [expr {floor(($die_height - $partition_north_gap - $partition_height) / 0.192) * 0.192}]
+set strip_needed [expr {$core_margin + 2 * $macro_halo + $reorder_depth + $strip_wiring}]
+puts [format "Die: %.3f x %.3f um for partitions of %.3f x %.3f um; south strip %.2f um, %.2f needed (%.1f for wiring)" \
+  $die_width $die_height $partition_width $partition_height $partition_y $strip_needed $strip_wiring]
+if {$partition_y < $strip_needed} {
+  error "the south strip is $partition_y um high, under the $strip_needed um that its wiring needs"
+}
+
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
+source $platform_dir/openRoad/make_tracks.tcl
+
+# Partitions, u_part0 at the west end
+set partitions [instances_of lse_partition]
+if {[llength $partitions] != 4} {
+  error "expected four lse_partition instances, found: $partitions"
+}
+set x $edge_gap
+foreach name $partitions {
+  place_on_tracks $name $x $partition_y R0
+  set x [expr {$x + $partition_step}]
+}
+
+# Reorder window along the south edge, pins facing north
+# The macro has its pins on its west edge, and R270 turns that edge north, toward the logic.
+# Bank 0 starts a seventh of the way in, past the key and result ports and key dispatch.
+set x [expr {0.14 * $die_width}]
+foreach name [instances_of fakeregfile_128x64] {
+  place_on_tracks $name [snap $x 0.576] [expr {$core_margin + $macro_halo}] R270
+  set x [expr {$x + $reorder_length + 2 * $macro_halo}]
+}
+
+# Rows in the south strip only
+# The partitions' band holds no standard cells, so its channels stay plain routing.
+set strip_top [expr {round(($partition_y - $macro_halo) * $dbu)}]
+foreach row [$block getRows] {
+  if {[[$row getBBox] yMax] > $strip_top} {
+    odb::dbRow_destroy $row
+  }
+}
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Pass-through pins level with the partitions' own
+# tm_in goes straight into u_part0 and tm_out straight out of u_part3 across the edge gaps.
+proc place_level_with {pattern inst_name edge_x} {
+  global dbu
+  set inst [[ord::get_db_block] findInst $inst_name]
+  foreach port [get_ports $pattern] {
+    set name [get_property $port name]
+    set term [$inst findITerm $name]
+    set box [$term getBBox]
+    set shape [lindex [[lindex [[$term getMTerm] getMPins] 0] getGeometry] 0]
+    place_pin -pin_name $name -layer [[$shape getTechLayer] getName] \
+      -location [list $edge_x [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] -force_to_die_boundary
+  }
+}
+place_level_with tm_in_* [lindex $partitions 0] 0
+place_level_with tm_out_* [lindex $partitions 3] $die_width
+
+# South edge pins by interface, west to east
+# Key and result ports at the west end by key dispatch and the reorder window, the register
+# port, TAP, test ports, clocks and resets in the middle, and the memory ports at the east end
+# by the arbiter and response ingress.
+set south_pins {
+  {0.01 0.13} {key_* res_*}
+  {0.42 0.62} {clk rst_n cfg_* tck tms tdi tdo trst_n test_mode scan_*}
+  {0.72 0.99} {mreq_* mrsp_*}
+}
+foreach {span patterns} $south_pins {
+  set begin [expr {[lindex $span 0] * $die_width}]
+  set end [expr {[lindex $span 1] * $die_width}]
+  set_io_pin_constraint -pin_names [get_ports $patterns] -region [format "bottom:%.2f-%.2f" $begin $end]
+}
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 4 -min_distance_in_tracks

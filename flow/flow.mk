@@ -1,0 +1,131 @@
+# Synthesis and the partition's layout, stage by stage
+#
+# Each stage restarts from the database that the stage before saved. A stage
+# is redone when the contents of its inputs change, not their dates: every
+# stage keeps the checksums of its inputs in a file that is rewritten only
+# when they differ.
+
+PLATFORM_DIR ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
+VT_FLAVOURS ?= R L
+BUILD_ROOT ?= build
+export PLATFORM_DIR VT_FLAVOURS BUILD_ROOT
+
+.PHONY: FORCE
+FORCE:
+
+define hash_inputs
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); echo "VT_FLAVOURS=$(VT_FLAVOURS)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Sources
+PARTITION_RTL = rtl/lse_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/partition/*.sv)) rtl/lse_partition.sv
+PARTITION_SDC = $(wildcard constraints/lse_partition/*.sdc)
+FLOW_LIB = flow/lib/setup.tcl flow/lib/checks.tcl flow/lib/scan.tcl
+
+# Synthesis
+SYNTH_PARTITION = $(BUILD_ROOT)/synth/lse_partition
+
+.PHONY: synth-lse_partition
+synth-lse_partition: $(SYNTH_PARTITION)/lse_partition.v
+
+$(SYNTH_PARTITION)/inputs.sha256: $(PARTITION_RTL) $(PARTITION_SDC) $(SYNTH_SCRIPT) FORCE
+	$(hash_inputs)
+
+$(SYNTH_PARTITION)/lse_partition.v: $(SYNTH_PARTITION)/inputs.sha256
+	$(SYNTHESIZE) lse_partition $(@D) constraints/lse_partition/flow.sdc $(PARTITION_RTL) > $(@D)/synth.log 2>&1 \
+	  || { tail -20 $(@D)/synth.log; exit 1; }
+
+# Top synthesis, with the partition as a hardened block timed by its slow view
+CHIP_RTL = $(PARTITION_RTL) $(sort $(wildcard rtl/top/*.sv)) rtl/chibaite_lse.sv
+CHIP_SDC = $(wildcard constraints/chibaite_lse/*.sdc)
+SYNTH_CHIP = $(BUILD_ROOT)/synth/chibaite_lse
+PARTITION_VIEWS ?= $(BUILD_ROOT)/lse_partition/views
+PARTITION_SLOW_VIEW = $(PARTITION_VIEWS)/lse_partition_SS.lib
+
+.PHONY: synth-chibaite_lse
+synth-chibaite_lse: $(SYNTH_CHIP)/chibaite_lse.v
+
+$(SYNTH_CHIP)/inputs.sha256: $(CHIP_RTL) $(CHIP_SDC) $(SYNTH_SCRIPT) $(PARTITION_SLOW_VIEW) FORCE
+	$(hash_inputs)
+
+$(SYNTH_CHIP)/chibaite_lse.v: $(SYNTH_CHIP)/inputs.sha256
+	BLOCK_VIEWS="lse_partition $(PARTITION_SLOW_VIEW)" $(SYNTHESIZE) chibaite_lse $(@D) constraints/chibaite_lse/func.sdc $(CHIP_RTL) > $(@D)/synth.log 2>&1 \
+	  || { tail -20 $(@D)/synth.log; exit 1; }
+
+# Partition layout
+LAYOUT_PARTITION = $(BUILD_ROOT)/lse_partition
+PARTITION_FLOW = $(FLOW_LIB) $(wildcard flow/lse_partition/*.tcl) $(PARTITION_SDC)
+
+.PHONY: floorplan-lse_partition place-lse_partition cts-lse_partition
+floorplan-lse_partition: $(LAYOUT_PARTITION)/floorplan.odb
+place-lse_partition: $(LAYOUT_PARTITION)/place.odb
+cts-lse_partition: $(LAYOUT_PARTITION)/cts.odb
+
+$(LAYOUT_PARTITION)/floorplan.sha256: $(SYNTH_PARTITION)/lse_partition.v flow/lib/floorplan.tcl $(PARTITION_FLOW) FORCE
+	$(hash_inputs)
+
+$(LAYOUT_PARTITION)/floorplan.odb: $(LAYOUT_PARTITION)/floorplan.sha256
+	rm -f $@
+	DESIGN=lse_partition $(ROUTER) flow/lib/floorplan.tcl > $(@D)/floorplan.log 2>&1 \
+	  || { tail -20 $(@D)/floorplan.log; exit 1; }
+
+$(LAYOUT_PARTITION)/place.sha256: $(LAYOUT_PARTITION)/floorplan.odb flow/lib/place.tcl $(PARTITION_FLOW) FORCE
+	$(hash_inputs)
+
+$(LAYOUT_PARTITION)/place.odb: $(LAYOUT_PARTITION)/place.sha256
+	rm -f $@
+	DESIGN=lse_partition $(ROUTER) flow/lib/place.tcl > $(@D)/place.log 2>&1 \
+	  || { tail -20 $(@D)/place.log; exit 1; }
+
+$(LAYOUT_PARTITION)/cts.sha256: $(LAYOUT_PARTITION)/place.odb flow/lib/cts.tcl $(PARTITION_FLOW) FORCE
+	$(hash_inputs)
+
+# Hold is repaired at the slow and the fast corner together.
+$(LAYOUT_PARTITION)/cts.odb: $(LAYOUT_PARTITION)/cts.sha256
+	rm -f $@
+	DESIGN=lse_partition CORNERS="SS FF" $(ROUTER) flow/lib/cts.tcl > $(@D)/cts.log 2>&1 \
+	  || { tail -20 $(@D)/cts.log; exit 1; }
+
+# Views for the top: abstract and one timing view a corner, from the placed
+# design with its clock tree
+.PHONY: views-lse_partition
+views-lse_partition: $(foreach corner,SS TT FF,$(LAYOUT_PARTITION)/views/lse_partition_$(corner).lib)
+
+$(LAYOUT_PARTITION)/views/lse_partition_%.lib: $(LAYOUT_PARTITION)/cts.odb flow/lib/views.tcl constraints/lse_partition/views.sdc constraints/lse_partition/clocks.sdc
+	@mkdir -p $(@D)
+	DESIGN=lse_partition VIEW_STAGE=cts CORNERS=$* $(ROUTER) flow/lib/views.tcl > $(@D)/views_$*.log 2>&1 \
+	  || { tail -20 $(@D)/views_$*.log; exit 1; }
+
+# The slow corner's session writes the abstract too.
+$(LAYOUT_PARTITION)/views/lse_partition.lef: $(LAYOUT_PARTITION)/views/lse_partition_SS.lib
+	@test -f $@
+
+# Equivalence of the placed partition with its RTL
+# The netlist loses its scan outputs and taps; the proof holds scan_en low and
+# takes the synthesis stages as hints.
+EQUIV_PARTITION = $(BUILD_ROOT)/equiv/lse_partition
+
+.PHONY: equiv-lse_partition
+equiv-lse_partition: $(EQUIV_PARTITION)/proved
+
+$(EQUIV_PARTITION)/place.v: $(LAYOUT_PARTITION)/place.odb flow/lib/netlist.tcl
+	@mkdir -p $(@D)
+	DESIGN=lse_partition NETLIST_STAGE=place NETLIST_FILE=$@ $(ROUTER) flow/lib/netlist.tcl > $(@D)/netlist.log 2>&1 \
+	  || { tail -20 $(@D)/netlist.log; exit 1; }
+
+$(EQUIV_PARTITION)/proved: $(EQUIV_PARTITION)/place.v $(SYNTH_PARTITION)/lse_partition.v $(PARTITION_RTL) $(EQUIVALENCE_SCRIPT)
+	rm -f $@
+	$(EQUIVALENCE) lse_partition $(EQUIV_PARTITION)/proof $< $(SYNTH_PARTITION)/stages clk $(PARTITION_RTL)
+	touch $@
+
+# Timing of the placed partition in each sign-off mode
+MODES = func shift capture mbist
+.PHONY: modes-lse_partition
+modes-lse_partition: $(LAYOUT_PARTITION)/place.odb
+	@for mode in $(MODES); do \
+	  DESIGN=lse_partition REPORT_STAGE=place MODE=$$mode $(ROUTER) flow/lib/modes.tcl > $(LAYOUT_PARTITION)/reports/place_$$mode.log 2>&1 \
+	    || { tail -20 $(LAYOUT_PARTITION)/reports/place_$$mode.log; exit 1; }; \
+	  grep "^place $$mode:" $(LAYOUT_PARTITION)/reports/place_$$mode.log; \
+	done

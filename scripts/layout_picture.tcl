@@ -1,0 +1,13 @@
+# Layout picture of a placed or routed level, for the README and run records.
+# Run by OpenROAD with QT_QPA_PLATFORM=offscreen:
+#   openroad -exit scripts/layout_picture.tcl  (with DEF, LEFS and PNG in the environment)
+
+foreach lef $::env(LEFS) {
+  read_lef $lef
+}
+read_def $::env(DEF)
+
+set width [expr {[info exists ::env(WIDTH)] ? $::env(WIDTH) : 900}]
+gui::set_display_controls "Instances/StdCells" visible true
+gui::set_display_controls "Nets/*" visible false
+save_image -width $width $::env(PNG)
