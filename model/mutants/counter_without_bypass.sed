@@ -1,0 +1,3 @@
+# model: counter
+# expect: invariant "every hit counted once" failed
+s/^    view := after;/    view := table;/
