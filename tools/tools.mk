@@ -23,3 +23,10 @@ PROVER_TOOL := eqcheck
 PROVE = $(PROVER_TOOL) --config
 EQUIVALENCE_SCRIPT := tools/equiv.sh
 EQUIVALENCE = $(EQUIVALENCE_SCRIPT)
+
+# Four-state run of an own check's testbench from an unknown start: {files}
+# is its file list and {top} the testbench. Cells run without their timing.
+SIMULATE_FOUR_STATE = $(SIMULATOR_TOOL) sim --threads 4 --build-threads 4 -nospecify -f {files} --top {top}
+
+# The router on four threads, for the own checks' reports
+ROUTER_REPORT = $(ROUTER_TOOL) -threads 4 -no_splash -exit
