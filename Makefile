@@ -10,7 +10,8 @@ SHELL := /bin/bash
 include tools/tools.mk
 include flow/flow.mk
 include flow/top.mk
--include model/model.mk
+include model/model.mk
+include scripts/own_checks/own_checks.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_OUT = $(BUILD_ROOT)/signoff
