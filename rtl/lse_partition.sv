@@ -228,11 +228,13 @@ module lse_partition
   logic [NUM_CONTEXTS-1:0] ready;
   logic [NUM_CONTEXTS-1:0] result;
   logic [NUM_CONTEXTS-1:0] set_ready;
+  logic [NUM_CONTEXTS-1:0] set_result;
   logic [CTX_BITS-1:0]     walk_ctx;
   logic [HOP_BITS-1:0]     walk_hop;
   logic [6:0]              walk_tried;
   logic [6:0]              walk_skip;
   logic                    walk_record;
+  logic [SEQ_BITS-1:0]     walk_seq;
   logic [CTX_BITS-1:0]     form_ctx;
   logic [LINE_BITS-1:0]    form_line;
   logic [SEQ_BITS-1:0]     form_seq;
@@ -264,11 +266,13 @@ module lse_partition
     .ready          (ready),
     .result         (result),
     .set_ready      (set_ready),
+    .set_result     (set_result),
     .walk_ctx       (walk_ctx),
     .walk_hop       (walk_hop),
     .walk_tried     (walk_tried),
     .walk_skip      (walk_skip),
     .walk_record    (walk_record),
+    .walk_seq       (walk_seq),
     .form_ctx       (form_ctx),
     .form_line      (form_line),
     .form_seq       (form_seq)
@@ -286,6 +290,7 @@ module lse_partition
     .rst_n           (engine_rst_n),
     .ready           (ready),
     .set_ready       (set_ready),
+    .set_result      (set_result),
     .result          (result),
     .result_room     (result_room),
     .pick_valid      (pick_valid),
@@ -309,6 +314,8 @@ module lse_partition
 
   // response buffer
   logic                 arrival_valid;
+  logic                 arrival_second;
+  logic                 early_job;
   logic [4:0]           arrival_pair;
   logic [CTX_BITS-1:0]  arrival_ctx;
   logic                 head_valid;
@@ -333,12 +340,14 @@ module lse_partition
     .prsp_data            (prsp_data),
     .rbuf_release         (rbuf_release),
     .arrival_valid        (arrival_valid),
+    .arrival_second       (arrival_second),
     .arrival_pair         (arrival_pair),
     .arrival_ctx          (arrival_ctx),
     .head_valid           (head_valid),
     .head_pair            (head_pair),
     .head_ctx             (head_ctx),
     .start_arrival        (start_arrival),
+    .early_job            (early_job),
     .start_head           (start_head),
     .compare_ren          (compare_ren),
     .compare_raddr        (compare_raddr),
@@ -353,8 +362,15 @@ module lse_partition
   );
 
   // compare engine
-  logic store_claim;
-  logic word_held;
+  logic                   store_claim;
+  logic                   word_held;
+  logic                   direct_room;
+  logic                   hit_deciding;
+  logic                   direct_valid;
+  logic [CTX_BITS-1:0]    direct_ctx;
+  logic [SEQ_BITS-1:0]    direct_seq;
+  logic [RESULT_BITS-1:0] direct_result;
+  logic [CIDX_BITS-1:0]   direct_cidx;
 
   lse_compare_engine u_compare (
     .clk                 (clk),
@@ -362,12 +378,14 @@ module lse_partition
     .mbist_mode          (mbist_mode_q),
     .hop_limit           (hop_limit),
     .arrival_valid       (arrival_valid),
+    .arrival_second      (arrival_second),
     .arrival_pair        (arrival_pair),
     .arrival_ctx         (arrival_ctx),
     .head_valid          (head_valid),
     .head_pair           (head_pair),
     .head_ctx            (head_ctx),
     .start_arrival       (start_arrival),
+    .early_job           (early_job),
     .start_head          (start_head),
     .write_in_four       (write_in_four),
     .store_ren           (store_ren),
@@ -390,6 +408,7 @@ module lse_partition
     .walk_tried          (walk_tried),
     .walk_skip           (walk_skip),
     .walk_record         (walk_record),
+    .walk_seq            (walk_seq),
     .update_valid        (update_valid),
     .update_ctx          (update_ctx),
     .update_request      (update_request),
@@ -398,7 +417,14 @@ module lse_partition
     .update_tried        (update_tried),
     .update_skip         (update_skip),
     .update_record       (update_record),
-    .restart_pulse       (restart_pulse)
+    .restart_pulse       (restart_pulse),
+    .direct_room         (direct_room),
+    .hit_deciding        (hit_deciding),
+    .direct_valid        (direct_valid),
+    .direct_ctx          (direct_ctx),
+    .direct_seq          (direct_seq),
+    .direct_result       (direct_result),
+    .direct_cidx         (direct_cidx)
   );
 
   // result sender
@@ -411,6 +437,13 @@ module lse_partition
     .handoff_seq         (handoff_seq),
     .handoff_outcome     (handoff_outcome),
     .result_room         (result_room),
+    .hit_deciding        (hit_deciding),
+    .direct_valid        (direct_valid),
+    .direct_ctx          (direct_ctx),
+    .direct_seq          (direct_seq),
+    .direct_result       (direct_result),
+    .direct_cidx         (direct_cidx),
+    .direct_room         (direct_room),
     .store_claim         (store_claim),
     .word_held           (word_held),
     .store_ren           (word_ren),

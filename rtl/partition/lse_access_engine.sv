@@ -1,8 +1,9 @@
 // The access engine picks, round-robin, one context per cycle that has a read
 // ready and a request credit, or a result pending and room in the result
-// sender. A context that a walk update makes ready this cycle already takes
-// part, which saves a cycle on the dependent request. The next cycle reads the
-// context's line and registers the request, or hands the result on.
+// sender. A context that a walk update makes ready, or finishes, in this cycle
+// already takes part, which saves a cycle on the dependent request and on the
+// result. The next cycle reads the context's line and registers the request,
+// or hands the result on.
 module lse_access_engine
   import lse_pkg::*;
 (
@@ -13,6 +14,7 @@ module lse_access_engine
   input  logic [NUM_CONTEXTS-1:0] ready,
   input  logic [NUM_CONTEXTS-1:0] set_ready,
   input  logic [NUM_CONTEXTS-1:0] result,
+  input  logic [NUM_CONTEXTS-1:0] set_result,
   input  logic                    result_room,
 
   // pick to context state
@@ -69,7 +71,7 @@ module lse_access_engine
   // pick
   assign request_ok = (credits != 3'd0);
   assign result_ok = result_room & ~(form_valid & form_result);
-  assign result_candidates = result_ok ? result : '0;
+  assign result_candidates = result_ok ? (result | set_result) : '0;
   assign candidates = (request_ok ? (ready | set_ready) : '0) | result_candidates;
 
   lse_rr_picker #(

@@ -1,11 +1,12 @@
 // The compare engine takes one job, both beats of a read, every two cycles. A
-// job reads its context store row in the first cycle and the beats in the next
-// two, and the result sender leaves the store alone while the job needs its
-// data. For a bucket we recompute the signature from the key and pick the
+// job reads its context store row in its first cycle, which may be the one in
+// which beat 0 is still in the buffer's input register, and the beats in the
+// next two. For a bucket we recompute the signature from the key and pick the
 // next read (the untried candidate's record, the first link, or a final miss
-// or hop-limit error). For a record we compare the full key. A hit writes its
-// result word over the key in the store and parks the context, a mismatch
-// restarts the walk from the first bucket, and every job frees its buffer pair.
+// or hop-limit error), and for a record we compare the full key. A hit goes
+// straight to the result sender when it is free and otherwise parks its result
+// word in the context store, a mismatch restarts the walk from the first
+// bucket, and every job frees its buffer pair.
 module lse_compare_engine
   import lse_pkg::*;
 (
@@ -16,12 +17,14 @@ module lse_compare_engine
 
   // job sources
   input  logic                  arrival_valid,
+  input  logic                  arrival_second,
   input  logic [4:0]            arrival_pair,
   input  logic [CTX_BITS-1:0]   arrival_ctx,
   input  logic                  head_valid,
   input  logic [4:0]            head_pair,
   input  logic [CTX_BITS-1:0]   head_ctx,
   output logic                  start_arrival,
+  output logic                  early_job,
   output logic                  start_head,
 
   // start hold-off
@@ -54,6 +57,7 @@ module lse_compare_engine
   input  logic [6:0]            walk_tried,
   input  logic [6:0]            walk_skip,
   input  logic                  walk_record,
+  input  logic [SEQ_BITS-1:0]   walk_seq,
 
   // context state update
   output logic                  update_valid,
@@ -65,7 +69,16 @@ module lse_compare_engine
   output logic [6:0]            update_skip,
   output logic                  update_record,
 
-  output logic                  restart_pulse
+  output logic                  restart_pulse,
+
+  // hit sent without parking
+  input  logic                  direct_room,
+  output logic                  hit_deciding,
+  output logic                  direct_valid,
+  output logic [CTX_BITS-1:0]   direct_ctx,
+  output logic [SEQ_BITS-1:0]   direct_seq,
+  output logic [RESULT_BITS-1:0] direct_result,
+  output logic [CIDX_BITS-1:0]  direct_cidx
 );
 
   logic [HOP_BITS-1:0] hop_limit_q;
@@ -82,8 +95,11 @@ module lse_compare_engine
   logic                can_start;
   logic [4:0]          start_pair;
   logic                job_valid;
+  logic                job_early;
+  logic                job_live;
   logic [CTX_BITS-1:0] job_ctx;
   logic [4:0]          job_pair;
+  logic [4:0]          job_pair_read;
   logic                hold_room;
 
   assign can_start = ~job_valid & ~write_in_four & hold_room & ~mbist_mode;
@@ -104,7 +120,15 @@ module lse_compare_engine
   always_ff @(posedge clk) begin
     job_ctx <= store_raddr;
     job_pair <= start_pair;
+    job_early <= ~start_head & ~arrival_second;
   end
+
+  // A job started on beat 0 goes on only if beat 1 follows at once, which is
+  // then its own (the controller sends nothing between the two). Otherwise it
+  // is dropped here, and the pair waits for its beat 1 like any other.
+  assign job_live = job_valid & (~job_early | (arrival_valid & arrival_second));
+  assign job_pair_read = job_early ? arrival_pair : job_pair;
+  assign early_job = job_valid & job_early;
 
   // A record job needs the store's read data for two cycles, up to its key
   // compare, but a bucket job only for its hash, which frees a read cycle.
@@ -122,6 +146,7 @@ module lse_compare_engine
   logic [6:0]          scan_tried;
   logic [6:0]          scan_skip;
   logic                scan_record;
+  logic [SEQ_BITS-1:0] scan_seq;
 
   assign store_hash = key_hash(store_key);
   assign walk_ctx = job_ctx;
@@ -130,23 +155,24 @@ module lse_compare_engine
     if (!rst_n) begin
       scan_valid <= 1'b0;
     end else begin
-      scan_valid <= job_valid;
+      scan_valid <= job_live;
     end
   end
 
   always_ff @(posedge clk) begin
     scan_ctx <= job_ctx;
-    scan_pair <= job_pair;
+    scan_pair <= job_pair_read;
     scan_signature <= store_hash[63:34];
     scan_hop <= walk_hop;
     scan_tried <= walk_tried;
     scan_skip <= walk_skip;
     scan_record <= walk_record;
+    scan_seq <= walk_seq;
   end
 
   // beat 0 in cycle 1, beat 1 in cycle 2
   assign buffer_ren = job_valid | (scan_valid & ~scan_record);
-  assign buffer_raddr = job_valid ? {job_pair, 1'b0} : {scan_pair, 1'b1};
+  assign buffer_raddr = job_valid ? {job_pair_read, 1'b0} : {scan_pair, 1'b1};
 
   // cycle 2, beat 0 or record key
   logic [2:0]           first_count;
@@ -182,6 +208,7 @@ module lse_compare_engine
   logic [LINE_BITS-1:0] decide_pointer;
   logic                 decide_link_found;
   logic [LINE_BITS-1:0] decide_link_pointer;
+  logic [SEQ_BITS-1:0]  decide_seq;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -205,6 +232,7 @@ module lse_compare_engine
     decide_pointer <= scan_record ? store_first_line : first_pointer;
     decide_link_found <= first_link_found;
     decide_link_pointer <= first_link_pointer;
+    decide_seq <= scan_seq;
   end
 
   // cycle 3, beat 1 and decision
@@ -236,12 +264,22 @@ module lse_compare_engine
   assign hit = decide_record & decide_match;
   assign restart = decide_record & ~decide_match;
 
+  // A hit that the result sender can take now leaves the context free, with
+  // no update, and the result comes from the record beat still on the buffer's
+  // read data.
+  assign hit_deciding = decide_valid & hit;
+  assign direct_valid = hit_deciding & direct_room;
+  assign direct_ctx = decide_ctx;
+  assign direct_seq = decide_seq;
+  assign direct_result = buffer_rdata[160 +: RESULT_BITS];
+  assign direct_cidx = buffer_rdata[222 +: CIDX_BITS];
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       update_valid <= 1'b0;
       restart_pulse <= 1'b0;
     end else begin
-      update_valid <= decide_valid;
+      update_valid <= decide_valid & ~direct_valid;
       restart_pulse <= decide_valid & restart;
     end
   end
@@ -316,7 +354,7 @@ module lse_compare_engine
   logic [ENTRY_BITS-1:0] hold_first;
   logic [ENTRY_BITS-1:0] hold_second;
 
-  assign hit_enter = decide_valid & hit;
+  assign hit_enter = decide_valid & hit & ~direct_valid;
   assign hit_entry = {decide_ctx, buffer_rdata[160 +: RESULT_BITS], buffer_rdata[222 +: CIDX_BITS]};
   assign hit_coming = (scan_valid & scan_record) | hit_enter;
   assign hold_drain = hold_valid[0] & ~key_pending & ~mbist_mode;

@@ -44,6 +44,7 @@ module lse_context_state
   output logic [NUM_CONTEXTS-1:0] ready,
   output logic [NUM_CONTEXTS-1:0] result,
   output logic [NUM_CONTEXTS-1:0] set_ready,
+  output logic [NUM_CONTEXTS-1:0] set_result,
 
   // compare engine read
   input  logic [CTX_BITS-1:0]     walk_ctx,
@@ -51,6 +52,7 @@ module lse_context_state
   output logic [6:0]              walk_tried,
   output logic [6:0]              walk_skip,
   output logic                    walk_record,
+  output logic [SEQ_BITS-1:0]     walk_seq,
 
   // access engine read
   input  logic [CTX_BITS-1:0]     form_ctx,
@@ -89,6 +91,7 @@ module lse_context_state
   end
 
   assign set_ready = write_request ? write_row : '0;
+  assign set_result = write_request ? '0 : write_row;
 
   // gated rows
   for (genvar i = 0; i < NUM_CONTEXTS; i++) begin : g_row
@@ -135,7 +138,7 @@ module lse_context_state
     end else begin
       busy <= (busy | (alloc_valid ? alloc_onehot : '0)) & ~free_row;
       ready <= (ready | set_ready) & ~((pick_valid & ~pick_result) ? pick_onehot : '0);
-      result <= (result | (write_request ? '0 : write_row)) & ~((pick_valid & pick_result) ? pick_onehot : '0);
+      result <= (result | set_result) & ~((pick_valid & pick_result) ? pick_onehot : '0);
     end
   end
 
@@ -143,12 +146,14 @@ module lse_context_state
   // shallower and smaller than a tree of two-input muxes.
   always_comb begin
     walk_read = '0;
+    walk_seq = '0;
     form_line = '0;
     form_seq = '0;
     for (int i = 0; i < NUM_CONTEXTS; i++) begin
       walk_select[i] = (walk_ctx == CTX_BITS'(i));
       form_select[i] = (form_ctx == CTX_BITS'(i));
       walk_read = walk_read | (walk_select[i] ? state_q[i] : '0);
+      walk_seq = walk_seq | (walk_select[i] ? seq_q[i] : '0);
       form_line = form_line | (form_select[i] ? line_q[i] : '0);
       form_seq = form_seq | (form_select[i] ? seq_q[i] : '0);
     end

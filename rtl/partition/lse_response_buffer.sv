@@ -1,8 +1,9 @@
 // The response buffer keeps its 64 beat slots in four 64x64 macros as 32 pairs.
 // The two beats of a read arrive back to back, so beat 0 takes the lowest free
-// pair and beat 1 follows it into the same pair. A full pair is a compare job,
-// which the compare engine takes straight from the input register when it can
-// and otherwise from a registered round-robin head over the waiting pairs.
+// pair and beat 1 follows it into the same pair. A pair is a compare job, which
+// the compare engine takes straight from the input register when it can, with
+// beat 0 or beat 1 there, and otherwise from a registered round-robin head over
+// the full pairs that wait.
 module lse_response_buffer
   import lse_pkg::*;
 (
@@ -20,12 +21,14 @@ module lse_response_buffer
 
   // jobs
   output logic                  arrival_valid,
+  output logic                  arrival_second,
   output logic [4:0]            arrival_pair,
   output logic [CTX_BITS-1:0]   arrival_ctx,
   output logic                  head_valid,
   output logic [4:0]            head_pair,
   output logic [CTX_BITS-1:0]   head_ctx,
   input  logic                  start_arrival,
+  input  logic                  early_job,
   input  logic                  start_head,
 
   // read port
@@ -135,7 +138,7 @@ module lse_response_buffer
   always_comb begin
     for (int p = 0; p < PAIRS; p++) begin
       release_rows[p] = compare_release & (compare_release_pair == 5'(p));
-      pending_set[p] = second_beat & ~start_arrival & (last_pair == 5'(p));
+      pending_set[p] = second_beat & ~start_arrival & ~early_job & (last_pair == 5'(p));
       pending_clear[p] = start_head & (head_pair == 5'(p));
     end
   end
@@ -185,7 +188,11 @@ module lse_response_buffer
   // The top's response credits leave a free pair for every beat 0.
   pair_available: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(in_valid && !in_beat && !free_any));
 
-  assign arrival_valid = second_beat;
+  // A job started on beat 0 goes on in the next cycle only if beat 1 is there
+  // then, and finds its pair as the last one taken. A pair whose beat 1 comes
+  // later waits for it.
+  assign arrival_valid = write_enable;
+  assign arrival_second = in_beat;
   assign arrival_pair = last_pair;
   assign arrival_ctx = in_ctx;
 

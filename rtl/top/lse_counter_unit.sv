@@ -3,8 +3,9 @@
 // and added in the next. The lookup sees the table as the add in progress will
 // leave it, so back-to-back hits on one index both count. Entries that saturate,
 // age out or are flushed leave as evictions of their own through the add stage,
-// and a new index that finds the table full replaces the oldest entry, which we
-// find a cycle ahead, so such a miss waits while ages are changing.
+// and a new index that finds the table full replaces the oldest entry. The
+// victim order is kept as a flag per pair of entries, updated with the ages, so
+// a miss needs no age comparison and can follow another miss directly.
 module lse_counter_unit
   import lse_pkg::*;
 (
@@ -78,14 +79,17 @@ module lse_counter_unit
   logic [3:0]                          vacant_slot;
   logic                                any_match;
   logic                                any_vacant;
-  logic                                fresh;
   logic                                evict_in_stage;
   logic                                look_ok;
-  logic [3:0]                          oldest;
-  logic [3:0][1:0]                     group_slot;
-  logic [3:0][7:0]                     group_age;
-  logic [1:0]                          oldest_group;
-  logic                                age_changed;
+
+  // victim order
+  logic [ENTRIES-1:0][ENTRIES-1:0]     ahead;
+  logic [ENTRIES-1:0][ENTRIES-1:0]     ahead_after;
+  logic [ENTRIES-1:0]                  zero_age;
+  logic [ENTRIES-1:0]                  high_age;
+  logic [ENTRIES-1:0]                  alloc_in_stage;
+  logic [ENTRIES-1:0]                  victim;
+  logic [3:0]                          victim_slot;
 
   // add stage
   logic                                op_valid;
@@ -122,21 +126,6 @@ module lse_counter_unit
   logic                                stage2_clk;
   logic                                stage2_valid;
   logic [LINE_BITS-1:0]                stage2_line_next;
-
-  // oldest of four ages, ties to the lower slot
-  function automatic logic [1:0] oldest_of_four(input logic [3:0][7:0] ages);
-    logic [3:0] wins;
-    for (int k = 0; k < 4; k++) begin
-      wins[k] = 1'b1;
-      for (int j = 0; j < 4; j++) begin
-        if (j < k)
-          wins[k] = wins[k] && ages[k] > ages[j];
-        else if (j > k)
-          wins[k] = wins[k] && ages[k] >= ages[j];
-      end
-    end
-    oldest_of_four = {wins[3] || wins[2], wins[3] || wins[1]};
-  endfunction
 
   // lowest set bit as a slot number
   function automatic logic [3:0] encode(input logic [ENTRIES-1:0] onehot);
@@ -206,11 +195,10 @@ module lse_counter_unit
   assign any_vacant = vacant != '0;
 
   // A lookup waits while an eviction executes, because the eviction is only
-  // confirmed late in the cycle. A lookup that may need the oldest entry also
-  // waits while that register is stale.
+  // confirmed late in the cycle, and in a tick cycle, whose age steps can
+  // change the victim order under it.
   assign evict_in_stage = op_valid && op_kind == OP_EVICT;
-  assign fresh = !age_changed && !alloc_exec && !tick;
-  assign look_ok = !evict_in_stage && (any_vacant || fresh);
+  assign look_ok = !evict_in_stage && !tick;
 
   assign take_look = look_valid && look_ok && stage_free;
   assign take_evict = pick_valid && stage_free && !(look_valid && look_ok);
@@ -223,14 +211,13 @@ module lse_counter_unit
       op_kind <= OP_INC;
       op_slot <= '0;
       op_victim <= 1'b0;
-      age_changed <= 1'b0;
     end else begin
       if (!look_valid || take_look)
         look_valid <= queue_valid;
       if (take_look) begin
         op_valid <= 1'b1;
         op_kind <= any_match ? OP_INC : OP_ALLOC;
-        op_slot <= any_match ? match_slot : (any_vacant ? vacant_slot : oldest);
+        op_slot <= any_match ? match_slot : (any_vacant ? vacant_slot : victim_slot);
         op_victim <= !any_match && !any_vacant;
       end else if (take_evict) begin
         op_valid <= 1'b1;
@@ -240,7 +227,6 @@ module lse_counter_unit
       end else if (op_exec) begin
         op_valid <= 1'b0;
       end
-      age_changed <= alloc_exec || tick;
     end
   end
 
@@ -340,18 +326,56 @@ module lse_counter_unit
     assign age[i] = age_value;
   end
 
-  // oldest entry, from this cycle's ages for use in the next
-  always_comb begin
-    for (int g = 0; g < 4; g++) begin
-      group_slot[g] = oldest_of_four(age[4*g +: 4]);
-      group_age[g] = age[4*g + int'(group_slot[g])];
+  // Victim order. ahead[i][j] is set while entry i goes before entry j, that
+  // is while its age is greater, or equal with the lower slot, and one flop
+  // per pair holds it. An allocation zeroes one age and a tick raises all the
+  // others, which keeps their order unless two of them reach 255 and tie.
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_order
+    assign zero_age[i] = age[i] == '0;
+    assign high_age[i] = &age[i][7:1];
+    assign alloc_in_stage[i] = op_valid && op_kind == OP_ALLOC && op_slot == 4'(i);
+    assign ahead[i][i] = 1'b0;
+
+    for (genvar j = i + 1; j < ENTRIES; j++) begin : g_pair
+      logic first;
+
+      always_ff @(posedge clk) begin
+        if (!rst_n)
+          first <= 1'b1;
+        else if (pending_alloc[i])
+          first <= !tick && zero_age[j];
+        else if (pending_alloc[j] || (tick && high_age[i] && high_age[j]))
+          first <= 1'b1;
+      end
+
+      assign ahead[i][j] = first;
+      assign ahead[j][i] = !first;
     end
-    oldest_group = oldest_of_four(group_age);
   end
 
-  always_ff @(posedge clk) begin
-    oldest <= {oldest_group, group_slot[oldest_group]};
+  // The victim is taken from the order as the allocation in the add stage
+  // leaves it, with that entry's age at zero.
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      for (int j = 0; j < ENTRIES; j++) begin
+        if (alloc_in_stage[j])
+          ahead_after[i][j] = !(zero_age[i] && j < i);
+        else if (alloc_in_stage[i])
+          ahead_after[i][j] = zero_age[j] && i < j;
+        else
+          ahead_after[i][j] = ahead[i][j];
+      end
+    end
+    for (int i = 0; i < ENTRIES; i++) begin
+      victim[i] = 1'b1;
+      for (int j = 0; j < ENTRIES; j++) begin
+        if (j != i)
+          victim[i] = victim[i] && ahead_after[i][j];
+      end
+    end
   end
+
+  assign victim_slot = encode(victim);
 
   // eviction pick, one a cycle, checked again when it executes
   assign pick_mask = (evict_in_stage ? ENTRIES'(1) << op_slot : '0) | (take_evict ? ENTRIES'(1) << pick_slot : '0);

@@ -3,9 +3,9 @@
 // the load of one entry and a few flops of buffer state, and key_ready comes
 // straight from a register. key_ready also reserves a reorder slot and a
 // context for each key it lets in, so a buffered key never waits for a later
-// key or for a result to leave. The dispatch register, which fans out to every
-// partition, takes the buffer's head while a slot and a context in the already
-// chosen partition are free, and assigns the sequence number. The next
+// key or for a result to leave. The buffer's head goes out to every partition
+// while a slot and a context in the already chosen partition are free, with
+// the sequence number, and each partition registers it at its pins. The next
 // partition is picked round-robin one cycle ahead among those with credit.
 module lse_key_dispatch
   import lse_pkg::*;
@@ -63,7 +63,9 @@ module lse_key_dispatch
   // reservations made at the port
   logic [2:0]                            freed;
   logic [SLOT_BITS-1:0]                  slots_held;
-  logic [SLOT_BITS-1:0]                  slots_next;
+  logic [SLOT_BITS-1:0]                  slots_kept;
+  logic                                  slots_for_two;
+  logic                                  slots_for_one;
   logic [CONTEXT_COUNT_BITS-1:0]         contexts_held;
   logic [CONTEXT_COUNT_BITS-1:0]         contexts_next;
 
@@ -76,7 +78,6 @@ module lse_key_dispatch
   logic                                  slot_release_q;
   logic [SEQ_BITS-1:0]                   next_seq;
   logic                                  accept;
-  logic                                  key_clk;
   logic [NUM_PARTS-1:0]                  take;
   logic [NUM_PARTS-1:0]                  has_one;
   logic [NUM_PARTS-1:0]                  has_two;
@@ -109,7 +110,11 @@ module lse_key_dispatch
       freed = freed + 3'(ctx_free_q[p]);
   end
 
-  assign slots_next = slots_held + SLOT_BITS'(push_q) - SLOT_BITS'(slot_release_q);
+  // The reorder window releases a slot late in the cycle, so the slot count is
+  // compared before the release, which then only selects.
+  assign slots_kept = slots_held + SLOT_BITS'(push_q);
+  assign slots_for_two = slot_release ? slots_kept <= SLOTS_BUT_ONE : slots_kept <= SLOTS_BUT_TWO;
+  assign slots_for_one = slot_release || slots_kept <= SLOTS_BUT_ONE;
   assign contexts_next = contexts_held + CONTEXT_COUNT_BITS'(push_q) - CONTEXT_COUNT_BITS'(freed);
 
   always_ff @(posedge clk) begin
@@ -117,7 +122,7 @@ module lse_key_dispatch
       slots_held <= '0;
       contexts_held <= '0;
     end else begin
-      slots_held <= slots_next;
+      slots_held <= slot_release ? slots_kept - 1'b1 : slots_kept;
       contexts_held <= contexts_next;
     end
   end
@@ -125,8 +130,8 @@ module lse_key_dispatch
   // port ready for the next cycle, with and without a key taken in this one
   assign room_after_push = buffered == 2'b00 || (buffered != 2'b11 && accept);
   assign room_after_idle = buffered != 2'b11 || accept;
-  assign port_ready_after_push = accepting && room_after_push && slots_next <= SLOTS_BUT_TWO && contexts_next <= CONTEXTS_BUT_TWO;
-  assign port_ready_after_idle = accepting && room_after_idle && slots_next <= SLOTS_BUT_ONE && contexts_next <= CONTEXTS_BUT_ONE;
+  assign port_ready_after_push = accepting && room_after_push && slots_for_two && contexts_next <= CONTEXTS_BUT_TWO;
+  assign port_ready_after_idle = accepting && room_after_idle && slots_for_one && contexts_next <= CONTEXTS_BUT_ONE;
 
   // buffer state; key_valid reaches only these flops and the entry gates
   always_ff @(posedge clk) begin
@@ -201,9 +206,9 @@ module lse_key_dispatch
   assign pick_after_take = pick_from(avail_after_take, chosen + 2'd1);
   assign pick_after_idle = pick_from(avail_after_idle, chosen);
 
-  // release of a slot is seen a cycle late, which only delays dispatch
-  assign ready_after_take = allow && |avail_after_take && slots_used <= SLOTS_BUT_TWO;
-  assign ready_after_idle = allow && |avail_after_idle && slots_used <= SLOTS_BUT_ONE;
+  // a slot released in the cycle before counts as free already
+  assign ready_after_take = allow && |avail_after_take && (slots_used <= SLOTS_BUT_TWO || (slot_release_q && slots_used <= SLOTS_BUT_ONE));
+  assign ready_after_idle = allow && |avail_after_idle && (slots_used <= SLOTS_BUT_ONE || slot_release_q);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -213,7 +218,6 @@ module lse_key_dispatch
       slot_release_q <= 1'b0;
       slots_used <= '0;
       next_seq <= '0;
-      disp_valid <= '0;
     end else begin
       ready_q <= accept ? ready_after_take : ready_after_idle;
       chosen <= accept ? pick_after_take : pick_after_idle;
@@ -225,22 +229,15 @@ module lse_key_dispatch
         slots_used <= slots_used - 1'b1;
       if (accept)
         next_seq <= next_seq + 1'b1;
-      disp_valid <= take;
     end
   end
 
-  // dispatch register, loaded only when the head is taken
-  lse_clock_gate u_key_gate (
-    .clk         (clk),
-    .enable      (accept),
-    .test_enable (test_enable),
-    .gated_clk   (key_clk)
-  );
-
-  always_ff @(posedge key_clk) begin
-    disp_key <= head_key;
-    disp_seq <= next_seq;
-  end
+  // The head leaves from the buffer's registers through the head select, and
+  // each partition registers it at its pins, so no register of ours lies
+  // between the port buffer and the partitions.
+  assign disp_valid = take;
+  assign disp_key = head_key;
+  assign disp_seq = next_seq;
 
   assign key_ready = port_ready;
   assign key_taken = push_q;

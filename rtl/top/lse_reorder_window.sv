@@ -1,9 +1,10 @@
 // Reorder window.
 // Results are written into four 128x64 macros banked by sequence[1:0] and
 // flagged in 512 valid flops. The oldest sequence is read as soon as its flag
-// is set and there is room behind it, and the word moves into a two-entry
-// output buffer. res_valid and res_data are the entry at the read pointer, so
-// res_ready only moves that pointer and clears the entry's valid flag.
+// is set, or in the cycle its result is written, and there is room behind it,
+// and the word moves into a two-entry output buffer. res_valid and res_data
+// are the entry at the read pointer, so res_ready only moves that pointer and
+// clears the entry's valid flag.
 module lse_reorder_window
   import lse_pkg::*;
 (
@@ -40,7 +41,16 @@ module lse_reorder_window
 
   logic [REORDER_SLOTS-1:0]          filled;
   logic [SEQ_BITS-1:0]               head_seq;
+  logic [REORDER_SLOTS-1:0]          filled_after;
+  logic                              head_now;
+  logic                              head_next;
+  logic                              head_now_q;
+  logic                              head_next_q;
+  logic                              head_written;
   logic                              head_filled;
+  logic                              bypass;
+  logic                              bypass_held;
+  logic [63:0]                       bypass_word;
   logic                              room;
   logic                              issue;
   logic                              read_pending;
@@ -82,7 +92,19 @@ module lse_reorder_window
   // A slot's flag is cleared a cycle after its read to keep the clear off the
   // lookup path. By then the head has moved on, and the slot cannot be written
   // again before dispatch has seen it released.
-  assign head_filled = filled[head_seq];
+  //
+  // The flags of the head and of the slot after it are looked up a cycle
+  // ahead, with the write of this cycle, so the release decision starts from
+  // registers. A result written to the head slot is released in the same
+  // cycle, and its word is taken from the write, since the bank still returns
+  // the old word then.
+  assign filled_after = {filled[0], filled[REORDER_SLOTS-1:1]};
+  assign head_now = filled[head_seq];
+  assign head_next = filled_after[head_seq];
+
+  assign head_written = result_valid && result_seq == head_seq;
+  assign bypass = head_written && room;
+  assign head_filled = (read_pending ? head_next_q : head_now_q) || head_written;
   assign room = !(read_held && out_valid == 2'b11);
   assign issue = head_filled && room;
 
@@ -104,15 +126,29 @@ module lse_reorder_window
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_now_q <= 1'b0;
+      head_next_q <= 1'b0;
+    end else begin
+      head_now_q <= head_now || head_written;
+      head_next_q <= head_next || (result_valid && result_seq == head_seq + 1'b1);
+    end
+  end
+
   // Each slot gets one result per key.
   single_result: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(result_valid && filled[result_seq]));
 
   always_ff @(posedge clk) begin
-    if (issue)
+    if (issue) begin
       read_seq <= head_seq;
+      bypass_held <= bypass;
+    end
+    if (bypass)
+      bypass_word <= result_word;
   end
 
-  assign read_word = bank_rdata[read_seq[1:0]];
+  assign read_word = bypass_held ? bypass_word : bank_rdata[read_seq[1:0]];
 
   // output buffer, filled from registered state only
   assign move = read_held && !out_valid[out_write_ptr];

@@ -2,7 +2,8 @@
 // Each partition writes its read requests into a queue of PREQ_CREDITS
 // entries and gets a credit back when one leaves. The queue heads and the
 // counter unit's ADD are granted round-robin while memory request credits
-// last, into the arbiter register, which is copied into the port register.
+// last, straight into the port register, which sits with the arbiter at the
+// east end.
 module lse_req_arbiter
   import lse_pkg::*;
 (
@@ -58,15 +59,6 @@ module lse_req_arbiter
   logic [BANK_BITS-1:0]                  pick_bank;
   logic [LINE_BITS-1:0]                  pick_line;
 
-  // arbiter register
-  logic                                  arb_valid;
-  logic                                  arb_add;
-  logic [9:0]                            arb_tag;
-  logic [BANK_BITS-1:0]                  arb_bank;
-  logic [LINE_BITS-1:0]                  arb_line;
-  logic [2:0]                            arb_word;
-  logic [15:0]                           arb_operand;
-
   // port register
   logic                                  port_valid;
   logic [1:0]                            port_opcode;
@@ -117,13 +109,12 @@ module lse_req_arbiter
     end
   end
 
-  // credits and arbiter register
+  // credits and port register
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       upper <= '0;
       credit <= CREDIT_FULL;
       credit_in <= 1'b0;
-      arb_valid <= 1'b0;
       port_valid <= 1'b0;
     end else begin
       if (any_grant)
@@ -133,28 +124,19 @@ module lse_req_arbiter
         credit <= credit - 1'b1;
       else if (credit_in && !any_grant)
         credit <= credit + 1'b1;
-      arb_valid <= any_grant;
-      port_valid <= arb_valid;
+      port_valid <= any_grant;
     end
   end
 
+  // The fields are zero while no request is sent, because the granted source
+  // selects them.
   always_ff @(posedge clk) begin
-    arb_add <= grant[NUM_PARTS];
-    arb_tag <= pick_tag;
-    arb_bank <= pick_bank;
-    arb_line <= pick_line;
-    arb_word <= grant[NUM_PARTS] ? add_word : '0;
-    arb_operand <= grant[NUM_PARTS] ? add_operand : '0;
-  end
-
-  // port register; all zero while no request is sent
-  always_ff @(posedge clk) begin
-    port_opcode <= arb_valid ? (arb_add ? OP_ADD : OP_READ) : 2'b00;
-    port_tag <= arb_tag;
-    port_bank <= arb_bank;
-    port_line <= arb_line;
-    port_word <= arb_word;
-    port_operand <= arb_operand;
+    port_opcode <= any_grant ? (grant[NUM_PARTS] ? OP_ADD : OP_READ) : 2'b00;
+    port_tag <= pick_tag;
+    port_bank <= pick_bank;
+    port_line <= pick_line;
+    port_word <= grant[NUM_PARTS] ? add_word : '0;
+    port_operand <= grant[NUM_PARTS] ? add_operand : '0;
   end
 
   // queue credits back to the partitions
@@ -173,6 +155,6 @@ module lse_req_arbiter
   assign read_sent = any_grant && !grant[NUM_PARTS];
   assign mreq_valid = port_valid;
   assign mreq_data = {port_opcode, port_tag, port_bank, port_line, 13'b0, port_word, 48'b0, port_operand};
-  assign idle = head_valid == '0 && !arb_valid && !port_valid && credit == CREDIT_FULL;
+  assign idle = head_valid == '0 && !port_valid && credit == CREDIT_FULL;
 
 endmodule
