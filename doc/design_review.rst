@@ -7,18 +7,25 @@ in it and had only the requirements and the specification. They worked concrete
 cases through it and recomputed its budgets, and each finding came with a
 failing case. Each finding was fixed in the specification, and no requirement
 was eased. R1 to R11 come from the first review and S1 to S6 from a second
-review of the revised specification. "Planned" in the last column means the
-run is defined but has not been made yet.
+review of the revised specification. M1 to M3 are the findings of the protocol
+models (specification, Protocol model checks) that were not already in the
+table, each with the counterexample the model gave.
+
+The last two columns give the test or run that covers each finding and its
+result. Testbench runs are named by their ``test`` plusarg, and their results
+are from commit 137d6d6, at which every run passes. Flow runs are named as in
+the run table. "Planned" means the run is defined but has not been made yet.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 35 8 27 25
+   :widths: 5 27 7 23 22 16
 
    * - ID
      - Failing case
      - Severity
      - Fix
      - Covered by
+     - Result
    * - R1
      - At a 1,000-cycle latency a two-read key holds its reorder slot about
        2,040 cycles, and 512 slots at one key every four cycles cover 2,048,
@@ -29,17 +36,23 @@ run is defined but has not been made yet.
      - The engine's own cycles per key are budgeted at 48 at most. The sustained
        workload is two-read traversals at a 1,000-cycle latency, and the rate
        against the overflow fraction is given in the interface specification.
-     - planned: bench workload run with the figure ``bench_buckets_per_kcycle``
-       (at least 500), a mixed-chain run printing its rate, and a run record of
-       the per-key cycle count
+     - ``test=workload`` with the figures ``buckets_per_kcycle`` (sign-off goal
+       ``bench_buckets_per_kcycle``) and ``engine_cycles_per_key``.
+       ``test=mixed`` with ``mixed_buckets_per_kcycle``. Run record B2 for the
+       per-key cycle count.
+     - pass. 500 buckets per 1,000 cycles (goal 500), 34 own cycles per key
+       (budget 48), 386 with one key in 64 taking a hop (estimate 379). The
+       rate holds up to a latency of 1,003 cycles.
    * - R2
      - The 64-bit result word had no room for an outcome, so a hit with result
        0, a miss and a hop-limit error looked the same.
      - medium
      - ``res_data`` is {outcome[1:0], result[61:0]}, and records hold a 62-bit
        result.
-     - planned: directed bench tests of a hit with result 0, a miss and a
-       hop-limit error against the reference model
+     - ``test=directed``: a hit with result 0, a hit with every result bit set,
+       misses and hop-limit errors, each result checked against the reference
+       model.
+     - pass
    * - R3
      - On a false signature match the next-address field already held the
        record pointer, so the first-bucket address was lost, and a restart
@@ -49,17 +62,20 @@ run is defined but has not been made yet.
      - The context store row is {key, first-bucket line}. The signature is
        recomputed from the key in the compare pipeline, a restart is a pointer
        load, and the candidates tried are counted along the chain.
-     - planned: directed bench test with a forced signature collision, checking
-       the result and measuring the restart latency
+     - ``test=directed``: forced signature collisions, up to five in one bucket
+       and in every partition, with the figure ``restart_to_req_cycles``.
+     - pass, restart in 10 cycles (limit 14)
    * - R4
      - The response bus ran west to one mid register and back east, crossing the
        ``u_part2``/``u_part3`` cut twice, about 1,200 signals there instead of
        930.
      - medium
      - The port register feeds two mid registers, so the bus runs west once.
-       The strip is sized at 60% of the M4 and M6 tracks, about 57 um.
-     - planned: top global route without overflow, with its congestion map in a
-       run record
+       The strip is sized at 60% of the M4 and M6 tracks, 56.0 um needed and
+       67.8 um given (run S1).
+     - Top global route without overflow, with its congestion map in a run
+       record.
+     - planned
    * - R5
      - The TAP was reset through a ``tck`` synchronizer. With ``tck`` stopped at
        power-up the TAP and the MBIST enable kept random values, and after
@@ -68,9 +84,10 @@ run is defined but has not been made yet.
      - The TAP controller and registers are asynchronous-reset flops cleared by
        ``trst_n`` and are not scanned. ``trst_n`` is listed as a crossing with
        its reason.
-     - planned: bench test pulsing ``trst_n`` with ``tck`` stopped, then an IR
-       scan from the first edge, and the four-state run with no unknown control
-       output after reset
+     - ``test=mbist`` and ``test=resets``: ``trst_n`` with ``tck`` stopped, then
+       IR and DR scans from the first ``tck`` edge. The four-state check of
+       control outputs after reset (``make own-check-control-x``).
+     - bench pass. The four-state check has no run record yet.
    * - R6
      - The MBIST multiplexer select came from a ``tck`` register with no
        interlock. Switching it under traffic corrupted traversals in flight, and
@@ -79,25 +96,33 @@ run is defined but has not been made yet.
      - The start level is synchronized into ``clk``, the controller drains the
        engine before switching, the select is a ``clk`` register cleared by
        ``rst_n``, and the engine is cleared after MBIST ends or aborts.
-     - planned: bench tests of MBIST under traffic, ``rst_n`` during MBIST and
-       ``trst_n`` during MBIST, each followed by normal traffic
+     - ``test=mbist``: MBIST during traffic to its end, abort by ``trst_n`` in
+       the drain, abort by ``rst_n`` in the test, each followed by traffic
+       checked against the model.
+     - pass
    * - R7
      - ``rst_n`` resets the configuration, yet ``key_ready`` rose in the first
        cycle after reset, so keys were reduced with the reset table size (and
        during the reciprocal computation) and came back as valid wrong results.
      - high
      - ``CTRL.enable`` resets to 0 and gates key acceptance, and dispatch is held
-       while the reciprocal is computed.
-     - planned: bench test offering keys through and right after ``rst_n``, and
-       a key and a register access in the first cycle after each reset ends
+       while the reciprocal is computed. The RTL also loads the table after
+       every reset and holds dispatch until it is ready.
+     - ``test=resets``: each reset alone in mid-traffic, with a key and a
+       register access in the first cycle after each. Every run checks that
+       no key is taken after a reset until ``CTRL.enable`` is written.
+     - pass
    * - R8
      - The latency table was one cycle short. The signature lives in the context
        store, whose read follows the tag, so the path is 12 cycles, not 11.
      - high
-     - The table counts 12 cycles with the context store read, leaving two
-       for timing closure.
-     - planned: bench measurement of the last-beat-to-request latency on the
-       bucket and restart paths, reported as a figure
+     - The table counted 12 cycles with the context store read. The RTL starts
+       the compare job and the store read with beat 0, and takes 10 cycles,
+       four under the limit.
+     - ``test=workload`` and ``test=directed``: ``rsp_to_req_cycles`` and
+       ``restart_to_req_cycles``, and the 14-cycle limit on every directed
+       walk.
+     - pass, 10 cycles on both paths (limit 14)
    * - R9
      - With each bump a single source point, the kit's measured 2.7% at
        1.6 W/mm2 scales to about 2.5% here, over the share the top then had.
@@ -106,8 +131,11 @@ run is defined but has not been made yet.
      - Bumps are given as points over their pad footprint on M9, the strap pitch
        over the macro band is set from an IR run at floorplan, and the split is
        2.0% at the top and 0.4% in a partition.
-     - planned: sign-off IR at both levels, an IR run record at floorplan, and
-       the scan-shift IR script
+     - An IR run of the top grid at floorplan. Sign-off IR at both levels and
+       the scan-shift IR script.
+     - Floorplan run, on an assumed partition power and so an estimate: 1.26%
+       VDD and 0.85% VSS with straps every 5.4 um, 2.71% at 10.8 um, which set
+       the pitch. Sign-off and scan-shift IR planned.
    * - R10
      - The pass-through register at mid-width fell over the macro row, where 544
        vertical wires would take all of M5 over three macros or crowd the
@@ -115,8 +143,9 @@ run is defined but has not been made yet.
      - medium
      - The bus and its register lie in a band just south of the macro row, and
        the pin channel widths are derived.
-     - planned: partition global route without overflow, and the floorplan
-       check script (pin sides, keep-outs)
+     - Partition global route without overflow. The floorplan check
+       (``make check-floorplan-lse_partition``, pin sides and keep-outs).
+     - planned. The floorplan check runs in CI with no run record yet.
    * - R11
      - The partition estimate left about 2,900 cells for everything but the
        multipliers, context reads, MBIST multiplexers and hold buffers. A
@@ -125,8 +154,11 @@ run is defined but has not been made yet.
      - medium
      - A cell budget per unit is kept, the outline, die and strip are derived
        from it, and ``NUM_CONTEXTS`` is set after the first synthesis.
-     - planned: cell count per unit at the first synthesis in a run record, and
-       the outline derived from it
+     - Run S1 (first synthesis): cells per unit, the ``NUM_CONTEXTS`` decision
+       and the outline derived from the count.
+     - 26,541 cells synthesized, 29,129 placed without taps, an estimate
+       resting on typical-only macro timing. ``NUM_CONTEXTS`` kept at 128 for
+       the rate. Partition 140.6 x 102.1 um, die 602.0 x 172.0 um.
    * - S1
      - A TABLE_SIZE write under traffic gave keys already in the address
        pipeline a reduction mixing the old and the new size.
@@ -134,43 +166,94 @@ run is defined but has not been made yet.
      - Writes to TABLE_BASE, TABLE_SIZE and BANK drain the intake and address
        pipelines, then load the new values and the reciprocal together before
        dispatch resumes.
-     - planned: bench test writing TABLE_SIZE under traffic, each result checked
-       against the model with the old or the new size
+     - ``test=table``: TABLE_SIZE changed three times under traffic, each
+       result checked against the model with the old or the new size.
+     - pass
    * - S2
      - An MBIST aborted by ``trst_n`` during its drain, followed by an engine
        clear, let responses still owed by the memory answer new keys.
      - high
      - An abort during the drain cancels it and resumes traffic without a clear.
        The clear happens only after a completed drain.
-     - planned: bench test aborting MBIST in the drain under traffic, then
-       checking the later results against the model
+     - ``test=mbist``: abort by ``trst_n`` in the drain with at least 50 keys in
+       flight, later results checked against the model.
+     - pass
    * - S3
      - The clear at the end of MBIST also cleared the pass-through stages and
        wiped transfers on the traffic manager's bus.
      - high
      - The engine clear is a separate input (``eng_clear``), and the
        pass-through control registers are reset only by ``rst_n``.
-     - planned: bench test running MBIST with pass-through traffic, checking
-       the transfers on ``tm_out_*``
+     - Every run checks each pass-through word four cycles after it entered,
+       ``test=mbist`` through drain, test and clear.
+     - pass
    * - S4
      - A restart after a false signature match kept its hop count and could
        report a hop-limit error for a key that is present.
      - medium
      - The hop limit counts overflow depth from the first bucket. A restart
        clears the hop count and keeps the count of candidates tried.
-     - planned: directed bench test with a false match in an overflow bucket at
-       the hop limit, checked against the reference model
+     - ``test=directed``: a false match in the third overflow bucket and the
+       key in the fourth at ``HOP_LIMIT`` 4, checked against the reference
+       model.
+     - pass
    * - S5
      - MBIST threw away counts still pending in the merge table.
      - medium
      - The drain flushes the merge table and waits until its ADDs are sent.
-     - planned: bench test starting MBIST with counts pending, then checking the
-       counter totals in memory
+     - ``test=mbist``: MBIST started under traffic with counts pending, then
+       the counter lines in memory checked against the hits.
+     - pass
    * - S6
      - Interleaved beats of different buckets could fill a response buffer with
        beat 0s whose beat 1s then got no credit, stopping the port for good.
      - high
      - The memory port rule: beat 0 and beat 1 of a bucket arrive in that order
        with no other beat between them.
-     - planned: assertion in the testbench's memory model, active in all
-       bench runs
+     - Assertion in the testbench's memory model, active in all runs. The
+       message model with a controller that may interleave beats.
+     - pass. The model deadlocks after 1,482 states, as expected, which
+       confirms the rule.
+   * - M1
+     - In the message model, a compare engine that waited for a request-queue
+       credit or a result credit kept its buffer slots. With a controller
+       holding request credits until its oldest READ was answered, no
+       response credit could be granted and the engine hung. The first
+       partition RTL let a hit wait this way (run record B1).
+     - high
+     - The compare engine never waits downstream. Every job frees both slots,
+       a hit's result goes to the result sender or into the context store, and
+       a traversal that cannot go on parks in its context.
+     - The message model with a credit-holding controller, and its planted
+       waits for either credit. ``test=backpressure`` with credits withheld
+       until responses go out.
+     - pass. 2,453,852 states without error, and both planted waits
+       deadlock.
+   * - M2
+     - A response credit granted while a partition's free slots only equalled
+       the beats in flight, or without counting the beats in the crossbar, let
+       a third beat reach a partition with two slots full.
+     - high
+     - A credit is granted only while every partition's free slots are strictly
+       greater than the credits outstanding. A partition's free count drops as
+       a beat reaches the port register, in the cycle in which the beat leaves
+       the outstanding count, and a slot counts until its release is
+       reported.
+     - The message model with the ordinary controller, and its planted grant
+       faults. Every run checks the 32-credit bound and every result.
+     - pass. 465,674 states without error, and each planted fault is
+       reported.
+   * - M3
+     - In the counter model, a lookup that read the table as it stood before
+       the add stage gave two back-to-back hits on a new index the same free
+       slot, so one hit was lost, and let a flush evict one entry twice.
+     - high
+     - The lookup sees the table as the add in progress leaves it: an
+       allocation matches with count 1, an increment shows the new count, and
+       a saturated entry no longer matches. A lookup waits while an eviction
+       executes.
+     - The counter model and its planted faults. ``test=counters``: runs of
+       hits on one counter back to back, eviction from a full table and a
+       flush under traffic. Every run checks the counter totals after a flush.
+     - pass. 61,736 states without error, and the lookup without the bypass
+       is reported.

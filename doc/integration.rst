@@ -2,11 +2,11 @@
 Chibaite-LSE integration notes
 ==============================
 
-Chibaite-LSE is delivered as one hard block, ``chibaite_lse``, of about
-557 x 159 um in ASAP7. The chip places two of them, one for each serial lookup
-memory. Inside, the block holds four copies of the hardened
-partition ``lse_partition``, but chip integration sees only the top level and
-its views. The block has 1,389 signal pins: 544 for the pass-through bus on the
+Chibaite-LSE is delivered as one hard block, ``chibaite_lse``, of
+602.0 x 172.0 um in ASAP7, as derived from the first synthesis (run S1). The
+chip places two of them, one for each serial lookup memory. Inside, the block
+holds four copies of the hardened partition ``lse_partition``, but chip
+integration sees only the top level and its views. The block has 1,389 signal pins: 544 for the pass-through bus on the
 west and east edges, and 845 on the south edge. The ports and their protocols
 are given in the interface specification.
 
@@ -61,7 +61,8 @@ At power-up we suggest this order:
    ``cfg_clk`` cycle on.
 4. Write TABLE_BASE, TABLE_SIZE, BANK, HOP_LIMIT, COUNTER_BASE and COUNTER_AGE,
    wait for ``STATUS.table_busy`` to read 0, and set ``CTRL.enable``. Keys are
-   taken from then on.
+   taken from then on. ``table_busy`` also reads 1 for about 50 ``clk`` cycles
+   after every reset, while the block loads its reset table.
 5. Keep ``trst_n`` low in operation, or release it with ``tms`` high, which holds
    the TAP in Test-Logic-Reset and MBIST off.
 
@@ -178,7 +179,7 @@ Power and bumps
 ===============
 
 The block takes one supply pair, ``VDD`` and ``VSS``, from bumps at 50 um pitch
-for each rail over its whole area, about 11 by 3 bumps per rail. The top grid is
+for each rail over its whole area, about 12 by 3 bumps per rail. The top grid is
 an M8/M9 mesh with the bumps landing on the M9 straps. Static IR drop is signed
 off from the bumps inward at 2.0% in the top level and 0.4% in a partition at
 the workload power, which is 3% per rail at 1.25 times that power. Drop in the
@@ -192,7 +193,7 @@ Test access
 
 The block has 64 scan chains on ``scan_in[63:0]`` and ``scan_out[63:0]``: chains 0
 to 47 in the partitions (12 each) and 48 to 63 at the top. Chains at one level
-are within 5% of each other in length, and a partition chain is about 800 flops
+are within 5% of each other in length, and a partition chain is about 880 flops
 at 128 contexts. For shift, the tester sets ``test_mode`` and ``scan_en`` high
 and clocks ``tck`` at up to 50 MHz. For capture it sets ``scan_en`` low and runs
 ``clk`` and ``cfg_clk`` at 900 and 250 MHz. The tester stops both
@@ -201,9 +202,11 @@ crosses between clock trees, so the chains need no special ordering outside.
 
 MBIST runs March C- on all 32 macros at 900 MHz. It is started and read back
 through the TAP (IR 4 bits, MBIST_CTRL and MBIST_STATUS), and its sequence and
-status bits are in the interface specification. The TAP's ``tdo`` has no output
-enable and is 0 outside Shift-IR and Shift-DR, so the chip's TAP chain provides
-the high-impedance state if it needs one.
+status bits are in the interface specification. Of the resets only ``trst_n``
+clears the MBIST start level, and a TAP reset through ``tms`` leaves it as it
+was, so the chip should assert ``trst_n`` at power-up as above. The TAP's
+``tdo`` has no output enable and is 0 outside Shift-IR and Shift-DR, so the
+chip's TAP chain provides the high-impedance state if it needs one.
 
 
 Hand-off views

@@ -212,15 +212,24 @@ Key and result ports
 
 A key is taken on each rising edge of ``clk`` at which ``key_valid`` and
 ``key_ready`` are both high. ``key_ready`` comes from a register and does not
-depend on ``key_valid``. It is high only while all of these hold:
+depend on ``key_valid``. A key is taken into a two-entry buffer at the port,
+and ``key_ready`` is high only while all of these hold for the next cycle,
+counting the key taken in this one:
 
 * ``clk`` is out of reset and ``CTRL.enable`` is 1,
 * ``STATUS.table_busy`` is 0 and the MBIST controller is idle,
-* a reorder slot is free (fewer than 512 keys between acceptance and release),
-* some partition has a context credit.
+* the port buffer has room,
+* a reorder slot is free (fewer than 512 keys between acceptance and the read
+  of their result from the reorder window),
+* a context is free (fewer than 4 x ``NUM_CONTEXTS`` keys between acceptance
+  and their result leaving the partition).
 
-``key_ready`` may fall without a transfer. The engine does not require the
-sender to hold ``key_valid``.
+Each key taken reserves its reorder slot and its context at the port, so a key
+in the buffer never waits for a later key or for a result to leave. Keys in the
+buffer are dispatched while no table update and no memory test holds dispatch,
+so after ``CTRL.enable`` falls, or once an MBIST drain has begun, the keys
+already taken still finish. ``key_ready`` may fall without a transfer. The
+engine does not require the sender to hold ``key_valid``.
 
 Every accepted key produces exactly one result unless ``rst_n`` intervenes, and
 results leave in the order the keys were accepted. Once ``res_valid`` is high it stays high with
@@ -344,7 +353,7 @@ What the engine assumes of the memory controller
 * The sustained workload assumes a latency of 1,000 cycles from a request
   leaving the port to its first beat arriving. Any latency works, but the rate
   below holds only up to it.
-* For the full rate, the controller sends a beat within 26 cycles of the credit
+* For the full rate, the controller sends a beat within 29 cycles of the credit
   that allows it (when it has one ready), and returns a request credit within
   about 39 cycles of receiving the request. Slower loops lower the rate but do not
   stop the port.
@@ -376,6 +385,9 @@ The register port is a four-phase handshake in ``cfg_clk``:
 
 With ``clk`` running and out of reset, ``cfg_ack`` rises within 8 ``cfg_clk``
 cycles of ``cfg_req`` rising and falls within 8 cycles of ``cfg_req`` falling.
+The design registers ``cfg_req`` first, so ``cfg_ack`` rises at the fifth or
+sixth ``cfg_clk`` edge after ``cfg_req`` rises and falls at the second edge
+after it falls.
 ``cfg_rdata`` is not specified at other times. The address is a byte address of
 32-bit words, and ``cfg_addr[1:0]`` is ignored. A read of an unmapped address
 returns 0, and a write to one is acknowledged and ignored. Reserved bits read 0
@@ -471,22 +483,30 @@ engine clear at the end of MBIST.
      - 0
      - record mismatches (false signature matches)
 
-The five statistics registers are 32-bit counters that wrap. STATUS reads
-0x0000_0006 after reset until the reciprocal for the reset table size is ready,
-and 0x0000_0004 from then on. TABLE_SIZE values above 0x8000_0000 must not be
-written, and the bucket numbers they give are not specified.
+The five statistics registers are 32-bit counters that wrap. KEYS counts a key
+when the key port takes it, and HITS, MISSES and HOP_ERRORS count a result
+when the result port hands it over. STATUS reads 0x0000_0006 after reset until
+the table load that follows every reset has finished, about 50 ``clk`` cycles
+after the reset ends, and 0x0000_0004 from then on. TABLE_SIZE reads back the
+value written, 0 included, and the partitions use 1 for 0. TABLE_SIZE values
+above 0x8000_0000 must not be written, and the bucket numbers they give are not
+specified. A write to CTRL sets ``enable`` from bit 0 in the same write, so a
+flush that should leave the engine running is written as 0x0000_0003.
 
 Table update
 ------------
 
 A write to TABLE_BASE, TABLE_SIZE or BANK sets ``table_busy``, which drops
-``key_ready`` and holds dispatch. The top waits until every partition's intake
-and address pipeline is empty, loads all three values into all partitions
-together, and waits while the partitions compute the reciprocal of the new size.
-``table_busy`` then clears and dispatch resumes. Each key is therefore reduced
-with the base, size and reciprocal of one load, not a mix. Traversals already
-past the address engine keep their first-bucket line, and their later requests
-take the bank from the new BANK value.
+``key_ready`` and holds dispatch. The top waits 15 cycles and then until every
+partition's intake and address pipeline is empty, loads all three values into
+all partitions together, and waits at least 15 cycles and until every
+partition reports the reciprocal of the new size. ``table_busy`` then clears
+and dispatch resumes. Each key is therefore reduced with the base, size and
+reciprocal of one load, not a mix. Traversals already past the address engine
+keep their first-bucket line, and their later requests take the bank from the
+new BANK value. A table write that lands during a load is loaded by a second
+pass of the same sequence before ``table_busy`` clears. The same sequence runs
+after every reset and engine clear, with the reset values.
 
 Each write starts its own load, so a key dispatched between two table writes
 sees the first write's value with the second register still old. To change
@@ -502,8 +522,11 @@ TAP
 The TAP follows IEEE 1149.1 in ``tck``, with asynchronous reset by ``trst_n``.
 Its flops are not scanned. The instruction register is 4 bits, resets to
 IDCODE, and loads 4'b0101 in Capture-IR. All registers shift least
-significant bit first. ``tdo`` changes on the falling edge of ``tck`` and is 0
-outside Shift-IR and Shift-DR, since the block has no output enable.
+significant bit first. ``tdo`` comes from a flop on the falling edge of ``tck``
+and is 0 outside Shift-IR and Shift-DR, since the block has no output enable.
+The MBIST start level is cleared only by ``trst_n`` (or by an Update-DR of
+MBIST_CTRL with 0), so Test-Logic-Reset reached through ``tms`` leaves it as it
+was.
 
 .. list-table::
    :header-rows: 1
@@ -555,17 +578,20 @@ outside Shift-IR and Shift-DR, since the block has no output enable.
    * - 32 + n
      - reorder macro ``n`` failed (bits 32 to 35)
 
-Done and active cross into ``tck`` through synchronizers. The fail bits are
-meaningful only in a capture that shows done = 1, and they change only while
-done is 0.
+Done, fail and active are registered in ``clk`` and cross into ``tck``
+through synchronizers. The fail map reads 0 in a capture that does not show
+done = 1. It is captured when a test ends and held while done is 1, and it
+clears with done when the start level falls.
 
 MBIST at the TAP
 ----------------
 
 1. Reset the TAP with ``trst_n`` or five ``tck`` cycles with ``tms`` high, and
-   go to Run-Test/Idle. A DR scan now reads the IDCODE.
+   go to Run-Test/Idle. A DR scan now reads the IDCODE. After a reset through
+   ``tms`` alone the start level is as it was, and it must be 0 here.
 2. Shift 4'b1000 (MBIST_CTRL) into the instruction register.
-3. Shift a 1 into the data register. Update-DR raises the start level.
+3. Shift a 1 into the data register. Update-DR raises the start level, and the
+   controller starts on its rising edge.
 4. Shift 4'b1001 (MBIST_STATUS) into the instruction register.
 5. Scan the 36-bit data register repeatedly until bit 0 (done) is 1. Bit 2
    (active) is 1 until then.
@@ -577,10 +603,11 @@ MBIST at the TAP
 
 The drain in step 3 lasts until the keys already accepted have finished and
 their results have left the result port, so it needs ``res_ready`` from the
-receiver. Once the drain is over, the test itself takes under 10,000 ``clk``
-cycles. March C- makes ten accesses to each word, so even with the seven macros
-of a partition tested one after another a run takes
-10 x (3 x 128 + 4 x 64) = 6,400 cycles. Registers written through the register port while MBIST is active are
+receiver. Once the drain is over, the test itself takes about 1,560 ``clk``
+cycles. Every macro is tested at once, and each sequencer takes two cycles for
+each address of each of the six elements, 6 x 128 x 2 = 1,536 cycles. The
+clear after it lasts four cycles. ``key_ready`` stays low from the start until
+step 7. Registers written through the register port while MBIST is active are
 lost to the clear.
 
 
@@ -599,7 +626,10 @@ Partition ports
 
 All partition ports are synchronous to ``clk``. Inputs are registered inside
 the partition before use, and outputs come from registers, except for the clock
-and the test ports.
+and the test ports. Four inputs also reach logic directly. ``rst_n`` is used as
+a synchronous reset, the ``tbl_load`` and ``mbist_start`` pins clear
+``tbl_ready`` and ``mbist_done`` through a single gate, and ``disp_valid``
+counts toward ``addr_idle`` in its own cycle.
 
 .. list-table::
    :header-rows: 1
@@ -620,7 +650,9 @@ and the test ports.
    * - ``eng_clear``
      - in
      - 1
-     - synchronous clear as ``rst_n``, but the pass-through stage keeps running
+     - synchronous clear as ``rst_n``, registered first, so it acts a cycle
+       later. It clears the table configuration and the MBIST status too, but
+       the pass-through stage keeps running.
    * - ``test_mode``, ``scan_en``
      - in
      - 1 each
@@ -632,7 +664,9 @@ and the test ports.
    * - ``part_id``
      - in
      - 2
-     - this partition's number, tied off by the top, used in the tag
+     - this partition's number, tied off by the top. Not used inside, since
+       the top adds the partition bits to the tag from the port a request
+       came in on.
    * - ``disp_valid``
      - in
      - 1
@@ -688,7 +722,8 @@ and the test ports.
    * - ``preq_ctx``
      - out
      - 8
-     - its context
+     - its context. Bit 7 is 0 at 128 contexts, and the top queues only the
+       context bits in use.
    * - ``preq_line``
      - out
      - 32
@@ -720,7 +755,8 @@ and the test ports.
    * - ``rbuf_release``
      - out
      - 2
-     - response-buffer slots freed this cycle (0 to 2)
+     - response-buffer slots freed this cycle, 2 when a pair is freed and 0
+       otherwise
    * - ``pres_valid``
      - out
      - 1
@@ -780,21 +816,23 @@ The partition follows these rules.
   credit. It holds ``NUM_CONTEXTS`` credits per partition after reset and gets
   one back with each ``ctx_free`` pulse. A ``ctx_free`` and a dispatch in the
   same cycle leave the count unchanged.
-* Table. ``tbl_ready`` is low from the cycle after ``tbl_load`` until the
-  reciprocal is ready, and low after reset or ``eng_clear`` until the reciprocal
+* Table. ``tbl_ready`` falls in the cycle after ``tbl_load`` and rises 34
+  cycles after it. After reset or ``eng_clear`` it is low until the reciprocal
   of the reset size is ready. The top raises ``tbl_load`` only while every
   ``addr_idle`` is high and no key is being dispatched.
 * Requests. The partition raises ``preq_valid`` only with a credit. It holds 4
   credits after reset and gets one back with each ``preq_credit`` pulse.
 * Responses. A beat arrives without a ready signal, and the partition takes
   each one. The top never sends a beat to a partition without a free slot, and
-  counts 64 free slots per partition after reset, less each beat delivered, plus
-  ``rbuf_release``. Beat 0 and beat 1 of one READ arrive in that order with no
-  other beat for this partition between them.
+  counts 64 free slots per partition after reset, less each beat as it reaches
+  the top's port register, plus ``rbuf_release``. Beat 0 and beat 1 of one READ
+  arrive in that order with no other beat for this partition between them,
+  since beat 1 fills the pair that the last beat 0 took.
 * Results. The partition raises ``pres_valid`` only with a credit. It holds 4
   credits after reset and gets one back with each ``pres_credit`` pulse.
-* MBIST. ``mbist_start`` comes only while ``mbist_mode`` is high. The fail bits
-  use the macro numbering of MBIST_STATUS.
+* MBIST. ``mbist_start`` comes only while ``mbist_mode`` is high.
+  ``mbist_done`` falls in the cycle after ``mbist_start``, and the run begins a
+  cycle later. The fail bits use the macro numbering of MBIST_STATUS.
 
 
 Resets
@@ -807,21 +845,25 @@ Resets
    * - Reset
      - Behaviour
    * - ``rst_n``
-     - Sampled by a two-flop synchronizer. The reset reaches all ``clk`` flops of
-       both levels on the same edge, the fifth after the first ``clk`` edge that
-       samples ``rst_n`` low, and ends on the fifth edge after the first that
-       samples it high. A testbench allowing for the synchronizer checks the
-       reset values from the sixth edge after the fall. ``rst_n`` must be held low
-       for at least 4 ``clk`` cycles with ``clk`` running. In reset the outputs
-       take the values in the port table. Keys already accepted are dropped and
-       return no result. Requests and beats in flight are abandoned, which is
-       safe because the controller shares the reset. The pass-through control
-       is cleared in all stages. The configuration, statistics, merge table
-       and credit counts return to their reset values, and a running MBIST is
-       aborted. A register access waits unacknowledged until the reset ends and
-       is then performed. An access cut by the reset in the ``clk`` half is
-       performed again after it, so a write takes effect after the reset or is
-       lost to it, and the access always completes.
+     - Sampled by a two-flop synchronizer and passed on through one register.
+       The reset reaches all ``clk`` flops of both levels on the same edge, the
+       fourth counting the first ``clk`` edge that samples ``rst_n`` low, and
+       ends on the fourth edge counting the first that samples it high. That
+       edge may be the first or the second after the change, so a testbench
+       checks the reset values from the sixth edge after the fall. ``rst_n``
+       must be held low for at least 4 ``clk`` cycles with ``clk`` running. In
+       reset the outputs take the values in the port table. Keys already
+       accepted are dropped and return no result. Requests and beats in flight
+       are abandoned, which is safe because the controller shares the reset.
+       The pass-through control is cleared in all stages. The configuration,
+       statistics, merge table and credit counts return to their reset values,
+       and a running MBIST is aborted. A start level still high when the reset
+       ends does not start MBIST again. The table load that follows every reset
+       keeps ``table_busy`` at 1 for about 50 cycles after it. A register
+       access waits unacknowledged until the reset ends and is then performed.
+       An access cut by the reset in the ``clk`` half is performed again after
+       it, so a write takes effect after the reset or is lost to it, and the
+       access always completes.
    * - ``cfg_rst_n``
      - Sampled by a two-flop synchronizer in ``cfg_clk``, held low for at least 4
        ``cfg_clk`` cycles with ``cfg_clk`` running. Only the ``cfg_clk`` half of
@@ -837,9 +879,12 @@ Resets
        release is the first TAP state change. A scan cut by ``trst_n`` has no
        effect.
    * - ``eng_clear``
-     - Internal, from the MBIST controller. Resets the engine as ``rst_n`` does,
-       configuration and statistics included, but not the pass-through stages,
-       the register port handshake or the MBIST controller.
+     - Internal, from the MBIST controller, for four cycles at the end of a
+       test. Resets the engine as ``rst_n`` does, configuration, table,
+       statistics and the sequencers' status included, but not the
+       pass-through stages, the register port handshake or the MBIST
+       controller. The table load follows it as it follows a reset, and a
+       register access waits until it is over.
 
 In the first cycle after ``rst_n`` ends, ``key_ready`` is still 0 because
 ``CTRL.enable`` is 0, so a key offered then waits, and a register access is
@@ -860,7 +905,11 @@ Requests that meet
      - Both count. The add bypasses the pending update, and the memory total
        after a flush equals the number of hits.
    * - A hit on an index whose entry is being evicted in the same cycle
-     - The hit is counted once, either in the evicted ADD or in a new entry.
+     - The lookup waits for the eviction, and the hit then allocates a new
+       entry. It is counted once.
+   * - A hit on an index whose entry has reached 0xFFFF
+     - The saturated entry no longer matches and leaves as an ADD with operand
+       0xFFFF. The hit allocates a new entry and is counted once.
    * - ADD and READ to one line
      - The order is free. The engine does not order them, and the controller
        may serve them in either order.
@@ -873,13 +922,15 @@ Requests that meet
      - The four partition queues and the counter unit are served round-robin,
        one request per cycle while credits last.
    * - A write to CTRL.enable = 0 under traffic
-     - ``key_ready`` falls. Keys already accepted finish and their results
-       leave as usual.
+     - ``key_ready`` falls. Keys already accepted, those in the port buffer
+       included, finish and their results leave as usual.
    * - A write to CTRL.flush under traffic
-     - All entries valid when the write lands are evicted. Hits that arrive later
-       allocate new entries, which stay until they are evicted in turn.
-       ``flush_busy`` clears when the evicted entries' ADDs have left the port.
-       A flush written while one runs also covers the entries valid then.
+     - All entries valid when the write lands are evicted. A hit on one of them
+       before it leaves adds to it and leaves with it. Hits that allocate new
+       entries are not covered, and those entries stay until they are evicted
+       in turn. ``flush_busy`` clears when the evicted entries' ADDs have left
+       the port. A flush written while one runs also covers the entries valid
+       then.
    * - A write to HOP_LIMIT under traffic
      - Each bucket decision uses the value at that moment, so one traversal may
        see the old limit at one hop and the new one at a later hop. The order is
@@ -893,7 +944,11 @@ Requests that meet
        update). Keys dispatched before the write reaches ``clk`` use the old
        values, keys dispatched after ``table_busy`` clears use the new ones,
        and a key accepted within a few cycles of the write may fall on either
-       side. Requests after the load use the new BANK. The order is free.
+       side, since it may still wait in the port buffer. Requests after the
+       load use the new BANK. The order is free.
+   * - A write to TABLE_BASE, TABLE_SIZE or BANK during a table load
+     - A second load follows before ``table_busy`` clears, so every key
+       dispatched after it uses the values last written.
    * - A statistics read while the counter counts
      - The value of one ``clk`` cycle between request and acknowledge.
    * - A ``ctx_free`` and a dispatch to one partition in one cycle
@@ -901,18 +956,21 @@ Requests that meet
    * - ``rst_n``, ``cfg_rst_n`` or ``trst_n`` in the middle of a transfer
      - As in the reset table above.
    * - MBIST start under traffic
-     - Key acceptance stops at once, keys already accepted finish and their
-       results leave, the merge table is flushed, and the test starts only when
-       every context, reorder slot and credit is back and the flush's ADDs have
-       left. The pass-through bus keeps running throughout.
+     - Key acceptance stops a few cycles after the start level rises, keys
+       already accepted finish and their results leave, the merge table is
+       flushed, and the test starts only when every context, reorder slot and
+       credit is back and the flush's ADDs have left. The pass-through bus
+       keeps running throughout.
    * - Start level falls during DRAIN (``trst_n`` or the TAP)
      - The drain is cancelled and traffic resumes with no clear and no loss.
    * - Start level falls during TEST
-     - The sequencers stop, the engine is cleared as at the end, and the
-       controller returns to idle with done and fail at 0.
+     - The macros return to the engine, the engine is cleared as at the end,
+       and the controller returns to idle without setting done, so done and
+       fail stay 0.
    * - ``rst_n`` during MBIST
-     - Everything in ``clk`` resets, ``mbist_mode`` included. If the start level
-       is still high when the reset ends, a new run starts from DRAIN.
+     - Everything in ``clk`` resets, ``mbist_mode`` included. A start level
+       still high when the reset ends is not taken as a new start. Software
+       drops it and raises it again to run MBIST.
 
 
 Rate against the overflow fraction
@@ -921,9 +979,9 @@ Rate against the overflow fraction
 The memory port carries one bucket every two cycles. A key that hits in its
 first bucket makes two reads, so the full rate is 0.25 keys per cycle, 500
 buckets per 1,000 cycles. At a 1,000-cycle latency such a key lives
-T2 = 2,048 cycles from acceptance to release (two latencies and the engine's 48
-cycles), and 512 reorder slots just cover it at the full rate. A key that takes
-one overflow hop makes three reads and lives about dT = 1,013 cycles longer
+T2 = 2,034 cycles from acceptance to release (two latencies and the engine's 34
+cycles), and 512 reorder slots cover it at the full rate. A key that takes
+one overflow hop makes three reads and lives about dT = 1,011 cycles longer
 (one more latency, beat and turnaround).
 
 The reorder window releases in key order, so a three-read key holds the slot of
@@ -955,25 +1013,25 @@ r (2 + f).
      - 100%
    * - 1/64
      - 2.02
-     - 0.187
-     - 377
-     - 75%
+     - 0.188
+     - 379
+     - 76%
    * - 1/16
      - 2.06
      - 0.173
-     - 356
-     - 71%
+     - 358
+     - 72%
    * - 1/4
      - 2.25
      - 0.169
-     - 379
+     - 381
      - 76%
 
-These are upper estimates. Once three-read keys come more often than about one
+These are estimates. Once three-read keys come more often than about one
 in a hundred, most keys wait for one, their slots are held for about
-T2 + dT = 3,061 cycles, and the key rate settles near 512 / 3,061 = 0.167 per
+T2 + dT = 3,045 cycles, and the key rate settles near 512 / 3,045 = 0.168 per
 cycle whatever f is. The bucket rate then rises slightly with f only because
-each key makes more reads. After a slow key finishes, the results held behind it
-leave at one per cycle, which costs a few more points at small fractions. A
-latency above 1,000 cycles, or engine cycles above 48 per key, lowers all rows.
-The testbench's mixed-chain run measures the real rate against this table.
+each key makes more reads. A latency above 1,000 cycles, or more engine cycles
+per key, lowers all rows. The testbench's mixed-chain run, with one key in 64
+taking a hop at a 1,000-cycle latency, gives 386 buckets per 1,000 cycles
+against 379 in the table.

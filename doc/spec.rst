@@ -28,23 +28,26 @@ Processor".
 Operation
 =========
 
-A key is accepted at the key port when the engine is enabled, a reorder slot is
-free and some partition has a free context. The top gives it the next 9-bit
-sequence number and dispatches it round-robin to a partition with a context
-credit. The partition's address engine hashes the key, reduces the low hash word
-modulo the table size, adds the table base and writes the resulting first-bucket
-line address into the context. From then on the context waits for the access
-engine, which picks ready contexts round-robin and sends their READ requests to
-the top. The top merges the four partitions' requests with the counter unit's
-ADD requests onto the memory request port.
+A key is taken at the key port into a two-entry buffer while the engine is
+enabled. The port reserves a reorder slot and a context for each key it takes,
+so a key in the buffer never waits for a later key or for a result to leave.
+As a key leaves the buffer the top gives it the next 9-bit sequence number and
+dispatches it round-robin to a partition with a context credit. The partition
+gives it its lowest free context. The address engine hashes the key, reduces
+the low hash word modulo the table size, adds the table base and writes the
+resulting first-bucket line address into the context. From then on the context
+waits for the access engine, which picks ready contexts round-robin and sends
+their READ requests to the top. The top merges the four partitions' requests
+with the counter unit's ADD requests onto the memory request port.
 
 Each READ returns a 512-bit line as two 256-bit beats. The top delivers each
 beat by its tag to the partition and context that asked for it. The compare
 engine checks all eight entries of a bucket against the signature, or the whole
 key against a record, and either loads the next line address into the context or
-finishes the traversal. The result goes to the top, which writes it into the
-reorder window and, for a hit, passes the counter index to the counter unit. The
-reorder window releases results in sequence order on the result port.
+finishes the traversal. The result sender passes the result to the top, which
+writes it into the reorder window and, for a hit, passes the counter index to
+the counter unit. The reorder window releases results in sequence order on the
+result port.
 
 Contexts per partition set the size of the engine. ``NUM_CONTEXTS`` is a
 localparam of ``lse_pkg``, set to 128 and legal from 64 to 128. At 128 the
@@ -65,39 +68,113 @@ Partition
    * - Unit
      - Function
    * - key intake
-     - Takes a dispatched key, allocates a free context and writes the key into
-       the context store.
+     - Registers a dispatched key, gives it the lowest free context, writes key
+       bits 127:0 into the context store and hashes the key for the address
+       engine.
    * - address engine
-     - Hashes the key, reduces ``hash[31:0]`` modulo ``TABLE_SIZE`` by Barrett
-       reduction (pipelined, one key per cycle), adds ``TABLE_BASE`` and writes
-       the first-bucket line address into the context store. The reciprocal is
-       computed in hardware whenever a new size is loaded.
+     - Reduces ``hash[31:0]`` modulo ``TABLE_SIZE`` by Barrett reduction
+       (pipelined, one key per cycle), adds ``TABLE_BASE`` and writes the
+       first-bucket line address into the context state, and with key bits
+       159:128 into the context store. A serial divider computes the
+       reciprocal whenever a table is loaded.
    * - context state
-     - Flops for each context: sequence number, state, hop count, candidates
-       tried and next line address (about 54 bits).
+     - Flops for each context, listed below.
    * - access engine
-     - Picks ready contexts round-robin, forms the READ (line and bank) and
-       keeps the request credits toward the top.
+     - Picks round-robin one context per cycle that has a READ ready and a
+       request credit, or a result ready and room in the result sender. Forms
+       the READ (line and bank) and keeps the request credits toward the top.
    * - response buffer
-     - 64 beat slots in four 64x64 macros. A beat waits here when the compare
-       engine is busy.
+     - 64 beat slots in four 64x64 macros, used as 32 pairs. Beat 0 of a READ
+       takes the lowest free pair, and beat 1 fills the same pair.
    * - compare engine
-     - Reads the context store row {key, first-bucket line}, recomputes the
-       signature from the key, compares the eight entries over both beats or the
-       whole key of a record, and moves the traversal on. On a hit it writes
-       {outcome, result, counter index} over the key.
+     - Takes one pair every two cycles. Reads the context store row,
+       recomputes the signature from the key, compares the eight entries over
+       both beats or the whole key of a record, and moves the traversal on.
+       Every job frees its pair.
    * - result sender
      - Sends {sequence, outcome, result, counter index} to the top with
-       credits.
+       credits, and frees the context.
    * - pass-through stage
      - One 272-bit register on the traffic manager's bus, west pins to east
        pins.
    * - MBIST sequencer
-     - Runs March C- on the partition's seven macros when the top starts it.
+     - Runs March C- on the partition's seven macros at once when the top
+       starts it.
 
-The context store holds 128 rows of 192 bits in three 128x64 macros: the key
-(160 bits) and the first-bucket line address (32 bits). After a hit the row is
-rewritten with the result fields.
+Each context has these flops, 63 bits in all. The sequence number and the walk
+fields are clock-gated per context.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 10 66
+
+   * - Field
+     - Bits
+     - Use
+   * - sequence number
+     - 9
+     - the key's reorder slot
+   * - line
+     - 32
+     - next line to read, or the outcome in bits 31:30 once the walk ends
+   * - hop
+     - 4
+     - overflow depth of the current walk
+   * - tried
+     - 7
+     - records read and found wrong
+   * - skip
+     - 7
+     - candidates still to pass on this walk
+   * - record
+     - 1
+     - the next read is a record
+   * - busy, ready, result
+     - 3
+     - context allocated, READ ready, result ready
+
+The context store holds a 192-bit row per context in three 128x64 macros. Key
+intake writes key bits 127:0 into macros 0 and 1, and the address engine later
+writes key bits 159:128 and the first-bucket line into macro 2. On a hit the
+compare engine writes the result word over the key in macros 0 and 1.
+
+.. list-table:: Context store row
+   :header-rows: 1
+   :widths: 12 14 37 37
+
+   * - Macro
+     - Row bits
+     - Walking
+     - After a hit
+   * - 0
+     - 63:0
+     - key[63:0]
+     - {result[31:0], counter index[31:0]}
+   * - 1
+     - 127:64
+     - key[127:64]
+     - {32'b0, outcome[1:0], result[61:32]}
+   * - 2
+     - 191:128
+     - {key[159:128], first-bucket line}
+     - unchanged
+
+Key intake cannot be stalled, because dispatch runs on credits without a ready,
+so it has priority on the write port of macros 0 and 1. The compare engine has
+priority on the read port, and the result sender reads in the cycles left over.
+
+A hit goes straight from the compare engine into the result sender's output
+register when the sender holds nothing and has a result credit, and its context
+is freed there. Otherwise the compare engine frees the buffer pair at once,
+writes the result word into the context store and sets the context's result
+flag, and the result sender reads the word back when the access engine picks
+the context. A hit's word waits in a two-entry hold register while key intake
+has the write port. The compare engine starts no job whose hit could overflow
+the hold, and such a job waits in the buffer. That wait ends as soon as a cycle
+passes without a key arriving, and dispatch never waits on the memory, request,
+result or counter channels, so neither does a buffer slot. A miss or a
+hop-limit error keeps its outcome in the context's line field and carries
+result 0.
 
 Top level
 ---------
@@ -109,21 +186,27 @@ Top level
    * - Unit
      - Function
    * - key ingress and dispatch
-     - Accepts keys, assigns sequence numbers, allocates reorder slots and
-       dispatches round-robin to partitions with context credits.
+     - Takes keys into a two-entry port buffer, reserves a reorder slot and a
+       context for each, assigns sequence numbers and dispatches round-robin to
+       partitions with context credits. The partitions register the buffer's
+       head at their pins.
    * - request arbiter
      - Four partition request queues and the counter unit, served round-robin,
-       with the memory request credits and the output register at the port.
+       with the memory request credits. The grant loads the port register
+       directly.
    * - response ingress and crossbar
      - Port register at the east end feeding two mid registers, one under
        ``u_part0``/``u_part1`` and one under ``u_part2``/``u_part3``, so the bus
        runs west once. Grants response credits.
+   * - result merge
+     - Four partition result queues, one result per cycle round-robin into the
+       reorder window, and a hit's counter index to the counter unit.
    * - reorder window
      - 512 results in four 128x64 macros banked by ``sequence[1:0]``, 512 valid
-       flags, in-order release through a skid buffer.
+       flags, in-order release through two output registers.
    * - counter unit
-     - 16-entry merge table in flops. Hits on one index are summed and written
-       back as ADD requests.
+     - 16-entry merge table in flops behind a two-entry hit queue. Hits on one
+       index are summed and written back as ADD requests.
    * - register port
      - Four-phase request and acknowledge in ``cfg_clk``, synchronized to the
        registers in ``clk``.
@@ -237,7 +320,7 @@ signature, and ``HOP_LIMIT`` is the register of that name, read live.
             if there is no such entry
                 MISS
                 stop
-            if hop = HOP_LIMIT
+            if hop >= HOP_LIMIT
                 HOP-LIMIT ERROR
                 stop
             hop = hop + 1
@@ -249,9 +332,13 @@ bucket, and ``tried`` counts the records already read and found wrong. After a
 record mismatch (a false signature match) the traversal starts a new walk from
 the first bucket and skips the ``tried`` candidates it has already read. The hop
 count is the overflow depth from the first bucket, so a restart clears it and
-keeps ``tried``. A walk is at most ``HOP_LIMIT`` + 1 buckets long, so ``tried``
-stays at or below 113 (15 buckets with a link entry and seven candidates, and a
-last one with eight), and the context state holds it in 7 bits.
+keeps ``tried``. The hop check is ``hop >= HOP_LIMIT``, which is the same as
+equality unless ``HOP_LIMIT`` is lowered while a walk is deeper than the new
+value, and then the walk ends at its next link. A walk is at most
+``HOP_LIMIT`` + 1 buckets long, so ``tried`` stays at or below 113 (15 buckets
+with a link entry and seven candidates, and a last one with eight), and the
+context state holds it in 7 bits. The skip field counts down the candidates of
+the current walk that are still to be passed, so it needs 7 bits too.
 
 For example, take ``HOP_LIMIT`` = 4, a first bucket B0 whose entry 3 is a
 candidate and entry 7 links to B1, and B1 whose entry 1 is a candidate. If entry
@@ -270,12 +357,65 @@ signature, which at full rate happens about 1.5 times a second.
 Pipeline and latency
 ====================
 
-The address pipeline runs one key per cycle from dispatch to the context state:
-partition input register, context allocation and key write, hash, Barrett
-reduction, base add. The access and compare side then loops once per memory
-read. The path that sets the memory round trip is the one from the last beat of
-a bucket at the block's port to the dependent request leaving it. Without
-contention it is as follows.
+Address pipeline
+----------------
+
+The address pipeline takes one key per cycle. A key taken at the key port in
+cycle 0 sits in the port buffer in cycle 1 and is dispatched from there. The
+partition then works on it as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Cycle
+     - Stage
+   * - 2
+     - partition input register, context allocated, key bits 127:0 written to
+       the context store, hash computed
+   * - 3
+     - ``h`` = ``hash[31:0]`` in its register, four 16 x 16 products of ``h``
+       and the reciprocal ``m``
+   * - 4
+     - quotient estimate ``q`` from a carry-save sum and a 48-bit add
+   * - 5
+     - low 32 bits of ``q`` x ``n``
+   * - 6
+     - ``r`` = ``h`` minus that product
+   * - 7
+     - line = base + (``r`` >= ``n`` ? ``r`` - ``n`` : ``r``)
+   * - 8
+     - line register, written into the context state and the context store,
+       access engine pick
+
+The request is formed in cycle 9, leaves the partition's output register in
+cycle 10, passes the top request queue and the arbiter in cycle 11 and is on the
+memory request port in cycle 12.
+
+The reciprocal is ``m`` = floor((2^32 - 1) / ``n``) for the table size ``n``.
+Because ``m`` x ``n`` lies between 2^32 - ``n`` and 2^32 - 1, the estimate
+``q`` = floor(``h`` x ``m`` / 2^32) is the true quotient or one less, so
+``r`` = ``h`` - ``q`` x ``n`` is below 2\ ``n`` and one compare and subtract
+finishes it. This is exact for every size from 1 to 2^31. A size of 0 is used
+as 1, and sizes above 0x8000_0000 are not supported. For example, with
+``n`` = 6,007 the reciprocal is 714,993, and ``h`` = 0x9E37_79B9
+(2,654,435,769) gives ``q`` = 441,889, one below the true quotient, so
+``r`` = 8,546 and the bucket number is 8,546 - 6,007 = 2,539.
+
+The reciprocal comes from a serial restoring divider that makes one quotient
+bit per cycle. The partition registers ``tbl_load`` with the table values, and
+the divider starts from the registered pulse, so ``tbl_ready`` falls in the
+cycle after the ``tbl_load`` pin and rises 34 cycles after it. After a reset or
+an engine clear the divider also runs once for the reset size of 1.
+
+Response to request
+-------------------
+
+The path that sets the memory round trip is the one from the last beat of a
+bucket at the block's port to the dependent request leaving it. A compare job
+starts while beat 0 is still in the partition's input register and reads the
+context store row then, so the row is there when beat 1 arrives. Without
+contention the path is as follows.
 
 .. list-table::
    :header-rows: 1
@@ -288,32 +428,29 @@ contention it is as follows.
    * - 2
      - crossbar mid register
    * - 3
-     - partition input register, context store read address from the tag
+     - partition input register holding beat 1, context store data, signature
+       recomputed from the key
    * - 4
-     - context store data, signature recomputed from the key
+     - beat 0 compare, read from the buffer
    * - 5
-     - beat 0 compare (the buffer is bypassed when the compare engine is idle)
+     - beat 1 compare, candidate select, next step decided
    * - 6
-     - beat 1 compare, candidate select
+     - context state update, access engine pick
    * - 7
-     - next line address into the context state, ready flag set
+     - request formed
    * - 8
-     - access engine pick, request formed
-   * - 9
      - partition request output register
+   * - 9
+     - top request queue, arbiter grant
    * - 10
-     - top request queue
-   * - 11
-     - arbiter
-   * - 12
      - memory request port register
 
-The margin against the 14-cycle limit is derived under Sizes and margins. A
-restart takes the same twelve cycles. The testbench measures both paths without
-contention.
-
 The partition's share of this path, from its input register (cycle 3) to its
-request output register (cycle 9), is seven cycles.
+request output register (cycle 8), is six cycles. A restart after a record
+mismatch is decided in cycle 5 like a pointer and takes the same ten cycles. The
+testbench measures both without contention (``rsp_to_req_cycles`` and
+``restart_to_req_cycles``), and both read 10. The margin against the 14-cycle
+limit is under Sizes and margins.
 
 
 Credits and flow control
@@ -336,25 +473,31 @@ transfer. The key and result ports use valid and ready.
    * - memory response beats (``mrsp_credit``)
      - at most 32 granted and unused
      - the engine grants a beat it is owed and has room for
+   * - contexts, reserved at the key port
+     - 4 x ``NUM_CONTEXTS``
+     - a partition sends a result (``ctx_free``)
    * - dispatch to a partition
      - ``NUM_CONTEXTS`` each
-     - the partition frees a context (``ctx_free``)
+     - the partition sends a result (``ctx_free``)
    * - partition requests to the top
      - 4 each
-     - the top's request queue for that partition pops
+     - the arbiter grants that partition's queue head
    * - partition results to the top
      - 4 each
-     - the top's result queue for that partition pops
-   * - reorder window
-     - 512 slots
-     - a result leaves on the result port
+     - the result merge takes that partition's queue head
+   * - reorder window slots, reserved at the key port
+     - 512
+     - the window reads the result out toward the result port
 
 The engine grants a response credit only for a beat that it is still owed (two
-for each READ sent, less the beats received and the credits outstanding), and
-only while each partition's free response-buffer slots exceed the credits
-outstanding plus the beats on their way from the port to that partition. Any
-beat can go to any partition, so a beat never arrives at a full buffer, and the
-partitions take each beat without a ready signal.
+for each READ sent, less the credits already granted), so an idle engine leaves
+no credit with the controller. It grants one only while each partition's free
+response-buffer slots exceed the credits outstanding. A partition's free count
+drops when a beat for it reaches the port register, in the same cycle in which
+the beat leaves the outstanding count, so beats in the crossbar are counted. A
+beat holds its slot until the partition reports the release of its pair, and a
+late report only delays grants. A beat therefore never arrives at a full buffer,
+and the partitions take each beat without a ready signal.
 
 One rule breaks the loop in which the memory controller holds request credits
 until it can send responses: taking a response beat never waits on the request
@@ -364,31 +507,60 @@ compare engine moves on to the next beat. The compare engine sustains one bucket
 every two cycles in bursts, which is the rate of the whole memory port.
 
 The engine expects the two beats of one READ to arrive as beat 0 then beat 1
-with no other beat between them, though idle cycles may separate them. With
-beats of different buckets interleaved, the buffers could fill with beat 0s
-whose beat 1s then never get a credit, and the port would stop for good. The
-testbench asserts the rule on the memory side.
+with no other beat between them, though idle cycles may separate them. The
+response buffer relies on it, since beat 1 fills the pair that the partition's
+last beat 0 took. With beats of different buckets interleaved, the buffers
+could fill with beat 0s whose beat 1s then never get a credit, and the port
+would stop for good. The testbench asserts the rule on the memory side.
 
 
 Counter unit
 ============
 
-Each hit result brings a 32-bit counter index ``c`` to the counter unit, which
-adds one to it in a 16-entry merge table of flops. An entry holds a valid bit,
-the index, a 16-bit count and an 8-bit age. The unit takes one hit per cycle in
-two stages, a lookup and then an add, and the add bypasses the update still
-pending from the cycle before, so two hits on one index in consecutive cycles
-both count. The add and its bypass close in one cycle.
+Each hit result brings a 32-bit counter index ``c`` to the counter unit. The
+result merge passes a hit on only while the unit's two-entry hit queue has room,
+and otherwise leaves the result in its partition queue, so that partition's
+result credit waits. The unit adds one to ``c`` in a 16-entry merge table of
+flops, in which an entry holds a valid bit, the index, a 16-bit count and an
+8-bit age. A hit is looked up in one cycle and added in the next, and the add
+and its bypass close in one cycle.
 
-An entry leaves the table as an ADD request whose operand is its count. This
-happens when its count reaches 0xFFFF, when the table is full and a new index
-arrives (the entry with the greatest age goes, the lowest slot on a tie), when
-its age reaches ``COUNTER_AGE``, and for all entries on a flush. Age is counted
-in ticks of 256 cycles and cleared only when an entry is allocated, so
-``COUNTER_AGE`` = 4 sends any count to memory within about 1,000 cycles. Counter
-``c`` lives in the 64-bit word ``c[2:0]`` of line ``COUNTER_BASE + c[31:3]``.
-After a flush with no hits arriving, the totals in memory equal the hits per
-index.
+The lookup sees the table as the add in progress will leave it. An entry being
+allocated matches with count 1, an entry being incremented shows its new
+count, and an entry that this add saturates no longer matches. Two hits on one
+index in consecutive cycles therefore both count. A lookup waits while an
+eviction executes and in the cycle of an age tick, because both change the
+table late in the cycle.
+
+An entry leaves the table as an ADD request whose operand is its count:
+
+* when its count reaches 0xFFFF,
+* when a new index finds the table full (the entry with the greatest age goes,
+  the lowest slot on a tie),
+* when its age reaches ``COUNTER_AGE``, unless that is 0,
+* when a flush has marked it,
+* and during the MBIST drain, when every entry goes.
+
+A saturated entry stops matching at once and waits for its own eviction, so a
+hit on its index in the meantime allocates a new entry. Evictions other than a
+full table's victim use the add stage in cycles in which no lookup can go, one
+per cycle. Each ADD then passes two registers on its way to the arbiter, and the
+add stage holds while the first of them is still full. Age is counted in ticks of 256 cycles,
+stops at 255 and is cleared only when an entry is allocated, so
+``COUNTER_AGE`` = 4 sends any count to memory within about 1,000 cycles. The
+victim order is kept as one flop for each pair of entries, updated with the
+ages, so a miss needs no age comparison and can follow another miss in the
+next cycle.
+
+A flush write marks the entries that are valid at that moment, and they leave
+one by one. A hit on a marked entry still adds to it until it leaves. Other
+hits allocate entries as usual, and the flush does not cover them. A second
+flush write marks the entries valid then. ``STATUS.flush_busy`` is 1 while an
+entry is marked or an ADD waits in the unit. Counter ``c`` lives in the 64-bit
+word ``c[2:0]`` of line ``COUNTER_BASE + c[31:3]``, and its bank is formed from
+``BANK`` as for a READ, both from the registers' values as the ADD leaves the
+unit. After a flush with
+no hits arriving, the totals in memory equal the hits per index.
 
 
 Reorder window
@@ -396,52 +568,284 @@ Reorder window
 
 The reorder window gives each key a slot when it is accepted, so a result
 write never waits for space. Slot ``s`` is bank ``s[1:0]``, row ``s[8:2]``, and a
-512-bit flag vector marks the slots whose results are written. The top takes at
-most one result per cycle from the four partition result queues (round-robin),
-writes it and sets its flag. The release pointer reads the slot it points at as
-soon as its flag is set, at the earliest in the cycle after the write, and sends
-the result through a short output queue to the result port, one per cycle.
-Consecutive slots lie in different banks, so a write and the release read that
-meet in one bank are always to different rows.
+512-bit flag vector marks the slots whose results are written. The result merge
+takes at most one result per cycle from the four partition result queues
+(round-robin), writes it and sets its flag. The flags of the head slot and of
+the slot after it are looked up a cycle ahead, so the head is read as soon as
+its flag is set. A result written to the head slot is released in the same
+cycle, with its word taken from the write. The word then moves into one of two
+output registers, and ``res_valid`` and ``res_data`` come from the one that a
+read-pointer flop selects, so ``res_ready`` drives only that pointer and the
+valid bits. The slot returns to the key port as the head is read, so up to three
+results can wait between the window and the port. Consecutive slots lie in
+different banks, so a write and the release read that meet in one bank are
+always to different rows.
 
 Results leave in the order keys were accepted. A slow key therefore holds all
 later slots until it finishes, which is what limits the rate of mixed traffic
 (see the rate table in the interface specification).
 
 
+Protocol model checks
+=====================
+
+The message flow and the counter unit's pipeline are model-checked with two
+Murphi models. ``make model`` runs them outside
+CI, and ``make model-mutants`` runs 22 copies with a planted bug each, every
+one of which is reported with the error it must cause.
+
+The message model covers key dispatch, the access engine, the partition request
+queues and the arbiter, a memory controller, response credits and the
+crossbar, the response buffer, the compare engine, the result sender, the
+result merge, the merge table as a count of entries with its ADD queue, and
+in-order release at the result port. A message that a state does not expect
+(a beat for a context with no READ out, a second READ for one tag, a result for
+an empty reorder slot) is an error. The counter model runs the counter unit
+cycle by cycle, with the hit input register, the lookup stage, the add stage,
+the ADD queue, age ticks and flush. Its only bypass is the one of the pending
+update, and it holds a stage only while the ADD queue is full or, for new hits,
+while a flush runs. Both run at the smallest size at which requests
+collide.
+
+.. list-table:: Sizes
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Parameter
+     - Model
+     - Design
+   * - partitions
+     - 2
+     - 4
+   * - contexts per partition
+     - 2
+     - 128
+   * - memory request and response credits
+     - 2 each
+     - 32 each
+   * - response-buffer slots per partition
+     - 2
+     - 64
+   * - request-queue and result credits per partition
+     - 1 each
+     - 4 each
+   * - reorder window
+     - 3 slots
+     - 512 slots
+   * - READs the controller holds
+     - 2
+     - any number
+   * - merge table, message model
+     - 1 entry
+     - 16 entries
+   * - merge table, counter model
+     - 2 entries, 3 indices
+     - 16 entries, any index
+   * - count limit and age limit, counter model
+     - 3 and 2
+     - 0xFFFF and ``COUNTER_AGE``
+   * - ADD queue
+     - 1
+     - 2
+
+.. list-table:: Runs
+   :header-rows: 1
+   :widths: 16 40 16 10 18
+
+   * - Model
+     - Memory controller
+     - States
+     - Time
+     - Result
+   * - messages
+     - returns a request credit when it takes the request
+     - 465,674
+     - 23 s
+     - no error
+   * - messages
+     - holds each READ's request credit until both beats have gone, and
+       returns credits in request order
+     - 2,453,852
+     - 109 s
+     - no error
+   * - messages
+     - may send beats of different READs between the two beats of one
+     - 1,482
+     - under 1 s
+     - deadlock, as expected
+   * - counter
+     - takes the queue's ADD with a credit in any cycle
+     - 61,736
+     - 6 s
+     - no error
+
+.. list-table:: Checks
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Class
+     - Properties
+   * - ownership
+     - Context credits equal free contexts. Each tag has at most one READ out.
+       Request, queue and result credits are conserved, and so are
+       response-buffer slots. Every granted beat has a slot in every
+       partition. No counter index is held by two entries.
+   * - data
+     - Each beat carries its own key's data, and each result goes to its own
+       reorder slot, once. Every hit is counted exactly once, in the table,
+       in the add stage or in an ADD, and after a flush memory holds every
+       hit.
+   * - order
+     - Results leave in key order. Beat 1 of a READ follows its beat 0.
+   * - deadlock
+     - No state is stuck. The engine always drains, and a flush always ends
+       with its ADDs sent.
+
+Rules found
+-----------
+
+The models found these rules, and the design keeps each of them.
+
+1. The compare engine never waits on anything downstream (a request-queue
+   credit, a result credit or the counter unit). It frees both slots of every
+   job, and a traversal that cannot go on parks in its context. A compare
+   engine that waits lets a controller holding request credits deadlock the
+   engine. The first partition RTL broke this rule for hits (run record B1),
+   and now writes a hit's result into the context store instead.
+2. The two beats of a READ are adjacent at the response port, idle cycles
+   allowed. With interleaved beats, two beat 0s fill a partition's two slots,
+   the compare engine needs both beats of a bucket, and no credit for a beat 1
+   is ever granted.
+3. A response credit is granted only while every partition's free slots are
+   strictly greater than the beats in flight to it, granted or in the
+   crossbar. A beat leaves the in-flight count in the same cycle as it leaves
+   the partition's free count. Every beat that enters a partition counts as a
+   slot until its release is reported, and a late release only delays
+   grants.
+4. Each partition has at least two response-buffer slots.
+5. A context credit returns only once the result has left the context.
+6. Reorder slots are allocated before a key reaches a partition (the RTL
+   reserves them at the key port) and released only at the head, so a result
+   write never waits.
+7. The counter unit's lookup sees the table exactly as the add stage leaves it
+   in that cycle. An allocation matches with count 1, an updated entry shows
+   its new count, and an evicted entry neither matches nor holds a count.
+   Without this, two back-to-back hits on a new index lose one, and a flush
+   can evict one entry twice.
+8. Hits reach the counter unit at the top's result intake, which keeps the
+   partition's result credit while the counter unit cannot take a hit. With
+   rule 1 this is free of deadlock even with a credit-holding controller and a
+   full merge table.
+9. The controller may return an ADD's request credit when it takes the ADD.
+
+Each counterexample was written up as a bench scenario in ``tests/cases``
+(files ``protocol_*.txt``). The review table lists the bench runs that cover
+them.
+
+What the models leave out
+-------------------------
+
+The message model leaves out the register port, table updates, restarts, the
+MBIST drain, resets and the pass-through stage. A traversal may make any number
+of READs, since each compare decides freely whether the walk goes on. Pipelines
+are queues of any latency, slot releases reach the top at once, and response
+credits are granted without the RTL's limit to beats owed, which only removes
+grants. The counter model leaves out the hit queue, counter addresses and
+banks, and the MBIST drain's eviction of every entry, and its age ticks may
+come in any cycle.
+
+Decisions
+---------
+
+The models' writer had to decide several things the plan left open. In the
+message model the sequence number stands for the key and its data, the
+crossbar is deeper than the grant rule allows so that a wrong grant shows up at
+the partition, and a hit merges into an entry, needs a new one or is a miss,
+freely. In the counter model a hit that brings its count to the limit leaves
+with its entry in the same add stage, as one ADD of the full count. Evictions
+for a flush, then for age, take the lookup stage ahead of hits, a flush holds
+new hits until the table is empty, and the add and lookup stages hold while the
+ADD queue is full.
+
+The RTL's counter unit keeps rule 7 but differs from these decisions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 41 41
+
+   * - Case
+     - Counter model
+     - RTL
+   * - saturation
+     - The hit that reaches the limit sends the entry's full count and clears
+       the entry in its add stage.
+     - The count stops at 0xFFFF and the entry stops matching. It leaves later
+       as an eviction with operand 0xFFFF, and a hit on its index meanwhile
+       allocates a new entry.
+   * - flush
+     - Holds new hits until every entry has left.
+     - Marks the entries valid at the write and evicts those. Hits go on and
+       may add to a marked entry before it leaves.
+   * - eviction and lookup
+     - Evictions take the lookup stage first, and the lookup sees the evicted
+       entry gone.
+     - Lookups go first and evictions use free cycles. A lookup waits while an
+       eviction executes.
+   * - ADD queue
+     - 1 entry
+     - 2 registers
+   * - age
+     - stops at the limit
+     - stops at 255 and is compared with ``COUNTER_AGE``
+
+With the RTL's saturation two entries can hold one index for a few cycles, but
+only one of them still counts, so the model's rule that no index is held twice
+holds in the RTL for entries that still count. Both keep the totals exact for
+the same reasons. At any time every hit taken is in exactly one place, an
+entry's count, the add stage or an ADD. An entry leaves only through an ADD
+that carries the count it has in that cycle, and no lookup matches it in that
+cycle. A saturated entry is never incremented again, so the 16-bit count never
+wraps. The testbench checks the totals in memory after every flush.
+
+
 Floorplan
 =========
 
-The outline below is an estimate from the cell budget. The floorplan script
-derives it again from the first synthesized netlist, and the derivation is under
-Sizes and margins.
+The outline below comes from the first synthesized netlist (run S1). The
+floorplan script derives it again from each new netlist, and the derivation is
+under Sizes and margins.
 
 ::
 
     west                                                  east
     +---------+----+---------+----+---------+----+---------+
-    | u_part0 |    | u_part1 |    | u_part2 |    | u_part3 |  100 um
+    | u_part0 |    | u_part1 |    | u_part2 |    | u_part3 |  102.1 um
     +---------+----+---------+----+---------+----+---------+
     | dispatch  reorder   cfg, TAP, MBIST,   arbiter,      |
-    | result    window    counter unit       rsp ingress   |   57 um
+    | result    window    counter unit       rsp ingress   |   67.8 um
     | [reorder macros]                                     |
     +------------------------------------------------------+
       key, res pins     cfg, TAP, test pins     mreq, mrsp pins
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 30 35 35
 
    * - Item
-     - Estimate
+     - From run S1
+     - First estimate
    * - partition outline
+     - 140.6 x 102.1 um (core 138.1 x 99.9 um)
      - about 129 x 100 um
    * - channels between partitions
-     - 10 um, with 5 um to the west and east die edges
+     - 9.7 um, with 5.2 um to the west and east die edges
+     - 10 um and 5 um
    * - die
-     - about 557 x 159 um (3.5:1)
+     - 602.0 x 172.0 um (3.5:1)
+     - about 557 x 159 um
    * - top strip along the south edge
-     - about 57 um high, the full die width
+     - 67.8 um high (56.0 um needed), the full die width
+     - about 57 um
 
 The partitions stand in one row along the north edge. The top's logic and its
 four macros fill the strip below them, west to east in the order of the data
@@ -503,8 +907,8 @@ are at most 25% of the cells. The partition has a single clock port, ``clk``. At
 the top, ``clk`` and ``cfg_clk`` each pass a clock multiplexer
 (``lse_clock_mux``) ahead of their trees, which selects ``tck`` when
 ``test_mode`` and ``scan_en`` are both high. Clock gates are ICG cells behind
-``lse_clock_gate``, with their test enable driven in test mode. No port runs on a
-divided clock.
+``lse_clock_gate``, with their test enable driven by ``test_mode`` and ``scan_en``
+together. No port runs on a divided clock.
 
 .. list-table::
    :header-rows: 1
@@ -512,16 +916,21 @@ divided clock.
 
    * - Crossing
      - Method
-   * - ``cfg_req`` into ``clk``
-     - ``lse_sync`` (two flops). Address, write data and write enable are held
-       in ``cfg_clk`` registers for the whole handshake.
+   * - register request into ``clk``
+     - ``cfg_req`` is registered in ``cfg_clk``, and the request level that
+       follows it passes ``lse_sync`` (two flops). Address, write data and write
+       enable are held in ``cfg_clk`` registers for the whole handshake.
    * - acknowledge into ``cfg_clk``
-     - ``lse_sync``. Read data is held in ``clk`` before the acknowledge level
-       rises and stays until the request falls.
+     - ``lse_sync``. Read data is loaded in ``clk`` on the edge at which the
+       acknowledge level rises and stays until the request falls.
    * - MBIST start into ``clk``
-     - ``lse_sync`` on the start level.
-   * - MBIST done and active into ``tck``
-     - ``lse_sync``. The fail bits change only while done is low.
+     - ``lse_sync`` on the start level. The controller acts on its rising
+       edge.
+   * - MBIST done, fail and active into ``tck``
+     - Registered in ``clk``, then ``lse_sync``. The fail map is sampled
+       directly. It changes only at the end of a test, while done is low, and
+       when the start level falls, which clears it with done. The TAP shows
+       it only while the synchronized done is 1.
    * - ``rst_n``, ``cfg_rst_n``
      - ``lse_reset_sync``, each in its domain.
    * - ``trst_n``
@@ -534,33 +943,38 @@ Resets
 Each domain resets from a separate active-low input. No ASAP7 scan flop has an
 asynchronous reset, so in ``clk`` and ``cfg_clk`` the raw reset reaches only a
 synchronizer, and the logic uses synchronous reset from it. The TAP is the
-exception. Its controller, instruction register and data registers are
-asynchronous-reset flops (``DFFASRHQNx1``) cleared directly by ``trst_n``, so the
-TAP resets with ``tck`` stopped and sees the first ``tck`` edge after release.
-These flops are not scanned.
+exception. Its controller, instruction register and data registers are plain
+asynchronous-reset flops, mapped to ``DFFASRHQNx1``, cleared directly by
+``trst_n``, so the TAP resets with ``tck`` stopped and sees the first ``tck``
+edge after release. ``tdo`` comes from a falling-edge flop. These flops are not
+scanned.
 
-``rst_n`` goes through a two-flop synchronizer and then two register stages, one
-at the top and the partition's input register, to all ``clk`` flops of both
-levels. They therefore enter and leave reset on the same clock edge, the fifth
-after the synchronizer's first flop samples the change.
+``rst_n`` goes through a two-flop synchronizer and then one register stage at
+the top, which drives each partition's ``rst_n`` port, the top's own reset and
+the engine reset alike. All ``clk`` flops of both levels therefore enter and
+leave reset on the same clock edge, the fourth counting the edge at which the
+synchronizer's first flop samples the change.
 
 ``rst_n`` alone returns the engine, its configuration and all queues to reset,
 and the credit counts to their reset values. The memory controller shares this
 reset. The pass-through data registers have no reset, but their control field is
 cleared in all stages while ``rst_n`` is low, so no transfer passes during the
 reset. ``CTRL.enable`` resets to 0 and holds key acceptance until software has
-written the table registers and then set it. Dispatch is also held while the
-reciprocal for the reset table size is computed.
+written the table registers and then set it. After every reset the top also
+loads the reset table into the partitions, and ``STATUS.table_busy`` stays 1,
+holding dispatch, until every partition has its reciprocal.
 
 ``cfg_rst_n`` alone resets only the ``cfg_clk`` half of the register port. The
 configuration lives in ``clk`` and survives. ``trst_n`` alone resets the TAP,
 which drops the MBIST start level and so aborts a running MBIST.
 
 The MBIST controller has one more clear, ``eng_clear``, which resets the engine
-like ``rst_n`` (configuration and statistics included) but leaves the
-pass-through stages, the register port handshake and the MBIST controller's
-state alone. What each port does during and after each reset is tabulated in the
-interface specification.
+like ``rst_n`` (configuration, table, statistics and the sequencers' status
+included) but leaves the pass-through stages, the register port handshake and
+the MBIST controller's state alone. It takes the same register stage as
+``rst_n``, each partition registers it once more, and it lasts four cycles.
+The table load that follows every reset follows it too. What each port does
+during and after each reset is tabulated in the interface specification.
 
 
 Modes
@@ -614,11 +1028,12 @@ Scan
 The design has 64 scan chains: 12 in each partition (``scan_in[12p +: 12]`` for
 partition ``p``) and 16 at the top (chains 48 to 63). They are stitched by
 placement after the first global placement, and each chain is within 5% of the
-longest at its level. A partition chain is about 800 flops long at 128
-contexts. A lockup latch sits wherever a chain crosses between clock trees,
-which at the top is between the ``clk`` and ``cfg_clk`` trees. No chain ends on
-a synchronizer's first stage, and the TAP flops are not scanned. In the RTL
-the ``scan_out`` bits are driven 0, and the flow stitches the chains.
+longest at its level. A partition chain is about 880 flops long at 128
+contexts (10,532 flops in run S1). A lockup latch sits wherever a chain crosses
+between clock trees, which at the top is between the ``clk`` and ``cfg_clk``
+trees. No chain ends on a synchronizer's first stage, and the TAP flops are not
+scanned. In the RTL the ``scan_out`` bits are driven 0, and the flow stitches
+the chains.
 
 MBIST
 -----
@@ -637,31 +1052,42 @@ synchronized start level and steps through these states.
    * - State
      - Action
    * - IDLE
-     - Normal operation. Goes to DRAIN while the start level is high.
+     - Normal operation. Goes to DRAIN when the start level rises.
    * - DRAIN
-     - ``key_ready`` is held low, and keys already accepted are dispatched and
-       finish. The controller waits until all context credits, reorder slots
-       and request and response credits are back, and until the merge table
-       is flushed and its ADDs are sent.
+     - ``key_ready`` is held low. Keys already taken, those in the port
+       buffer included, are dispatched and finish. Every merge-table entry is
+       evicted. The controller waits until all context credits, reorder slots
+       and request and response credits are back and the counter unit is
+       empty.
    * - TEST
      - ``mbist_mode`` is set, so the macro multiplexers switch to MBIST. The
-       partition sequencers and the top's sequencer for the reorder window
-       run, and the controller collects their fail bits.
+       partition sequencers and the top's sequencer for the reorder window are
+       started in the third cycle and run their macros at once. Their done
+       bits are sampled only after 15 cycles in this state, by which time each
+       has dropped the done of any earlier run.
    * - CLEAR
-     - ``mbist_mode`` is cleared and ``eng_clear`` resets the engine,
-       configuration included, so the macros return to a clean engine.
+     - ``mbist_mode`` is cleared and ``eng_clear`` resets the engine for four
+       cycles, configuration included, so the macros return to a clean engine.
    * - DONE
-     - Done and fail are held until the start level falls, then IDLE.
+     - Done, fail and the fail map are held until the start level falls, then
+       IDLE. ``key_ready`` stays low until then.
 
-If the start level falls during DRAIN (from ``trst_n`` or the TAP), the drain is
-cancelled and traffic resumes without a clear, since the engine's state is still
-valid and responses may still be on their way. A clear happens only after a
-completed drain, when no READ is outstanding. If the start level falls during
-TEST, the controller goes through CLEAR as at the end, and then to IDLE. ``rst_n``
-aborts a run at any point by resetting everything, ``mbist_mode`` included. The
-controller acts on the start level, so a start still high when ``rst_n`` ends
-begins a new run. The MBIST run is shown passing in simulation of the final
-routed netlist.
+``STATUS.mbist_active`` is 1 in DRAIN, TEST and CLEAR. If the start level falls
+during DRAIN (from ``trst_n`` or the TAP), the drain is cancelled and traffic
+resumes without a clear, since the engine's state is still valid and responses
+may still be on their way. A clear happens only after a completed drain, when
+no READ is outstanding. If the start level falls during TEST, the controller
+goes through CLEAR as at the end and then to IDLE, and never sets done.
+``rst_n`` aborts a run at any point by resetting everything, ``mbist_mode``
+included. A start level that is still high when ``rst_n`` ends is not taken as
+a new start, because that reset has just aborted its run, so software drops
+the level and raises it again. Of the resets only ``trst_n`` clears the start
+level, and Test-Logic-Reset reached through ``tms`` leaves it as it was.
+
+A sequencer takes two cycles for each address of an element, so the partitions
+finish in 6 x 128 x 2 = 1,536 cycles and the reorder window's sequencer
+earlier. The MBIST run is shown passing in simulation of the final routed
+netlist.
 
 
 Power
@@ -671,17 +1097,23 @@ The supply enters from bumps at 50 um pitch for each rail over the whole block.
 Each bump is given to the top's power analysis as several points over its pad
 footprint on the M9 straps, because a single point per bump overstates the drop
 by about two. The top grid is an M8/M9 mesh that reaches down through M7 and M6
-to the partitions' M6 straps and to the top's M1/M2 rails. Its strap pitch
-over the partitions' macro band is set from an IR run at floorplan. Partitions
-have M1/M2 rails and M5/M6 straps, with their supply pins on M6.
+to the partitions' M6 straps and to the top's M1/M2 rails. Partitions have
+M1/M2 rails and M5/M6 straps, with their supply pins on M6.
 
 Static IR drop must stay within 3% per rail at 1.25 times the power of the
 sustained workload, with the pass-through bus toggling every cycle. Drop scales
 with current, so at the workload power the budget is 3% / 1.25 = 2.4%. The drops
 of the two levels add, so we split it as 2.0% at the top and 0.4% inside a
 partition. Each macro counts 2.5 mW, so the 32 macros alone are 80 mW on a
-0.089 mm2 die, about 1 W/mm2. Scan-shift drop is held to the same split and
-measured by a project script.
+0.104 mm2 die, about 0.8 W/mm2. Scan-shift drop is held to the same split and
+is to be measured by a project script.
+
+The strap pitch of the top mesh was set from an IR run of the top grid at
+floorplan. With a VDD and a VSS strap every 5.4 um on M8 and M9 the run gave
+1.26% on VDD and 0.85% on VSS, and with straps every 10.8 um it gave 2.71%, over
+the top's share. That run used an assumed partition power, not the workload's,
+so its figures are estimates. The sign-off IR runs of both levels have not been
+made yet, and the scan-shift script is still to be written.
 
 
 Sizes and margins
@@ -690,7 +1122,9 @@ Sizes and margins
 Cell budget
 -----------
 
-The partition budget, in placed cells at 128 contexts:
+The plan estimated the partition at 24,000 cells and the top at 16,000 cells
+of its own. Its budget per unit, in placed cells at 128 contexts, was the
+original estimate below.
 
 .. list-table::
    :header-rows: 1
@@ -717,22 +1151,51 @@ The partition budget, in placed cells at 128 contexts:
    * - total
      - about 27,800
 
-That is 16% over the estimate of 24,000 cells. The first synthesis counts the
-cells at 128 contexts, and ``NUM_CONTEXTS`` is then set between 64 and 128 to
-come nearest the planned partition size. The context store fits up to 128
-contexts, and more would need twice the macros. The top level is estimated at
-16,000 cells of its own.
+The first synthesis (run S1) counted 26,541 cells at 128 contexts before scan
+and layout, with the count per unit in its run record. The plan's rule would
+then set ``NUM_CONTEXTS`` between 64 and 128 to come nearest the planned
+partition size, which would mean about 80 contexts. We keep 128, because the rate
+of one bucket every two cycles at a 1,000-cycle latency needs 512 traversals in
+flight, and at 80 contexts the workload would fall to about 310 buckets per
+1,000 cycles. The planned size is corrected instead, as below. The placed
+counts come from runs P2 and T2 and include repair buffers chosen against the
+macros' typical-only timing views, so they are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Level
+     - Original estimate
+     - Planned, from runs S1 and T2
+   * - partition, placed cells without taps
+     - 24,000
+     - 29,129
+   * - top's own, placed cells without taps
+     - 16,000
+     - 26,944
+   * - whole block
+     - 112,000
+     - 143,460
+
+The partition's placed count holds 2,948 repair buffers and inverters and 450
+tie cells. The clock tree adds about 1,960 hold buffers (run P3), close to the
+2,000 budgeted. Of the top's count, 8,917 are repair buffers on the long wires
+of the die. The context store fits up to 128 contexts, and more would need
+twice the macros.
 
 Partition outline
 -----------------
 
-The budget holds about 9,500 flops and 18,300 logic cells. At 0.36 um2 per scan
-flop and 0.095 um2 per logic cell that is 3,420 + 1,740 = about 5,200 um2. The
-seven macros add 3 x 281 + 4 x 234 = 1,780 um2. At 54% utilization (cells and
-macros over the core, at floorplan, with scan flops in) the core is
-6,980 / 0.54 = about 12,900 um2, which we lay out as about 129 um wide by 100 um
-high. The height takes the macro row (33.6 um), the pass-through band (about
-12 um) and the logic below.
+The plan's first estimate took 0.36 um2 per scan flop and 0.095 um2 per logic
+cell, about 5,200 um2 of cells, and gave a partition of about 129 x 100 um. From
+the synthesized netlist of run S1 the cells come to 5,669 um2 with every flop
+counted as a scan flop, and the seven macros add 3 x 281 + 4 x 234 = 1,779 um2.
+At 54% utilization (cells and macros over the core, at floorplan, with scan
+flops in) the core is 7,448 / 0.54 = 13,792 um2. Keeping the height that the
+die gives the partitions, the core is 370 rows by 2,557 sites, 138.1 x 99.9 um,
+and the partition with its margins is 140.6 x 102.1 um. The height takes the
+macro row (33.6 um), the pass-through band (about 12 um) and the logic below.
 
 The macro pin channel follows from the pin count. Two facing macros have about
 290 signal pins (64 read data, 64 write data, two 7-bit addresses and four
@@ -750,74 +1213,98 @@ the request ports of three partitions (46 each), the result port of ``u_part3``
 (107), the table configuration broadcast (78) and about 60 scan and control
 wires, about 820 signals. We size the strip for 930, which leaves room for
 repeater and closure changes. At 60% of the M4 and M6 tracks (21.9 per um) that
-needs 930 / 21.9 = about 43 um free of macros along the whole strip. At the west
-end the reorder macros lie along the south edge, 8.4 um high, with about 5 um of
-halo and pin channel, which makes the strip about 57 um.
+needs 930 / 21.9 = 42.5 um free of macros along the whole strip. At the west
+end the reorder macros lie along the south edge, 8.4 um deep, and with their
+halos and the core margin the strip needs 56.0 um.
 
-Four partitions with three 10 um channels and 5 um at each end make
-4 x 129.3 + 30 + 10 = about 557 um. A 3.5:1 die is then 557 / 3.5 = about 159 um
-high, which holds the 100 um partitions, the 57 um strip and 2 um of margin.
+Four partitions with three 9.7 um channels and 5.2 um at each end make
+4 x 140.6 + 3 x 9.7 + 2 x 5.2 = 601.9 um, which the track steps bring to
+602.0 um. A 3.5:1 die is then 602.0 / 3.5 = 172.0 um high. Under the
+partitions and their 2 um margin that leaves a strip of 67.8 um on the
+placement grid, 11.8 um more than its wiring needs.
 
 Rate and lifetime
 -----------------
 
 The memory port carries one bucket every two cycles, and a key that hits in its
 first bucket makes two reads, so the full rate is one key every four cycles. A
-key holds its reorder slot from acceptance until its result leaves, that is two
-memory latencies plus E, the engine's own cycles. At a 1,000-cycle latency
-(request leaving to first beat back) that is 2,000 + E cycles. 512 slots at one
-key every four cycles cover 2,048 cycles, so E must stay within 48. The
-contexts (4 x 128) give about the same bound, since a context lives almost as
-long as its slot. We share the 48 cycles as follows.
+key holds its reorder slot from acceptance until its result is read out of the
+window, that is two memory latencies plus E, the engine's own cycles. At a
+1,000-cycle latency (request leaving to first beat back) that is 2,000 + E
+cycles. 512 slots at one key every four cycles cover 2,048 cycles, so E must
+stay within 48. The contexts (4 x 128) give about the same bound, since a
+context is freed only shortly before its slot. The table shares the 48 cycles
+and gives what the RTL takes for a key alone.
 
 .. list-table::
    :header-rows: 1
-   :widths: 70 30
+   :widths: 60 20 20
 
    * - Part of a two-read key
-     - Cycles
-   * - key accepted to the first READ leaving the port
+     - Budget
+     - RTL
+   * - key taken to the bucket READ leaving the port
      - 20
+     - 12
    * - bucket beat 0 to beat 1
+     - 1
      - 1
    * - last bucket beat to the record READ leaving (latency table)
      - 12
+     - 10
    * - record beat 0 to beat 1
+     - 1
      - 1
    * - last record beat to the result on ``res_data``
      - 14
+     - 10
    * - total
      - 48
+     - 34
 
-Stages that timing closure adds anywhere in this sum come out of the same 48.
-The sustained workload for throughput and power is therefore two-read
-traversals at a 1,000-cycle latency, where the goal is at least 500 buckets per
-1,000 cycles. Fewer contexts cover a shorter round trip, about
-8 x ``NUM_CONTEXTS`` - 24 cycles (1,000 at 128, 488 at 64), and the documents
-then state the round trip covered.
+The last part is eight cycles to the reorder write and two more to the output
+register, since a result written to the head slot is released in the cycle it
+is written. The testbench reads 34 as ``engine_cycles_per_key``. The sustained
+workload for throughput and power is two-read traversals at a 1,000-cycle
+latency, and there the response port is busy in every cycle, so 500 buckets
+per 1,000 cycles is the ceiling, and the workload reaches it
+(``buckets_per_kcycle`` = 500). The spare cycles are mostly taken by waits in
+the controller's queue, and a slot lives 2,047 cycles on average in the
+sustained part of the run (run record B2). With the controller's latency
+raised, the figure stays at 500 up to a latency of 1,003 cycles and reads 499 at
+1,004, so three cycles of margin remain. Stages that timing closure adds to the
+per-key path lengthen every slot's life and come out of this margin.
+
+Fewer contexts cover a shorter round trip, about 8 x ``NUM_CONTEXTS`` - 17
+cycles by the count above (1,007 at 128, 495 at 64) before the controller's
+queueing, and the documents then state the round trip covered.
 
 Credits and buffers
 -------------------
 
-The response port carries one beat per cycle at full rate. 32 response credits
-cover a credit loop of 32 cycles, which leaves the controller 26 cycles from a
-credit pulse to the beat at our port after the six on our side. A partition's
-64 buffer slots (the depth of its 64x64 macros) hold the 32 beats that can be
-granted to it and up to 3 beats in the crossbar, and still leave 28 beats of
-compare backlog before the grant rule, which needs one slot more than it
-counts, slows the port.
+The response port carries one beat per cycle at full rate. A response credit
+counts as outstanding from the cycle it is granted until its beat reaches the
+port register, which is three cycles plus the controller's time from the
+credit pulse to the beat on the port. 32 credits at one beat per cycle
+therefore leave the controller 29 cycles. The grant rule needs each partition's
+free slots to exceed the 32 credits outstanding, so a partition can hold up to
+31 beats between the port register and the report of their release before it
+slows the port. Without a backlog a beat holds its slot for about seven cycles,
+so about 24 beats of compare backlog fit before that happens.
 
 The request port carries at most 0.5 READs per cycle plus up to one ADD per hit
 key, 0.75 requests per cycle in all. 32 request credits cover a loop of about
-42 cycles at that rate. Four credits toward a top request queue cover a loop of
-eight cycles at one READ every two cycles, the whole port's rate, which one
-partition can reach in bursts. A partition sends at most one result every four
-cycles on average, and four result credits are ample for its bursts.
+42 cycles at that rate, and three of them are on our side, so the controller
+has 39 cycles to return a credit. Four credits toward a top request queue cover
+a loop of eight cycles at one READ every two cycles, the whole port's rate,
+which one partition can reach in bursts. Without contention that loop is six
+cycles. A partition sends at most one result every four cycles on average, and
+four result credits are ample for its bursts.
 
 Latency
 -------
 
 At most 14 cycles are allowed from a response beat at the port to the
 dependent request leaving it, without contention. The table under Pipeline and
-latency counts 12, with the context store read that brings the signature, so
-two cycles are left for stages that closure adds.
+latency counts 10, on the bucket path and on the restart path, so four cycles
+are left for stages that closure adds.
