@@ -9,7 +9,8 @@ failing case. Each finding was fixed in the specification, and no requirement
 was eased. R1 to R11 come from the first review and S1 to S6 from a second
 review of the revised specification. M1 to M3 are the findings of the protocol
 models (specification, Protocol model checks) that were not already in the
-table, each with the counterexample the model gave.
+table, each with the counterexample the model gave. L1 was found by reading the
+TAP against IEEE 1149.1 after the RTL was written.
 
 The last two columns give the test or run that covers each finding and its
 result. Testbench runs are named by their ``test`` plusarg, and their results
@@ -257,3 +258,14 @@ the run table. "Planned" means the run is defined but has not been made yet.
        flush under traffic. Every run checks the counter totals after a flush.
      - pass. 61,736 states without error, and the lookup without the bypass
        is reported.
+   * - L1
+     - A TAP reset through ``tms`` (five ``tck`` cycles with ``tms`` high)
+       reached Test-Logic-Reset but left the MBIST start level high, so on a
+       board without ``trst_n`` a start left high kept the engine held in
+       MBIST.
+     - medium
+     - Test-Logic-Reset clears the MBIST_CTRL start level, whichever way it is
+       reached.
+     - planned: a bench case that starts MBIST, resets the TAP through
+       ``tms`` and checks that the engine takes keys again.
+     - not run yet

@@ -202,9 +202,9 @@ crosses between clock trees, so the chains need no special ordering outside.
 
 MBIST runs March C- on all 32 macros at 900 MHz. It is started and read back
 through the TAP (IR 4 bits, MBIST_CTRL and MBIST_STATUS), and its sequence and
-status bits are in the interface specification. Of the resets only ``trst_n``
-clears the MBIST start level, and a TAP reset through ``tms`` leaves it as it
-was, so the chip should assert ``trst_n`` at power-up as above. The TAP's
+status bits are in the interface specification. Test-Logic-Reset, through
+``trst_n`` or through ``tms``, clears the MBIST start level and so aborts a
+running test. The TAP's
 ``tdo`` has no output enable and is 0 outside Shift-IR and Shift-DR, so the
 chip's TAP chain provides the high-impedance state if it needs one.
 

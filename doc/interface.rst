@@ -524,9 +524,8 @@ Its flops are not scanned. The instruction register is 4 bits, resets to
 IDCODE, and loads 4'b0101 in Capture-IR. All registers shift least
 significant bit first. ``tdo`` comes from a flop on the falling edge of ``tck``
 and is 0 outside Shift-IR and Shift-DR, since the block has no output enable.
-The MBIST start level is cleared only by ``trst_n`` (or by an Update-DR of
-MBIST_CTRL with 0), so Test-Logic-Reset reached through ``tms`` leaves it as it
-was.
+The MBIST start level is cleared in Test-Logic-Reset, reached through
+``trst_n`` or through ``tms``, and by an Update-DR of MBIST_CTRL with 0.
 
 .. list-table::
    :header-rows: 1
@@ -587,8 +586,8 @@ MBIST at the TAP
 ----------------
 
 1. Reset the TAP with ``trst_n`` or five ``tck`` cycles with ``tms`` high, and
-   go to Run-Test/Idle. A DR scan now reads the IDCODE. After a reset through
-   ``tms`` alone the start level is as it was, and it must be 0 here.
+   go to Run-Test/Idle. A DR scan now reads the IDCODE, and the start level is
+   0.
 2. Shift 4'b1000 (MBIST_CTRL) into the instruction register.
 3. Shift a 1 into the data register. Update-DR raises the start level, and the
    controller starts on its rising edge.

@@ -1081,8 +1081,9 @@ goes through CLEAR as at the end and then to IDLE, and never sets done.
 ``rst_n`` aborts a run at any point by resetting everything, ``mbist_mode``
 included. A start level that is still high when ``rst_n`` ends is not taken as
 a new start, because that reset has just aborted its run, so software drops
-the level and raises it again. Of the resets only ``trst_n`` clears the start
-level, and Test-Logic-Reset reached through ``tms`` leaves it as it was.
+the level and raises it again. Test-Logic-Reset clears the start level,
+whether ``trst_n`` or ``tms`` leads there, as IEEE 1149.1 expects of a reset
+that returns the block to normal operation.
 
 A sequencer takes two cycles for each address of an element, so the partitions
 finish in 6 x 128 x 2 = 1,536 cycles and the reorder window's sequencer

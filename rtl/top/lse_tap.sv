@@ -142,6 +142,8 @@ module lse_tap
       start_q <= 1'b0;
     end else begin
       case (state)
+        TEST_LOGIC_RESET:
+          start_q <= 1'b0;
         CAPTURE_DR: begin
           if (select_idcode)
             dr <= {4'b0, IDCODE_VALUE};
