@@ -92,7 +92,8 @@
       "+test=mbist",
       "+test=backpressure",
       "+test=table",
-      "+test=random +seed=7"
+      "+test=random +seed=7",
+      "+test=protocol"
     ]
   },
   "spec": "doc/interface.rst",

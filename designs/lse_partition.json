@@ -71,7 +71,8 @@
       "+test=mbist",
       "+test=backpressure",
       "+test=table",
-      "+test=random +seed=7"
+      "+test=random +seed=7",
+      "+test=protocol"
     ]
   },
   "spec": "doc/interface.rst",
