@@ -206,10 +206,23 @@ module lse_partition
     .rdata         (store_rdata)
   );
 
+`ifndef SYNTHESIS
+  // Registers power up random, and so does the reset stage ahead of this
+  // block, so the checks wait until a reset has been seen.
+  /* verilator lint_off PROCASSINIT */
+  logic reset_seen = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    if (!engine_rst_n)
+      reset_seen <= 1'b1;
+  end
+
   // The compare engine writes a result word only in a cycle with no key in the
   // intake register, and the result sender reads only when no job needs the port.
-  store_write_single: assert property (@(posedge clk) disable iff (engine_rst_n !== 1'b1) !(key_wen && word_wen));
-  store_read_single: assert property (@(posedge clk) disable iff (engine_rst_n !== 1'b1) !(store_ren && word_ren));
+  store_write_single: assert property (@(posedge clk) disable iff (engine_rst_n !== 1'b1 || !reset_seen) !(key_wen && word_wen));
+  store_read_single: assert property (@(posedge clk) disable iff (engine_rst_n !== 1'b1 || !reset_seen) !(store_ren && word_ren));
+`endif
 
   // context state
   logic                    update_valid;

@@ -399,7 +399,20 @@ module lse_compare_engine
     end
   end
 
-  hold_no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(hit_enter && hold_shifted[1]));
+`ifndef SYNTHESIS
+  // Registers power up random, and so does the reset stage ahead of this
+  // block, so the checks wait until a reset has been seen.
+  /* verilator lint_off PROCASSINIT */
+  logic reset_seen = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
+  hold_no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !(hit_enter && hold_shifted[1]));
+`endif
 
   assign word_wen = hold_drain;
   assign word_waddr = hold_first[ENTRY_BITS-1 -: CTX_BITS];

@@ -159,8 +159,21 @@ module lse_context_state
     end
   end
 
+`ifndef SYNTHESIS
+  // Registers power up random, and so does the reset stage ahead of this
+  // block, so the checks wait until a reset has been seen.
+  /* verilator lint_off PROCASSINIT */
+  logic reset_seen = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
   // The compare engine holds off a job whose update would meet a first-bucket write.
-  write_port_single: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(first_valid && update_valid));
+  write_port_single: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !(first_valid && update_valid));
+`endif
 
   assign walk_hop = walk_read[HOP_BITS-1:0];
   assign walk_tried = walk_read[HOP_BITS +: 7];

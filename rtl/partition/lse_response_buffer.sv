@@ -185,8 +185,21 @@ module lse_response_buffer
     head_ctx <= pair_ctx[waiting_pair];
   end
 
+`ifndef SYNTHESIS
+  // Registers power up random, and so does the reset stage ahead of this
+  // block, so the checks wait until a reset has been seen.
+  /* verilator lint_off PROCASSINIT */
+  logic reset_seen = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
   // The top's response credits leave a free pair for every beat 0.
-  pair_available: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(in_valid && !in_beat && !free_any));
+  pair_available: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !(in_valid && !in_beat && !free_any));
+`endif
 
   // A job started on beat 0 goes on in the next cycle only if beat 1 is there
   // then, and finds its pair as the last one taken. A pair whose beat 1 comes

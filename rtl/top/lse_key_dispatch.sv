@@ -179,8 +179,21 @@ module lse_key_dispatch
   assign head_valid = buffered[read_ptr];
   assign head_key = entry[read_ptr];
 
+`ifndef SYNTHESIS
+  // Registers power up random, and so does the reset stage ahead of this
+  // block, so the checks wait until a reset has been seen.
+  /* verilator lint_off PROCASSINIT */
+  logic reset_seen = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
   // A key is written only into a free entry.
-  no_overwrite: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(push && buffered[write_ptr]));
+  no_overwrite: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !(push && buffered[write_ptr]));
+`endif
 
   // dispatch credit state one cycle ahead
   assign accept = head_valid && ready_q;

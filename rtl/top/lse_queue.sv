@@ -58,9 +58,22 @@ module lse_queue #(
     assign entry[i] = entry_data;
   end
 
+`ifndef SYNTHESIS
+  // Registers power up random, and so does the reset stage ahead of this
+  // block, so the checks wait until a reset has been seen.
+  /* verilator lint_off PROCASSINIT */
+  logic reset_seen = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
   // The writer keeps to its credits and the reader pops only a valid head.
-  no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(push && full && !pop));
-  no_underflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(pop && !not_empty));
+  no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !(push && full && !pop));
+  no_underflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !(pop && !not_empty));
+`endif
 
   assign not_empty = count != '0;
   assign full = count == (PTR_BITS+1)'(DEPTH);

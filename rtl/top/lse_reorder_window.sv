@@ -136,8 +136,21 @@ module lse_reorder_window
     end
   end
 
+`ifndef SYNTHESIS
+  // Registers power up random, and so does the reset stage ahead of this
+  // block, so the checks wait until a reset has been seen.
+  /* verilator lint_off PROCASSINIT */
+  logic reset_seen = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
   // Each slot gets one result per key.
-  single_result: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(result_valid && filled[result_seq]));
+  single_result: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !(result_valid && filled[result_seq]));
+`endif
 
   always_ff @(posedge clk) begin
     if (issue) begin

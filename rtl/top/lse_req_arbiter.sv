@@ -147,8 +147,21 @@ module lse_req_arbiter
       credit_out <= grant[NUM_PARTS-1:0];
   end
 
+`ifndef SYNTHESIS
+  // Registers power up random, and so does the reset stage ahead of this
+  // block, so the checks wait until a reset has been seen.
+  /* verilator lint_off PROCASSINIT */
+  logic reset_seen = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
   // The controller returns no more request credits than it was given.
-  credits_returned: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(credit_in && credit == CREDIT_FULL));
+  credits_returned: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !(credit_in && credit == CREDIT_FULL));
+`endif
 
   assign preq_credit = credit_out;
   assign add_grant = grant[NUM_PARTS];

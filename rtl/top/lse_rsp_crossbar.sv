@@ -133,8 +133,21 @@ module lse_rsp_crossbar
     end
   end
 
+`ifndef SYNTHESIS
+  // Registers power up random, and so does the reset stage ahead of this
+  // block, so the checks wait until a reset has been seen.
+  /* verilator lint_off PROCASSINIT */
+  logic reset_seen = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
   // The controller sends a beat only with a response credit.
-  beat_with_credit: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(port_valid && outstanding == '0));
+  beat_with_credit: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !(port_valid && outstanding == '0));
+`endif
 
   assign mrsp_credit = credit_q;
   assign idle = outstanding == '0 && owed == '0 && !port_valid && prsp_valid == '0 && &free_full;
