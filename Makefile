@@ -26,6 +26,13 @@ help:
 	@echo "make early-lse_partition / early-chibaite_lse   sign-off's early checks on the placed DEF"
 	@echo "make check-floorplan-lse_partition / check-floorplan-chibaite_lse   floorplan and scan targets"
 	@echo "make model           protocol model checks (outside CI)"
+	@echo "make cts-, groute-, route-, final-, gds-LEVEL   layout stages of lse_partition or chibaite_lse"
+	@echo "make handoff-lse_partition   routed partition's GDS, LEF, Liberty (SS, TT, FF), netlist, SPEF and SDC"
+	@echo "make modes-LEVEL STAGE=final   timing of a stage in every mode"
+	@echo "make layout          both levels to GDS"
+	@echo "make signoff-LEVEL   the sign-off command's whole run on one level (20 minutes or more)"
+	@echo "make slack-LEVEL     its slack and electrical checks alone, between layouts"
+	@echo "make signoff         both levels to GDS, then the whole run on each, partition first"
 
 # Testbench and mutants through the sign-off command
 .PHONY: bench bench-lse_partition mutants
@@ -67,3 +74,24 @@ early-chibaite_lse-synth: $(SYNTH_CHIP)/chibaite_lse.v
 .PHONY: ci
 ci:
 	scripts/ci_checks.sh
+
+# Layout of both levels, and the sign-off runs
+# A whole run takes up to about 36 GB, so the levels run one after the other.
+.PHONY: layout signoff signoff-lse_partition signoff-chibaite_lse slack-lse_partition slack-chibaite_lse
+layout: handoff-lse_partition gds-chibaite_lse
+
+signoff-lse_partition: handoff-lse_partition
+	$(SIGNOFF) run signoff/lse_partition.toml --out $(SIGNOFF_OUT)/lse_partition.full
+
+signoff-chibaite_lse: gds-chibaite_lse
+	$(SIGNOFF) run signoff/chibaite_lse.toml --out $(SIGNOFF_OUT)/chibaite_lse.full
+
+slack-lse_partition: gds-lse_partition
+	$(SIGNOFF) run signoff/lse_partition.toml --only slack,electrical --out $(SIGNOFF_OUT)/lse_partition.slack
+
+slack-chibaite_lse: gds-chibaite_lse
+	$(SIGNOFF) run signoff/chibaite_lse.toml --only slack,electrical --out $(SIGNOFF_OUT)/chibaite_lse.slack
+
+signoff: layout
+	$(MAKE) signoff-lse_partition
+	$(MAKE) signoff-chibaite_lse

@@ -41,7 +41,7 @@ $(SYNTH_PARTITION)/lse_partition.v: $(SYNTH_PARTITION)/inputs.sha256
 CHIP_RTL = $(PARTITION_RTL) $(sort $(wildcard rtl/top/*.sv)) rtl/chibaite_lse.sv
 CHIP_SDC = $(wildcard constraints/chibaite_lse/*.sdc)
 SYNTH_CHIP = $(BUILD_ROOT)/synth/chibaite_lse
-PARTITION_VIEWS ?= $(BUILD_ROOT)/lse_partition/views
+PARTITION_VIEWS ?= $(BUILD_ROOT)/lse_partition/handoff
 PARTITION_SLOW_VIEW = $(PARTITION_VIEWS)/lse_partition_SS.lib
 
 .PHONY: synth-chibaite_lse
@@ -88,8 +88,81 @@ $(LAYOUT_PARTITION)/cts.odb: $(LAYOUT_PARTITION)/cts.sha256
 	DESIGN=lse_partition CORNERS="SS FF" $(ROUTER) flow/lib/cts.tcl > $(@D)/cts.log 2>&1 \
 	  || { tail -20 $(@D)/cts.log; exit 1; }
 
-# Views for the top: abstract and one timing view a corner, from the placed
-# design with its clock tree
+# Global route with repair on its parasitics, then detailed routing
+.PHONY: groute-lse_partition route-lse_partition final-lse_partition gds-lse_partition handoff-lse_partition
+groute-lse_partition: $(LAYOUT_PARTITION)/groute.odb
+route-lse_partition: $(LAYOUT_PARTITION)/route.odb
+final-lse_partition: $(LAYOUT_PARTITION)/final.odb
+gds-lse_partition: $(LAYOUT_PARTITION)/final.gds
+
+$(LAYOUT_PARTITION)/groute.sha256: $(LAYOUT_PARTITION)/cts.odb flow/lib/groute.tcl $(PARTITION_FLOW) FORCE
+	$(hash_inputs)
+
+$(LAYOUT_PARTITION)/groute.odb: $(LAYOUT_PARTITION)/groute.sha256
+	rm -f $@
+	DESIGN=lse_partition CORNERS="SS FF" $(ROUTER) flow/lib/groute.tcl > $(@D)/groute.log 2>&1 \
+	  || { tail -20 $(@D)/groute.log; exit 1; }
+
+$(LAYOUT_PARTITION)/route.sha256: $(LAYOUT_PARTITION)/groute.odb flow/lib/route.tcl $(PARTITION_FLOW) FORCE
+	$(hash_inputs)
+
+$(LAYOUT_PARTITION)/route.odb: $(LAYOUT_PARTITION)/route.sha256
+	rm -f $@
+	DESIGN=lse_partition $(ROUTER) flow/lib/route.tcl > $(@D)/route.log 2>&1 \
+	  || { tail -20 $(@D)/route.log; exit 1; }
+
+# Fillers, the final database and DEF, extraction and timing at both corners
+$(LAYOUT_PARTITION)/final.sha256: $(LAYOUT_PARTITION)/route.odb flow/lib/final.tcl $(PARTITION_FLOW) FORCE
+	$(hash_inputs)
+
+$(LAYOUT_PARTITION)/final.odb: $(LAYOUT_PARTITION)/final.sha256
+	rm -f $@
+	DESIGN=lse_partition CORNERS="SS FF" $(ROUTER) flow/lib/final.tcl > $(@D)/final.log 2>&1 \
+	  || { tail -20 $(@D)/final.log; exit 1; }
+
+$(LAYOUT_PARTITION)/final.def $(LAYOUT_PARTITION)/final.spef: $(LAYOUT_PARTITION)/final.odb
+	@test -f $@
+
+# GDS from the final DEF and the kit's cells; the register files ship
+# without a layout and stay empty cells.
+KIT_LYT = $(PLATFORM_DIR)/KLayout/asap7.lyt
+KIT_TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+KIT_CELL_LEFS = $(foreach vt,$(VT_FLAVOURS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+KIT_CELL_GDS = $(foreach vt,$(VT_FLAVOURS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+MACROS_WITHOUT_LAYOUT = fakeregfile_.*
+STREAM = klayout -zz -r flow/lib/stream_gds.py -rd lyt=$(KIT_LYT) -rd allow_empty="$(MACROS_WITHOUT_LAYOUT)"
+
+$(LAYOUT_PARTITION)/gds.sha256: $(LAYOUT_PARTITION)/final.def flow/lib/stream_gds.py FORCE
+	$(hash_inputs)
+
+$(LAYOUT_PARTITION)/final.gds: $(LAYOUT_PARTITION)/gds.sha256
+	rm -f $@
+	$(STREAM) -rd design=lse_partition -rd def_file=$(LAYOUT_PARTITION)/final.def \
+	  -rd lefs="$(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef" \
+	  -rd gds_files="$(KIT_CELL_GDS)" -rd out=$@ > $(@D)/gds.log 2>&1 \
+	  || { tail -20 $(@D)/gds.log; exit 1; }
+
+# Hand-off of the routed partition: abstract, one timing view a corner, each
+# written in a session of its own from the views' constraints, and the
+# netlist, parasitics and functional constraints
+PARTITION_HANDOFF = $(LAYOUT_PARTITION)/handoff
+handoff-lse_partition: $(foreach corner,SS TT FF,$(PARTITION_HANDOFF)/lse_partition_$(corner).lib) $(LAYOUT_PARTITION)/final.gds
+
+$(PARTITION_HANDOFF)/inputs.sha256: $(LAYOUT_PARTITION)/final.odb $(LAYOUT_PARTITION)/final.spef flow/lib/views.tcl \
+    constraints/lse_partition/views.sdc constraints/lse_partition/clocks.sdc constraints/lse_partition/func.sdc \
+    constraints/lse_partition/ports.sdc FORCE
+	$(hash_inputs)
+
+$(PARTITION_HANDOFF)/lse_partition_%.lib: $(PARTITION_HANDOFF)/inputs.sha256
+	DESIGN=lse_partition VIEW_STAGE=final VIEWS_DIR=$(@D) CORNERS=$* $(ROUTER) flow/lib/views.tcl > $(@D)/views_$*.log 2>&1 \
+	  || { tail -20 $(@D)/views_$*.log; exit 1; }
+
+# The slow corner's session writes the rest of the hand-off.
+$(PARTITION_HANDOFF)/lse_partition.lef: $(PARTITION_HANDOFF)/lse_partition_SS.lib
+	@test -f $@
+
+# Views from the placed partition with its clock tree, for a top that starts
+# before the partition is routed (PARTITION_VIEWS=$(LAYOUT_PARTITION)/views)
 .PHONY: views-lse_partition
 views-lse_partition: $(foreach corner,SS TT FF,$(LAYOUT_PARTITION)/views/lse_partition_$(corner).lib)
 
@@ -98,7 +171,6 @@ $(LAYOUT_PARTITION)/views/lse_partition_%.lib: $(LAYOUT_PARTITION)/cts.odb flow/
 	DESIGN=lse_partition VIEW_STAGE=cts CORNERS=$* $(ROUTER) flow/lib/views.tcl > $(@D)/views_$*.log 2>&1 \
 	  || { tail -20 $(@D)/views_$*.log; exit 1; }
 
-# The slow corner's session writes the abstract too.
 $(LAYOUT_PARTITION)/views/lse_partition.lef: $(LAYOUT_PARTITION)/views/lse_partition_SS.lib
 	@test -f $@
 
@@ -120,12 +192,16 @@ $(EQUIV_PARTITION)/proved: $(EQUIV_PARTITION)/place.v $(SYNTH_PARTITION)/lse_par
 	$(EQUIVALENCE) lse_partition $(EQUIV_PARTITION)/proof $< $(SYNTH_PARTITION)/stages clk $(PARTITION_RTL)
 	touch $@
 
-# Timing of the placed partition in each sign-off mode
+# Timing of a saved stage of the partition in each sign-off mode; STAGE is
+# place, cts, groute or final (extracted, at both corners)
 MODES = func shift capture mbist
+STAGE ?= place
+MODES_CORNERS = $(if $(filter final,$(STAGE)),SS FF,SS)
 .PHONY: modes-lse_partition
-modes-lse_partition: $(LAYOUT_PARTITION)/place.odb
+modes-lse_partition: $(LAYOUT_PARTITION)/$(STAGE).odb
 	@for mode in $(MODES); do \
-	  DESIGN=lse_partition REPORT_STAGE=place MODE=$$mode $(ROUTER) flow/lib/modes.tcl > $(LAYOUT_PARTITION)/reports/place_$$mode.log 2>&1 \
-	    || { tail -20 $(LAYOUT_PARTITION)/reports/place_$$mode.log; exit 1; }; \
-	  grep "^place $$mode:" $(LAYOUT_PARTITION)/reports/place_$$mode.log; \
+	  DESIGN=lse_partition REPORT_STAGE=$(STAGE) MODE=$$mode CORNERS="$(MODES_CORNERS)" $(ROUTER) flow/lib/modes.tcl \
+	    > $(LAYOUT_PARTITION)/reports/$(STAGE)_$$mode.log 2>&1 \
+	    || { tail -20 $(LAYOUT_PARTITION)/reports/$(STAGE)_$$mode.log; exit 1; }; \
+	  grep "^$(STAGE) $$mode:" $(LAYOUT_PARTITION)/reports/$(STAGE)_$$mode.log; \
 	done

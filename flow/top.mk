@@ -33,6 +33,61 @@ $(LAYOUT_TOP)/place.odb: $(LAYOUT_TOP)/place.sha256
 	DESIGN=chibaite_lse $(ROUTER) flow/lib/place.tcl > $(@D)/place.log 2>&1 \
 	  || { tail -20 $(@D)/place.log; exit 1; }
 
+# Clock trees balanced against the partitions' insertion delay, then the
+# same stages as the partition's
+.PHONY: cts-chibaite_lse groute-chibaite_lse route-chibaite_lse final-chibaite_lse gds-chibaite_lse
+cts-chibaite_lse: $(LAYOUT_TOP)/cts.odb
+groute-chibaite_lse: $(LAYOUT_TOP)/groute.odb
+route-chibaite_lse: $(LAYOUT_TOP)/route.odb
+final-chibaite_lse: $(LAYOUT_TOP)/final.odb
+gds-chibaite_lse: $(LAYOUT_TOP)/final.gds
+
+$(LAYOUT_TOP)/cts.sha256: $(LAYOUT_TOP)/place.odb $(PARTITION_LIBS) flow/lib/cts.tcl $(TOP_FLOW) FORCE
+	$(hash_inputs)
+
+$(LAYOUT_TOP)/cts.odb: $(LAYOUT_TOP)/cts.sha256
+	rm -f $@
+	DESIGN=chibaite_lse CORNERS="SS FF" $(ROUTER) flow/lib/cts.tcl > $(@D)/cts.log 2>&1 \
+	  || { tail -20 $(@D)/cts.log; exit 1; }
+
+$(LAYOUT_TOP)/groute.sha256: $(LAYOUT_TOP)/cts.odb flow/lib/groute.tcl $(TOP_FLOW) FORCE
+	$(hash_inputs)
+
+$(LAYOUT_TOP)/groute.odb: $(LAYOUT_TOP)/groute.sha256
+	rm -f $@
+	DESIGN=chibaite_lse CORNERS="SS FF" $(ROUTER) flow/lib/groute.tcl > $(@D)/groute.log 2>&1 \
+	  || { tail -20 $(@D)/groute.log; exit 1; }
+
+$(LAYOUT_TOP)/route.sha256: $(LAYOUT_TOP)/groute.odb flow/lib/route.tcl $(TOP_FLOW) FORCE
+	$(hash_inputs)
+
+$(LAYOUT_TOP)/route.odb: $(LAYOUT_TOP)/route.sha256
+	rm -f $@
+	DESIGN=chibaite_lse $(ROUTER) flow/lib/route.tcl > $(@D)/route.log 2>&1 \
+	  || { tail -20 $(@D)/route.log; exit 1; }
+
+$(LAYOUT_TOP)/final.sha256: $(LAYOUT_TOP)/route.odb flow/lib/final.tcl $(TOP_FLOW) FORCE
+	$(hash_inputs)
+
+$(LAYOUT_TOP)/final.odb: $(LAYOUT_TOP)/final.sha256
+	rm -f $@
+	DESIGN=chibaite_lse CORNERS="SS FF" $(ROUTER) flow/lib/final.tcl > $(@D)/final.log 2>&1 \
+	  || { tail -20 $(@D)/final.log; exit 1; }
+
+$(LAYOUT_TOP)/final.def $(LAYOUT_TOP)/final.spef: $(LAYOUT_TOP)/final.odb
+	@test -f $@
+
+# GDS merged with the routed partition's
+$(LAYOUT_TOP)/gds.sha256: $(LAYOUT_TOP)/final.def $(LAYOUT_PARTITION)/final.gds flow/lib/stream_gds.py FORCE
+	$(hash_inputs)
+
+$(LAYOUT_TOP)/final.gds: $(LAYOUT_TOP)/gds.sha256
+	rm -f $@
+	$(STREAM) -rd design=chibaite_lse -rd def_file=$(LAYOUT_TOP)/final.def \
+	  -rd lefs="$(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PARTITION_LEF)" \
+	  -rd gds_files="$(KIT_CELL_GDS)" -rd blocks=$(LAYOUT_PARTITION)/final.gds -rd out=$@ > $(@D)/gds.log 2>&1 \
+	  || { tail -20 $(@D)/gds.log; exit 1; }
+
 # Floorplan, pin, macro, layer and scan targets on the placed design
 TOP_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,$(VT_FLAVOURS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -46,11 +101,13 @@ check-floorplan-chibaite_lse: $(LAYOUT_TOP)/place.odb
 bumps-chibaite_lse: $(LAYOUT_TOP)/floorplan.odb
 	python3 scripts/power_bumps.py $(LAYOUT_TOP)/floorplan.def -o flow/chibaite_lse/bumps.toml
 
-# Timing of the placed top in each sign-off mode
+# Timing of a saved stage of the top in each sign-off mode (STAGE as for the
+# partition)
 .PHONY: modes-chibaite_lse
-modes-chibaite_lse: $(LAYOUT_TOP)/place.odb
+modes-chibaite_lse: $(LAYOUT_TOP)/$(STAGE).odb
 	@for mode in $(MODES); do \
-	  DESIGN=chibaite_lse REPORT_STAGE=place MODE=$$mode $(ROUTER) flow/lib/modes.tcl > $(LAYOUT_TOP)/reports/place_$$mode.log 2>&1 \
-	    || { tail -20 $(LAYOUT_TOP)/reports/place_$$mode.log; exit 1; }; \
-	  grep "^place $$mode:" $(LAYOUT_TOP)/reports/place_$$mode.log; \
+	  DESIGN=chibaite_lse REPORT_STAGE=$(STAGE) MODE=$$mode CORNERS="$(MODES_CORNERS)" $(ROUTER) flow/lib/modes.tcl \
+	    > $(LAYOUT_TOP)/reports/$(STAGE)_$$mode.log 2>&1 \
+	    || { tail -20 $(LAYOUT_TOP)/reports/$(STAGE)_$$mode.log; exit 1; }; \
+	  grep "^$(STAGE) $$mode:" $(LAYOUT_TOP)/reports/$(STAGE)_$$mode.log; \
 	done

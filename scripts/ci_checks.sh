@@ -12,6 +12,7 @@ steps=(
   "equiv-lse_partition:make equiv-lse_partition"
   "check-floorplan-lse_partition:make check-floorplan-lse_partition"
   "check-floorplan-selftest:make test-check-floorplan"
+  "own-checks-selftest:make test-own-checks"
   "early-lse_partition:make early-lse_partition"
   "synth-chibaite_lse:make synth-chibaite_lse"
   "place-chibaite_lse:make place-chibaite_lse"

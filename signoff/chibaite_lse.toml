@@ -33,12 +33,12 @@ model = ["rtl/models/fakeregfile_128x64.sv"]
 name = "fakeregfile_64x64"
 model = ["rtl/models/fakeregfile_64x64.sv"]
 
-# The partition, as its own run built it
+# The partition, as its own run built and handed it off
 [[macro]]
 name = "lse_partition"
-lef = "build/lse_partition/views/lse_partition.lef"
+lef = "build/lse_partition/handoff/lse_partition.lef"
 gds = "build/lse_partition/final.gds"
-lib = { slow = "build/lse_partition/views/lse_partition_SS.lib", typical = "build/lse_partition/views/lse_partition_TT.lib", fast = "build/lse_partition/views/lse_partition_FF.lib" }
+lib = { slow = "build/lse_partition/handoff/lse_partition_SS.lib", typical = "build/lse_partition/handoff/lse_partition_TT.lib", fast = "build/lse_partition/handoff/lse_partition_FF.lib" }
 
 # Scan
 [[inserted]]
@@ -62,6 +62,12 @@ scheme = "reset"
 from = ["rst_n", "cfg_rst_n"]
 modes = ["func"]
 reason = "raw resets, each into its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "cfg_rst_n"]
+modes = ["capture", "mbist"]
+reason = "raw resets, each into its own two-flop synchronizer, which the at-speed test modes keep as in func"
 
 [[crossing]]
 scheme = "other"
@@ -95,5 +101,34 @@ reason = "MBIST start level, tck into clk"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_mbist_ctrl.state", "u_mbist_ctrl.fail_map"]
-reason = "MBIST done, fail and active levels, clk into tck; the fail map is held while done is up"
+from = ["u_mbist_ctrl.status_active", "u_mbist_ctrl.status_done", "u_mbist_ctrl.status_fail"]
+reason = "MBIST done, fail and active levels, clk into tck, each through the TAP's status synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_mbist_ctrl.fail_map"]
+reason = "fail map, held while done is up, captured into the status data register only once the synchronized done is seen"
+
+[[crossing]]
+scheme = "other"
+from = ["u_part*.rbuf_release"]
+to = ["u_rsp_crossbar.release_q"]
+reason = "the partition drives rbuf_release[0] with a constant 0 (slots are freed two at a time), so its timing view has no arc for that bit and the top takes it for an unclocked input; nothing crosses"
+
+# Memory request fields that are always zero
+# A counter ADD carries a 16-bit increment in the 64-bit operand field, and
+# bits 79 to 67 of a request are zero by format, so these bits of mreq_data
+# never change.
+[[allow]]
+what = "constant_output"
+names = [
+  "mreq_data[16]", "mreq_data[17]", "mreq_data[18]", "mreq_data[19]", "mreq_data[20]", "mreq_data[21]", "mreq_data[22]", "mreq_data[23]",
+  "mreq_data[24]", "mreq_data[25]", "mreq_data[26]", "mreq_data[27]", "mreq_data[28]", "mreq_data[29]", "mreq_data[30]", "mreq_data[31]",
+  "mreq_data[32]", "mreq_data[33]", "mreq_data[34]", "mreq_data[35]", "mreq_data[36]", "mreq_data[37]", "mreq_data[38]", "mreq_data[39]",
+  "mreq_data[40]", "mreq_data[41]", "mreq_data[42]", "mreq_data[43]", "mreq_data[44]", "mreq_data[45]", "mreq_data[46]", "mreq_data[47]",
+  "mreq_data[48]", "mreq_data[49]", "mreq_data[50]", "mreq_data[51]", "mreq_data[52]", "mreq_data[53]", "mreq_data[54]", "mreq_data[55]",
+  "mreq_data[56]", "mreq_data[57]", "mreq_data[58]", "mreq_data[59]", "mreq_data[60]", "mreq_data[61]", "mreq_data[62]", "mreq_data[63]",
+  "mreq_data[67]", "mreq_data[68]", "mreq_data[69]", "mreq_data[70]", "mreq_data[71]", "mreq_data[72]", "mreq_data[73]", "mreq_data[74]",
+  "mreq_data[75]", "mreq_data[76]", "mreq_data[77]", "mreq_data[78]", "mreq_data[79]",
+]
+reason = "mreq_data[79:67] are zero in every request, and the operand's bits 63 to 16 are zero because the counter unit evicts at most a 16-bit count"

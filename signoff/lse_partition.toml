@@ -70,3 +70,18 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain ones after the floorplan, and the chains are stitched by place after global placement; the RTL ties scan_out low"
+
+# Ports that the partition ties or leaves unread
+# The tag's context field is eight bits wide, and 128 contexts use seven of
+# them; response-buffer slots are freed in pairs (both beats of a bucket),
+# so the count of slots freed is always even. The top builds the tag's
+# partition field itself, so part_id stays unread here.
+[[allow]]
+what = "constant_output"
+names = ["preq_ctx[7]", "rbuf_release[0]"]
+reason = "preq_ctx[7] is the unused top bit of the eight-bit context field at 128 contexts; rbuf_release counts slots freed two at a time, so its low bit is 0"
+
+[[allow]]
+what = "unread_input"
+names = ["prsp_ctx[7]", "part_id"]
+reason = "prsp_ctx[7] is the unused top bit of the context field at 128 contexts; the top puts the partition number into the tag, so part_id is not read inside"

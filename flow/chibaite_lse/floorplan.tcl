@@ -145,13 +145,27 @@ foreach name [instances_of fakeregfile_128x64] {
   set x [expr {$x + $reorder_length + 2 * $macro_halo}]
 }
 
-# Rows in the south strip only
-# The partitions' band holds no standard cells, so its channels stay plain routing.
+# Rows in the south strip and the edge gaps
+# The channels between partitions hold no standard cells and stay plain routing. The gaps at
+# the west and east edges keep short rows, so that the buffers of the pass-through ports stand
+# at their pins: from buffers in the strip, each of the 272 bits would run down the 5 um gap
+# and back up, 544 wires where the gap has some 310 tracks.
 set strip_top [expr {round(($partition_y - $macro_halo) * $dbu)}]
+set west_end [expr {round(($edge_gap - $macro_halo) * $dbu)}]
+set east_start [expr {round(($die_width - $edge_gap + $macro_halo) * $dbu)}]
 foreach row [$block getRows] {
-  if {[[$row getBBox] yMax] > $strip_top} {
-    odb::dbRow_destroy $row
-  }
+  set box [$row getBBox]
+  if {[$box yMax] <= $strip_top} continue
+  set name [$row getName]
+  set site [$row getSite]
+  set step [$site getWidth]
+  set orientation [$row getOrient]
+  odb::dbRow_destroy $row
+  set west_sites [expr {($west_end - [$box xMin]) / $step}]
+  odb::dbRow_create $block ${name}_west $site [$box xMin] [$box yMin] $orientation HORIZONTAL $west_sites $step
+  set east_x [expr {[$box xMin] + int(ceil(double($east_start - [$box xMin]) / $step)) * $step}]
+  set east_sites [expr {([$box xMax] - $east_x) / $step}]
+  odb::dbRow_create $block ${name}_east $site $east_x [$box yMin] $orientation HORIZONTAL $east_sites $step
 }
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
   -halo_width_x $macro_halo -halo_width_y $macro_halo

@@ -43,3 +43,39 @@ add_pdn_connect -grid reorder -layers {M4 M6}
 add_pdn_connect -grid reorder -layers {M6 M7} -cut_pitch 0.078
 
 pdngen
+
+# Channels between partitions
+# They hold no rows, so the core grid's M5 and M6 straps and their vias there serve nothing, and
+# its M6 straps ran into the pass-through pins on the partitions' edges (spacing and shorts at
+# the partitions' pins in the first routed top). Only M7 and above cross the channels.
+set block [ord::get_db_block]
+set edges [lsort -integer -index 0 [lmap inst [$block getInsts] {
+  expr {[[$inst getMaster] getName] eq "lse_partition" ? [list [[$inst getBBox] xMin] [[$inst getBBox] xMax] [[$inst getBBox] yMin]] : [continue]}
+}]]
+set channels {}
+foreach west [lrange $edges 0 end-1] east [lrange $edges 1 end] {
+  lappend channels [list [lindex $west 1] [lindex $west 2] [lindex $east 0]]
+}
+set removed 0
+foreach net [list [$block findNet VDD] [$block findNet VSS]] {
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        set via [$box getBlockVia]
+        set bottom [[$via getBottomLayer] getRoutingLevel]
+      } else {
+        set bottom [[$box getTechLayer] getRoutingLevel]
+      }
+      if {$bottom < 5 || $bottom > 6} continue
+      foreach channel $channels {
+        lassign $channel west bottom_y east
+        if {[$box xMin] >= $west && [$box xMax] <= $east && [$box yMin] >= $bottom_y} {
+          odb::dbSBox_destroy $box
+          incr removed
+          break
+        }
+      }
+    }
+  }
+}
+puts "Power grid: $removed M5 and M6 shapes and their vias taken out of the channels between partitions"

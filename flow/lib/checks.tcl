@@ -1,10 +1,14 @@
 # Checks that stop a stage: constraints, endpoints, macros and supplies
 
 # Reads the constraints and stops if any line matched nothing or was dropped.
+# Behind the tree the port delays time the design as they are read, and the
+# timer then warns of arcs that the kit's fast libraries lack (STA-1122) and
+# of what a block's timing model cannot tell (STA-3792, STA-3793); those are
+# no faults of the constraints.
 proc read_constraints_strictly {} {
   global sdc_file
   tee -variable said {read_constraints}
-  set faults [regexp -all -inline -line {^\[WARNING STA-\d+\].*$} $said]
+  set faults [regexp -all -inline -line {^\[WARNING STA-(?!(?:1122|3792|3793)\])\d+\].*$} $said]
   if {[llength $faults]} {
     error "$sdc_file: [llength $faults] constraints match nothing or were dropped:\n[join $faults \n]"
   }

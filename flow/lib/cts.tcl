@@ -17,6 +17,7 @@ stitch_chains $scan_chains $scan_band $scan_lockup_cell $synchronizer_first_stag
 # has just set, so the constraints are read again.
 set ::clock_tree_built 1
 read_sdc $sdc_file
+read_repair_modes
 estimate_parasitics -placement
 
 # Repair
@@ -24,7 +25,7 @@ estimate_parasitics -placement
 # hold on their inputs at every corner. The margin leaves room for what
 # routing and flat timing at the top take.
 repair_timing -setup
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
 

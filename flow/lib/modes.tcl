@@ -1,14 +1,25 @@
-# Timing of a saved stage in one sign-off mode (MODE), at the slow corner
+# Timing of a saved stage in one sign-off mode (MODE), at the slow corner or
+# at those that CORNERS names
 source flow/lib/setup.tcl
 source flow/lib/checks.tcl
 
-read_design $::env(REPORT_STAGE)
-if {$::env(REPORT_STAGE) ne "floorplan" && $::env(REPORT_STAGE) ne "place"} {
+set stage $::env(REPORT_STAGE)
+read_design $stage
+if {$stage ne "floorplan" && $stage ne "place"} {
   set ::clock_tree_built 1
 }
 set sdc_file constraints/$design/$::env(MODE).sdc
 read_constraints_strictly
-estimate_parasitics -placement
+
+# Parasitics: extracted for the final layout, one file for every corner;
+# estimated from the global routes or the placement before that
+if {$stage eq "final"} {
+  read_spef $build_dir/final.spef
+} elseif {$stage eq "groute"} {
+  estimate_parasitics -global_routing
+} else {
+  estimate_parasitics -placement
+}
 
 set report $build_dir/reports/$::env(REPORT_STAGE)_$::env(MODE).rpt
 puts "$::env(REPORT_STAGE) $::env(MODE): setup WNS [format %.1f [worst_slack -max]] ps, TNS [format %.1f [total_negative_slack -max]] ps, hold WNS [format %.1f [worst_slack -min]] ps"

@@ -117,12 +117,17 @@ proc chain_head {chain} {
 }
 
 # Terminal that takes the chain's last output toward scan_out: the port, or
-# the input of the buffers ahead of it.
+# the input of the buffers ahead of it. A buffer that also drives other
+# loads belongs to the function (repair shares them between the last flop's
+# loads), so the walk stops short of it, or restitching would move those
+# loads onto the new last flop.
 proc chain_tail {chain} {
   set term [[ord::get_db_block] findBTerm "scan_out\[$chain\]"]
   while 1 {
-    set driver [[$term getNet] getFirstOutput]
+    set net [$term getNet]
+    set driver [$net getFirstOutput]
     if {$driver eq "NULL" || ![is_repeater [$driver getInst]]} break
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] != 2} break
     set term [[$driver getInst] findITerm A]
   }
   return $term
@@ -171,9 +176,12 @@ proc unstitch_chains {kept} {
 # Stitches the scan flops into the chains numbered in chains, each from
 # scan_in[n] to scan_out[n], of equal length within one flop.
 #
-# Flops are ordered by clock tree, the largest first, and within a tree along
-# the serpentine, so each chain covers a compact part of the core and crosses
-# between trees as seldom as it can. Once the tree is built, by_leaf orders
+# Flops are ordered along the serpentine within each clock tree, so each
+# chain covers a compact part of the core. The flops of the smaller trees go
+# into the middle of one chain of the largest tree's, so that every chain
+# begins and ends on the main clock: a scan input or output on another
+# clock's register would make a crossing of the port, and paths between
+# trees are taken only twice. Once the tree is built, by_leaf orders
 # the flops of each leaf buffer together, with the leaves along the
 # serpentine: neighbours on one leaf need no hold cells on their scan path,
 # while two leaves can be apart by more than the scan path's delay.
@@ -205,12 +213,12 @@ proc stitch_chains {chains band lockup_cell tail_excluded {by_leaf 0}} {
     dict lappend trees [clock_tree_of [$inst findITerm CLK]] $inst
   }
   set order [lsort -integer -decreasing -index 1 [lmap {tree flops} $trees {list $tree [llength $flops]}]]
-  set flops {}
+  set ordered {}
   foreach entry $order {
     lassign $entry tree count
     puts "Scan: $count flops on the tree of $tree"
     if {!$by_leaf} {
-      lappend flops {*}[serpentine [dict get $trees $tree] $band]
+      dict set ordered $tree [serpentine [dict get $trees $tree] $band]
       continue
     }
     set leaves {}
@@ -229,10 +237,25 @@ proc stitch_chains {chains band lockup_cell tail_excluded {by_leaf 0}} {
       set count [llength $members]
       lappend groups [list [list [expr {$x / $count}] [expr {$y / $count}]] $members]
     }
+    set members {}
     foreach group [serpentine $groups $band] {
-      lappend flops {*}[serpentine [lindex $group 1] $band]
+      lappend members {*}[serpentine [lindex $group 1] $band]
     }
+    dict set ordered $tree $members
   }
+
+  # The smaller trees' flops in the middle of the middle chain
+  set flops [dict get $ordered [lindex $order 0 0]]
+  set others {}
+  foreach entry [lrange $order 1 end] {
+    lappend others {*}[dict get $ordered [lindex $entry 0]]
+  }
+  set total [expr {[llength $flops] + [llength $others]}]
+  set count [llength $chains]
+  set middle [expr {$count / 2}]
+  set spot [expr {($middle * $total / $count + ($middle + 1) * $total / $count - [llength $others]) / 2}]
+  set flops [concat [lrange $flops 0 $spot-1] $others [lrange $flops $spot end]]
+
   set tree_of {}
   dict for {tree members} $trees {
     foreach inst $members {

@@ -16,6 +16,13 @@ set clock_layers M4-M6
 set place_density 0.6
 set input_register_padding 0
 
+# Repair and routing: hold margin over the SDC's uncertainty, share of each
+# routing layer kept back from global routing, and the cells that fill rows
+# (one set a flavour, since each threshold has its own implant layer)
+set hold_margin 10
+set routing_adjustment 0.25
+set filler_cells [concat {*}[lmap vt $flavours {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]
+
 # Scan: the scan_in and scan_out bits that the level's own chains use,
 # registers kept off them, the lockup latch, and the synchronizer stages that
 # may not end a chain
@@ -30,10 +37,15 @@ set synchronizer_first_stages {}
 set block_lefs {}
 set block_libs {}
 
-# The flow's own constraints where a level has them, else its func mode
+# The flow's own constraints where a level has them, else its func mode.
+# Repairs behind the tree also time the sign-off modes that those leave out:
+# a level's flow constraints leave its test pins free and so cover func,
+# capture and mbist, but not shift on tck.
 set sdc_file constraints/$design/flow.sdc
+set repair_modes {shift}
 if {![file exists $sdc_file]} {
   set sdc_file constraints/$design/func.sdc
+  set repair_modes {capture mbist shift}
 }
 source $flow_dir/setup.tcl
 
@@ -60,22 +72,28 @@ set lib_dir $platform_dir/lib/NLDM
 if {[llength $corners] > 1} {
   define_corners {*}$corners
 }
+set corner_libraries {}
 foreach each $corners {
   set scene [expr {[llength $corners] > 1 ? [list -corner $each] : {}}]
+  set files {}
   foreach vt $flavours {
     foreach {group release} {SEQ 220123.lib INVBUF 220122.lib.gz SIMPLE 211120.lib.gz AO 211120.lib.gz OA 211120.lib.gz} {
-      read_liberty {*}$scene $lib_dir/asap7sc7p5t_${group}_${vt}VT_${each}_nldm_$release
+      lappend files $lib_dir/asap7sc7p5t_${group}_${vt}VT_${each}_nldm_$release
     }
   }
   foreach cell $macro_cells {
-    read_liberty {*}$scene $lib_dir/$cell.lib
+    lappend files $lib_dir/$cell.lib
   }
   dict for {block views} $block_libs {
     if {![dict exists $views $each]} {
       error "$block has no $each timing view"
     }
-    read_liberty {*}$scene [dict get $views $each]
+    lappend files [dict get $views $each]
   }
+  foreach file $files {
+    read_liberty {*}$scene $file
+  }
+  dict set corner_libraries $each $files
 }
 
 # Reads the design and its constraints: the synthesized netlist, or the
@@ -92,9 +110,31 @@ proc read_design {from} {
 
 proc read_constraints {} {
   global sdc_file platform_dir
+  set_mode [file rootname [file tail $sdc_file]]
   read_sdc $sdc_file
   source $platform_dir/setRC.tcl
   set_dont_use {DFFHQx4_* DFFLQ* *x1p*_ASAP7* *xp*_ASAP7*}
+}
+
+# Reads the sign-off modes of repair_modes beside the flow's constraints, each
+# as a mode with a scene at every corner of the session, so that repairs and
+# reports take in their paths too. The flow's constraints stand in a mode of
+# their own name (read_constraints), since the first new mode would take the
+# place of the default one and drop them. A mode's scenes are made before its
+# constraints are read, or the port delays find no clock arrival to count
+# from. Parasitics read from a file go to the scenes by the name that
+# read_spef gave the file (spef).
+proc read_repair_modes {{spef ""}} {
+  global design repair_modes corners corner_libraries sdc_file
+  set wires [expr {$spef ne "" ? [list -spef $spef] : {}}]
+  foreach mode $repair_modes {
+    set_mode $mode
+    foreach each $corners {
+      define_scene ${mode}_$each -mode $mode -liberty [dict get $corner_libraries $each] {*}$wires
+    }
+    read_sdc constraints/$design/$mode.sdc
+  }
+  set_mode [file rootname [file tail $sdc_file]]
 }
 
 # Saves the stage's database, its DEF and the netlist.
