@@ -1,0 +1,108 @@
+====
+Runs
+====
+
+Each row is a run that decided something. Slack is at the slow corner in
+``func`` (5% derates, 35 ps setup and 10 ps hold uncertainty), with ideal
+clocks before the clock tree and propagated clocks after it. Hold at
+placement is with ideal clocks and no hold repair. Area is the placed cell
+area with macros, in um2. A dash means the stage did not produce that figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - P1
+     - lse_partition
+     - 6d604e9
+     - placement
+     - -114.6 before repair, +56.8 after
+     - -614 before repair, 0 after
+     - -8.7
+     - -
+     - -
+     - 7,835
+     - `P1, P2 <p1-p2-partition-inputs.rst>`__
+   * - P2
+     - lse_partition
+     - 84bfed6
+     - placement
+     - +83.9
+     - 0
+     - +18.5
+     - -
+     - -
+     - 7,850
+     - `P1, P2 <p1-p2-partition-inputs.rst>`__
+   * - P3
+     - lse_partition
+     - 84bfed6
+     - clock tree
+     - +33.2
+     - 0
+     - +10.2
+     - -
+     - -
+     - -
+     - `P3 <p3-scan-order-hold.rst>`__
+   * - T1
+     - chibaite_lse
+     - top RTL before bef6c30
+     - placement
+     - -104.1 (stand-in views), -8.3 (rerun)
+     - -1,552, -112
+     - -
+     - -
+     - -
+     - -
+     - `T1, T2 <t1-t2-top-ports.rst>`__
+   * - T2
+     - chibaite_lse
+     - 1cd066e
+     - placement
+     - +75.2
+     - 0
+     - +12.6
+     - -
+     - -
+     - 62,984
+     - `T1, T2 <t1-t2-top-ports.rst>`__
+
+   * - P4
+     - lse_partition
+     - 84bfed6
+     - sign-off (routed, GDS)
+     - +50.6
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - 8,189 (6,410 in cells)
+     - `P4, T3 <p4-t3-first-full-pass.rst>`__
+   * - T3
+     - chibaite_lse
+     - 137d6d6
+     - sign-off (routed, GDS)
+     - +88.9 func, -74.5 capture
+     - -
+     - -47.9 shift
+     - 0
+     - 23 (1,164 router markers)
+     - 63,329 (4,800 in cells)
+     - `P4, T3 <p4-t3-first-full-pass.rst>`__
+
+Other records:
+
+- `S1: first synthesis, cell count and NUM_CONTEXTS <s1-first-synthesis.rst>`_
+- `B1: response-buffer deadlock and where a hit waits <b1-hit-parking.rst>`_
+- `B2: sustained rate <b2-sustained-rate.rst>`_
