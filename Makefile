@@ -93,5 +93,8 @@ slack-chibaite_lse: gds-chibaite_lse
 	$(SIGNOFF) run signoff/chibaite_lse.toml --only slack,electrical --out $(SIGNOFF_OUT)/chibaite_lse.slack
 
 signoff: layout
-	$(MAKE) signoff-lse_partition
-	$(MAKE) signoff-chibaite_lse
+	status=0; \
+	$(MAKE) signoff-lse_partition || status=1; \
+	$(MAKE) signoff-chibaite_lse || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
