@@ -382,11 +382,14 @@ def check_top(design, macros, settings, stage, report):
     report.add("FAIL" if problems else "PASS", "reorder macros",
                "; ".join(problems) or "four along the south edge, pins facing north")
 
-    # the partitions' band holds no standard cells
+    # the partitions and the channels between them hold no standard cells; the
+    # gaps at the west and east edges may hold the pass-through ports' buffers
     zones = []
     if partition_boxes:
         band_bottom = min(box[1] for box in partition_boxes)
-        zones.append(("partition band", (die[0], band_bottom, die[2], die[3])))
+        band_west = min(box[0] for box in partition_boxes)
+        band_east = max(box[2] for box in partition_boxes)
+        zones.append(("partition band", (band_west, band_bottom, band_east, die[3])))
     check_keepouts(design, macros, settings, report, zones)
 
     # ports by interface

@@ -133,6 +133,27 @@ class CheckFloorplanTest(unittest.TestCase):
         self.assertEqual(code, 1)
         self.assertIn("res_valid on east, not south", line_of(output, "pin sides"))
 
+    def top_with_cell_at(self, x, y):
+        with open(os.path.join(CASES, "floorplan_top_good.def")) as good:
+            text = good.read()
+        text = text.replace("COMPONENTS 11 ;", "COMPONENTS 12 ;")
+        text = text.replace("END COMPONENTS",
+                            f"    - extra BUFx2_ASAP7_75t_R + PLACED ( {x} {y} ) N ;\nEND COMPONENTS")
+        handle, path = tempfile.mkstemp(suffix=".def")
+        with os.fdopen(handle, "w") as copy:
+            copy.write(text)
+        self.addCleanup(os.remove, path)
+        return path
+
+    def test_cell_in_channel_between_partitions_fails(self):
+        code, output = run_check(self.top_with_cell_at(141000, 100008), stage="place")
+        self.assertEqual(code, 1)
+        self.assertTrue(line_of(output, "keep-outs").startswith("FAIL"), output)
+
+    def test_cell_in_west_edge_gap_passes(self):
+        code, output = run_check(self.top_with_cell_at(1080, 100008), stage="place")
+        self.assertTrue(line_of(output, "keep-outs").startswith("PASS"), output)
+
     def test_balanced_chains_and_paired_macros_pass(self):
         layout = self.write(partition_def([20] * 12, ["FN", "N", "FN", "N", "FN", "N", "N"]))
         code, output = run_check(layout, settings="tests/cases/floorplan_partition_settings")
