@@ -63,7 +63,7 @@ class ScanShift(unittest.TestCase):
         self.assertTrue(os.path.isfile(NETLIST), f"no partition netlist at {NETLIST}")
         code, output = self.shift(broken_netlist("SE", "scan_enable_retied.v"), "scan_enable_retied")
         self.assertEqual(code, 1)
-        self.assertRegex(output, r"chain \d+: \d+ flops traced, \d+ shifted, \w+, [1-9]\d* bits wrong")
+        self.assertRegex(output, r"chain \d+: \d+ flops traced, (\d+|no) shifted, \w+, ([1-9]\d*|all) bits wrong")
         self.assertRegex(verdict(output), r"^FAIL scan shift lse_partition: shift run failed")
 
     def test_missing_netlist(self):
