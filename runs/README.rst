@@ -101,6 +101,29 @@ area with macros, in um2. A dash means the stage did not produce that figure.
      - 63,329 (4,800 in cells)
      - `P4, T3 <p4-t3-first-full-pass.rst>`__
 
+   * - P5
+     - lse_partition
+     - efbe7e2
+     - sign-off (routed, GDS)
+     - +60.8
+     - 0
+     - +9.85
+     - 0
+     - 0
+     - 8,315 (6,536 in cells)
+     - `P4, T3 <p4-t3-first-full-pass.rst>`__
+   * - T4
+     - chibaite_lse
+     - efbe7e2
+     - sign-off (routed, GDS)
+     - +113.1
+     - 0
+     - +10.2
+     - 0
+     - 35 (1,082 router markers)
+     - 4,885 in cells
+     - `P4, T3 <p4-t3-first-full-pass.rst>`__
+
 Other records:
 
 - `S1: first synthesis, cell count and NUM_CONTEXTS <s1-first-synthesis.rst>`_

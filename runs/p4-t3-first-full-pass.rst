@@ -108,3 +108,49 @@ raw ``rst_n`` reaching the first synchronizer stage with no delay. The flow's
 hold repair did not pad it; the cause is probably the maximum-delay exception
 on that input, which has not been confirmed yet. These are the next work; each stands in ``signoff/pending`` with
 its figure.
+
+Second runs, P5 and T4
+======================
+
+The diagnoses above were corrected by second whole runs on the layouts of
+commit efbe7e2. The five registers that differed at the top were not a stale
+synthesis: the scan re-stitch at the clock-tree stage walked back from a
+``scan_out`` through a buffer that also drove functional loads and moved those
+loads to the new last flop (for example ``east_data[88]`` fed from
+``port_data[81]``). The walk now stops at a shared net, and equiv, rtl and
+gatesim pass at the top. The capture setup and shift hold misses came from
+repairing the top in ``func`` alone; repair after the tree now times every
+mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - P5, partition
+     - T4, top
+   * - setup slack, worst mode, SS
+     - +60.8 ps
+     - +113.1 ps
+   * - hold slack, worst mode and corner
+     - +9.85 ps
+     - +10.2 ps
+   * - router markers
+     - 0
+     - 1,082 (1,006 at the reorder macros)
+   * - DRC markers, LVS shorts
+     - 0, 0
+     - 35, 39
+   * - static IR drop
+     - 1.69% (VSS), 1.64% (VDD)
+     - not run
+   * - verdict
+     - ``SIGNOFF FAIL``
+     - ``SIGNOFF FAIL``
+
+At the top the remaining layout markers come from the reorder macros'
+orientation: rotated so that their pins face north, the 24 nm M4 pins sit next
+to the ends of the macros' own M4 supply bars, where M4 runs east to west, and
+no M4 wire reaches them cleanly. In the partition the same macros face east
+or west and route clean. The power check at the top does not run because the
+locked top limits give a power figure for ``fakeregfile_64x64``, which only
+the partition holds.
