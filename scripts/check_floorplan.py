@@ -367,20 +367,24 @@ def check_top(design, macros, settings, stage, report):
         report.add(verdict, "channels", "between partitions " + ", ".join(f"{c:.2f}" for c in channels)
                    + " um (at most 12), to the edges " + ", ".join(f"{e:.2f}" for e in edges) + " um (5)")
 
-    # reorder window along the south edge, pins facing north
-    reorder = [item for item in blocks(design, macros, "fakeregfile_128x64")]
+    # reorder window upright on the south edge, pins facing each other in pairs
+    reorder = sorted(blocks(design, macros, "fakeregfile_128x64"), key=lambda item: item[1]["x"] or 0)
     problems = []
     for name, component, lef in reorder:
         box = placed_box(component, lef)
-        facing = macro_pin_side(component, lef)
-        if facing != "north":
-            problems.append(f"{name} pins face {facing}")
+        if component["orient"] not in ("N", "FN"):
+            problems.append(f"{name} turned ({component['orient']})")
         if box[1] - die[1] > 6.0:
             problems.append(f"{name} {box[1] - die[1]:.2f} um above the south edge")
     if len(reorder) != 4:
         problems.append(f"four reorder macros needed, found {len(reorder)}")
+    sides = [macro_pin_side(component, lef) for _, component, lef in reorder]
+    for index in range(0, len(reorder) - 1, 2):
+        if sides[index:index + 2] != ["east", "west"]:
+            pair = f"{reorder[index][0]} and {reorder[index + 1][0]}"
+            problems.append(f"{pair} pins face {sides[index]} and {sides[index + 1]}, not each other")
     report.add("FAIL" if problems else "PASS", "reorder macros",
-               "; ".join(problems) or "four along the south edge, pins facing north")
+               "; ".join(problems) or "four upright on the south edge, pins facing each other in pairs")
 
     # the partitions and the channels between them hold no standard cells; the
     # gaps at the west and east edges may hold the pass-through ports' buffers

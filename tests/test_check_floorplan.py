@@ -145,6 +145,13 @@ class CheckFloorplanTest(unittest.TestCase):
         self.addCleanup(os.remove, path)
         return path
 
+    def test_turned_reorder_macros_fail(self):
+        with open(os.path.join(CASES, "floorplan_top_good.def")) as good:
+            text = good.read().replace("( 77760 3072 ) FN ;", "( 77760 3072 ) E ;")
+        code, output = run_check(self.write(text), stage="place")
+        self.assertEqual(code, 1)
+        self.assertIn("turned (E)", line_of(output, "reorder macros"))
+
     def test_cell_in_channel_between_partitions_fails(self):
         code, output = run_check(self.top_with_cell_at(141000, 100008), stage="place")
         self.assertEqual(code, 1)

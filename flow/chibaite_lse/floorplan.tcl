@@ -86,10 +86,11 @@ proc place_on_tracks {name x y orientation} {
 # to three partitions. Long runs use M4 and M6 alone (M2 is about four times as
 # resistive, and over the partitions the top has only M7, which runs
 # north-south), at 60% of their tracks: 0.6 x (1 / 0.048 + 1 / 0.064) = 21.9
-# signals a micron, so 42.5 um of the strip must be free of macros. With the
-# reorder macros lying on their side (8.36 um deep), their halos and the core
-# margin the strip needs 56.0 um, and the rest (about 12 um) gives the strip's
-# own logic room beside the macros.
+# signals a micron, so 42.5 um of the strip must be free of macros. The
+# reorder macros stand upright (33.6 um tall, in two pairs 46 um wide), and
+# there the cut has M6 over the whole strip but M4 only above the macros and
+# their halos: 0.6 x (66.6 / 0.064 + 29.0 / 0.048) = 987 tracks for the 930
+# signals.
 #
 # Steps of 0.576 um in x and 0.192 um in y are whole multiples of the M3 to M7
 # track pitches, so the four partitions stand alike on the tracks and the
@@ -110,14 +111,18 @@ foreach layer {M4 M6} {
 }
 set strip_wiring [expr {$strip_signals / ($strip_track_use * $tracks_per_um)}]
 set reorder_master [[ord::get_db] findMaster fakeregfile_128x64]
-set reorder_depth [um [$reorder_master getWidth]]
-set reorder_length [um [$reorder_master getHeight]]
+set reorder_width [um [$reorder_master getWidth]]
+set reorder_height [um [$reorder_master getHeight]]
 set partition_y [expr {floor(($die_height - $partition_north_gap - $partition_height) / 0.192) * 0.192}]
-set strip_needed [expr {$core_margin + 2 * $macro_halo + $reorder_depth + $strip_wiring}]
-puts [format "Die: %.3f x %.3f um for partitions of %.3f x %.3f um; south strip %.2f um, %.2f needed (%.1f for wiring)" \
-  $die_width $die_height $partition_width $partition_height $partition_y $strip_needed $strip_wiring]
-if {$partition_y < $strip_needed} {
-  error "the south strip is $partition_y um high, under the $strip_needed um that its wiring needs"
+set reorder_top [expr {$core_margin + 2 * $macro_halo + $reorder_height}]
+set m4_pitch [um [[$tech findLayer M4] getPitch]]
+set m6_pitch [um [[$tech findLayer M6] getPitch]]
+set strip_height [expr {$partition_y - $macro_halo - $core_margin}]
+set tracks_by_macros [expr {$strip_track_use * ($strip_height / $m6_pitch + ($partition_y - $macro_halo - $reorder_top) / $m4_pitch)}]
+puts [format "Die: %.3f x %.3f um for partitions of %.3f x %.3f um; south strip %.2f um, %.1f needed clear of macros; %.0f tracks by the reorder macros for %d signals" \
+  $die_width $die_height $partition_width $partition_height $partition_y $strip_wiring $tracks_by_macros $strip_signals]
+if {$strip_height < $strip_wiring || $tracks_by_macros < $strip_signals} {
+  error "the south strip is $partition_y um high, too low for the $strip_signals signals that cross it"
 }
 
 initialize_floorplan -site asap7sc7p5t \
@@ -136,13 +141,52 @@ foreach name $partitions {
   set x [expr {$x + $partition_step}]
 }
 
-# Reorder window along the south edge, pins facing north
-# The macro has its pins on its west edge, and R270 turns that edge north, toward the logic.
+# Reorder window on the south edge
+# The macros stand upright in two pairs whose pin edges face each other across a channel, as in
+# the partitions: MY puts the pins of the west one on its east edge. Their 24 nm M4 pins sit
+# 24 nm from the ends of the macros' own M4 supply bars and are reached only along M4; turned
+# on their side with the pins north, the router reached them from M5 between the bar ends and
+# left over a thousand markers and shorts at the pins. A channel holds two halos, the pin
+# escapes and about five BUFx2 of hold delay an input at 70% of its rows, as in the partitions.
 # Bank 0 starts a seventh of the way in, past the key and result ports and key dispatch.
+set hold_inputs 0
+foreach term [$reorder_master getMTerms] {
+  set name [$term getName]
+  if {[$term getSigType] eq "SIGNAL" && [$term getIoType] eq "INPUT" && ![string match wmask* $name] && ![string match *clk $name]} {
+    incr hold_inputs
+  }
+}
+set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set buffer_area [expr {[um [$buffer_master getWidth]] * [um [$buffer_master getHeight]]}]
+set reorder_channel [snap [expr {2 * $macro_halo + 1.0 + 2 * $hold_inputs * 5 * $buffer_area / (0.7 * $reorder_height)}] 0.576]
+puts [format "Reorder macros: channel of %.3f um between the pins of each pair" $reorder_channel]
+
+# The pins are reached by an M4 stub from a V4 on the M5 track nearest them. Where that
+# track ran through the pin's centre, the via's M4 end reached past the 24 nm pin into the
+# macro and shorted the bar ends (every marker of the first upright run was on the two
+# macros placed so). Each macro is moved east by the least amount that puts an M5 track
+# 4 nm outside its pin edge, on the channel's side.
+proc clear_pin_access {name orientation} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  set box [[$inst findITerm rdata_out\[0\]] getBBox]
+  set edge [expr {$orientation eq "MY" ? [$box xMax] + 4 : [$box xMin] - 4}]
+  set tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer M5]] getGridX]
+  set pitch [expr {[lindex $tracks 1] - [lindex $tracks 0]}]
+  set shift [expr {($pitch - ($edge - [lindex $tracks 0]) % $pitch) % $pitch}]
+  lassign [$inst getLocation] x y
+  $inst setPlacementStatus PLACED
+  $inst setLocation [expr {$x + $shift}] $y
+  $inst setPlacementStatus FIRM
+}
 set x [expr {0.14 * $die_width}]
-foreach name [instances_of fakeregfile_128x64] {
-  place_on_tracks $name [snap $x 0.576] [expr {$core_margin + $macro_halo}] R270
-  set x [expr {$x + $reorder_length + 2 * $macro_halo}]
+foreach {west east} [instances_of fakeregfile_128x64] {
+  place_on_tracks $west [snap $x 0.576] [expr {$core_margin + $macro_halo}] MY
+  clear_pin_access $west MY
+  set x [expr {$x + $reorder_width + $reorder_channel}]
+  place_on_tracks $east [snap $x 0.576] [expr {$core_margin + $macro_halo}] R0
+  clear_pin_access $east R0
+  set x [expr {$x + $reorder_width + 2 * $macro_halo}]
 }
 
 # Rows in the south strip and the edge gaps

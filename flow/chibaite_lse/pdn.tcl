@@ -33,14 +33,13 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -name partition -macro -cells lse_partition -voltage_domains CORE -halo 0
 add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch 0.078
 
-# Reorder macros lying on their side
-# Turned by R270, their M4 supply bars run north-south across the macro. M6 straps cross every
-# bar and reach it through stacked vias, so no M5 strap runs along the macro up to the pin row on
-# its north edge, whose pins are reached from M5.
+# Reorder macros
+# The core's M5 straps stand 10.8 um apart and would miss the 8.4 um wide macros, so each gets
+# its own M5 straps every 0.96 um across its M4 supply bars, up to the core's M6.
 define_pdn_grid -name reorder -macro -cells fakeregfile_128x64 -voltage_domains CORE -halo 1.0
-add_pdn_stripe -grid reorder -layer M6 -width 0.288 -spacing 0.912 -pitch 2.4 -offset 0.6
-add_pdn_connect -grid reorder -layers {M4 M6}
-add_pdn_connect -grid reorder -layers {M6 M7} -cut_pitch 0.078
+add_pdn_stripe -grid reorder -layer M5 -width 0.12 -spacing 0.072 -pitch 0.96 -offset 0.66
+add_pdn_connect -grid reorder -layers {M4 M5}
+add_pdn_connect -grid reorder -layers {M5 M6}
 
 pdngen
 

@@ -11,10 +11,10 @@ COMPONENTS 11 ;
     - u_part1 lse_partition + FIRM ( 144000 56832 ) N ;
     - u_part2 lse_partition + FIRM ( 282816 56832 ) N ;
     - u_part3 lse_partition + FIRM ( 421632 56832 ) N ;
-    - u_reorder.u_bank0.u_macro fakeregfile_128x64 + FIRM ( 77760 3072 ) E ;
-    - u_reorder.u_bank1.u_macro fakeregfile_128x64 + FIRM ( 115200 3072 ) E ;
-    - u_reorder.u_bank2.u_macro fakeregfile_128x64 + FIRM ( 153216 3072 ) E ;
-    - u_reorder.u_bank3.u_macro fakeregfile_128x64 + FIRM ( 190656 3072 ) E ;
+    - u_reorder.u_bank0.u_macro fakeregfile_128x64 + FIRM ( 77760 3072 ) FN ;
+    - u_reorder.u_bank1.u_macro fakeregfile_128x64 + FIRM ( 93312 3072 ) N ;
+    - u_reorder.u_bank2.u_macro fakeregfile_128x64 + FIRM ( 105984 3072 ) FN ;
+    - u_reorder.u_bank3.u_macro fakeregfile_128x64 + FIRM ( 121536 3072 ) N ;
     - TAP_0 TAPCELL_ASAP7_75t_R + PLACED ( 1080 13500 ) N ;
     - input1 BUFx2_ASAP7_75t_R + PLACED ( 20034 13500 ) N ;
     - output1 BUFx2_ASAP7_75t_R + PLACED ( 500040 13500 ) N ;
