@@ -88,6 +88,26 @@ $(LAYOUT_TOP)/final.gds: $(LAYOUT_TOP)/gds.sha256
 	  -rd gds_files="$(KIT_CELL_GDS)" -rd blocks=$(LAYOUT_PARTITION)/final.gds -rd out=$@ > $(@D)/gds.log 2>&1 \
 	  || { tail -20 $(@D)/gds.log; exit 1; }
 
+# Hand-off of the routed top: one timing view a corner, each written in a
+# session of its own, and from the slow corner's session the abstract, the
+# netlist, parasitics and functional constraints; the merged GDS beside them
+TOP_HANDOFF = $(LAYOUT_TOP)/handoff
+.PHONY: handoff-chibaite_lse
+handoff-chibaite_lse: $(foreach corner,SS TT FF,$(TOP_HANDOFF)/chibaite_lse_$(corner).lib) $(TOP_HANDOFF)/chibaite_lse.gds
+
+$(TOP_HANDOFF)/inputs.sha256: $(LAYOUT_TOP)/final.odb $(LAYOUT_TOP)/final.spef $(PARTITION_LIBS) flow/lib/views.tcl \
+    constraints/chibaite_lse/views.sdc constraints/chibaite_lse/clocks.sdc constraints/chibaite_lse/func.sdc \
+    constraints/chibaite_lse/ports.sdc FORCE
+	$(hash_inputs)
+
+$(TOP_HANDOFF)/chibaite_lse_%.lib: $(TOP_HANDOFF)/inputs.sha256
+	DESIGN=chibaite_lse VIEW_STAGE=final VIEWS_DIR=$(@D) CORNERS=$* $(ROUTER) flow/lib/views.tcl > $(@D)/views_$*.log 2>&1 \
+	  || { tail -20 $(@D)/views_$*.log; exit 1; }
+
+$(TOP_HANDOFF)/chibaite_lse.gds: $(LAYOUT_TOP)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
 # Floorplan, pin, macro, layer and scan targets on the placed design
 TOP_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,$(VT_FLAVOURS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
