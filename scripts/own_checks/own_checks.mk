@@ -8,7 +8,7 @@ SLVT_SHARE_LIMIT = 25
 TURNAROUND_LIMIT = 14
 BENCH_RUN = $(SIGNOFF_OUT)/chibaite_lse.bench
 BENCH_LOGS = $(wildcard $(BENCH_RUN)/bench/run.test=*.log)
-export SIMULATE_FOUR_STATE
+export SIMULATE_FOUR_STATE ROUTER_REPORT
 
 # The last stage of a level that has written its netlist or DEF
 latest_stage = $(or $(firstword $(wildcard $(addprefix $(1)/,final.$(2) route.$(2) groute.$(2) cts.$(2) place.$(2)))),$(1)/place.$(2))
@@ -17,7 +17,9 @@ TOP_NETLIST = $(call latest_stage,$(LAYOUT_TOP),v)
 
 OWN_CHECKS = own-check-scan-lse_partition own-check-scan-chibaite_lse own-check-control-x \
   own-check-slvt-share own-check-turnaround own-check-floorplan-lse_partition \
-  own-check-floorplan-chibaite_lse own-check-selftest
+  own-check-floorplan-chibaite_lse own-check-mbist-netlist own-check-flat-timing \
+  own-check-scan-ir-lse_partition own-check-scan-ir-chibaite_lse \
+  $(if $(CLOCK_SPREAD_LIMIT_PS)$(CLOCK_INSERTION_LIMIT_PS),own-check-clock-skew) own-check-selftest
 
 .PHONY: own-checks test-own-checks $(OWN_CHECKS)
 own-checks:
@@ -53,10 +55,84 @@ own-check-floorplan-lse_partition:
 own-check-floorplan-chibaite_lse:
 	$(MAKE) --no-print-directory -o $(LAYOUT_TOP)/place.odb check-floorplan-chibaite_lse
 
-# Each check seen to fail on broken inputs, the floorplan check's own tests included
-own-check-selftest test-own-checks:
+# March C- on all 32 macros through the TAP, on the final routed netlists: fault-free,
+# then with MBIST_STUCK (macro path, row, bit, value) in a copy of the macro model
+MBIST_NETLIST_OUT = $(BUILD_ROOT)/mbist_netlist
+MBIST_TOP_NETLIST = $(LAYOUT_TOP)/final.v
+MBIST_PARTITION_NETLIST = $(LAYOUT_PARTITION)/final.v
+MBIST_STUCK = u_part2.u_store.u_line_ram.u_macro:100:37:1
+
+.PHONY: mbist-netlist own-check-mbist-netlist
+mbist-netlist own-check-mbist-netlist:
+	python3 scripts/own_checks/mbist_netlist.py $(MBIST_TOP_NETLIST) $(MBIST_PARTITION_NETLIST) \
+	  --stuck $(MBIST_STUCK) --out $(MBIST_NETLIST_OUT)
+
+# Flat timing of the whole block: the top's routed netlist with the
+# partition's hand-off netlist in each copy, each on its own parasitics, one
+# session a mode and corner. A session that fails leaves a log without a
+# result, and the verdict fails on that.
+FLAT_MODES = func shift capture mbist
+FLAT_CORNERS = SS FF
+FLAT_TIMING_OUT = $(OWN_CHECKS_OUT)/flat_timing
+FLAT_INPUTS = TOP_NETLIST=$(LAYOUT_TOP)/final.v TOP_SPEF=$(LAYOUT_TOP)/final.spef \
+  PARTITION_NETLIST=$(PARTITION_HANDOFF)/lse_partition.v PARTITION_SPEF=$(PARTITION_HANDOFF)/lse_partition.spef
+flat_sessions = rm -rf $(2) && mkdir -p $(2) && for mode in $(1); do for corner in $(FLAT_CORNERS); do \
+    echo "flat session: $$mode at $$corner"; \
+    $(FLAT_INPUTS) MODE=$$mode CORNERS=$$corner FLAT_TIMING_OUT=$(2) $(ROUTER_REPORT) scripts/own_checks/flat_timing.tcl \
+      > $(2)/$${mode}_$$corner.log 2>&1; \
+  done; done
+
+.PHONY: own-check-flat-timing own-check-clock-skew own-check-scan-ir-lse_partition own-check-scan-ir-chibaite_lse
+own-check-flat-timing:
+	@$(call flat_sessions,$(FLAT_MODES),$(FLAT_TIMING_OUT))
+	python3 scripts/own_checks/flat_timing.py $(FLAT_TIMING_OUT) --modes $(FLAT_MODES) --corners $(FLAT_CORNERS) \
+	  --report $(FLAT_TIMING_OUT)/report.md
+
+# Insertion delay and skew of each clock at every register of both levels,
+# on flat sessions of their own: clk and cfg_clk in func, tck in shift. A
+# report unless CLOCK_SPREAD_LIMIT_PS or CLOCK_INSERTION_LIMIT_PS (below)
+# is given, and part of own-checks only then.
+CLOCK_SKEW_OUT = $(OWN_CHECKS_OUT)/clock_skew
+own-check-clock-skew:
+	@$(call flat_sessions,func shift,$(CLOCK_SKEW_OUT))
+	python3 scripts/own_checks/clock_skew.py $(CLOCK_SKEW_OUT) --clock clk=func cfg_clk=func tck=shift \
+	  --corners $(FLAT_CORNERS) --report $(CLOCK_SKEW_OUT)/report.md \
+	  $(if $(CLOCK_SPREAD_LIMIT_PS),--spread-limit $(CLOCK_SPREAD_LIMIT_PS)) \
+	  $(if $(CLOCK_INSERTION_LIMIT_PS),--insertion-limit $(CLOCK_INSERTION_LIMIT_PS))
+
+# Static IR drop in scan shift against each level's share of the limit, at
+# the typical corner, where the sign-off command takes power too. Each
+# partition copy at the top draws what the partition's own run gave, so that
+# run comes first.
+SCAN_IR_CORNER = TT
+SCAN_IR_OUT = $(OWN_CHECKS_OUT)/scan_ir
+scan_ir_session = mkdir -p $(SCAN_IR_OUT) && rm -f $(SCAN_IR_OUT)/$(1).log $(SCAN_IR_OUT)/$(1)_* && \
+  DESIGN=$(1) CORNERS=$(SCAN_IR_CORNER) SCAN_IR_OUT=$(SCAN_IR_OUT) IR_LIMITS=signoff/$(1).limits.toml \
+  BUMPS=flow/chibaite_lse/bumps.toml PARTITION_IR_LOG=$(SCAN_IR_OUT)/lse_partition.log \
+  $(ROUTER_REPORT) scripts/own_checks/scan_ir.tcl > $(SCAN_IR_OUT)/$(1).log 2>&1 || true
+scan_ir_verdict = python3 scripts/own_checks/scan_ir.py $(SCAN_IR_OUT)/$(1).log --level $(1) --limits signoff/$(1).limits.toml
+
+own-check-scan-ir-lse_partition:
+	$(call scan_ir_session,lse_partition)
+	$(call scan_ir_verdict,lse_partition)
+
+own-check-scan-ir-chibaite_lse:
+	$(call scan_ir_session,lse_partition)
+	$(call scan_ir_session,chibaite_lse)
+	$(call scan_ir_verdict,chibaite_lse)
+
+# Each check seen to fail on broken inputs, the floorplan check's own tests
+# included. Landing runs those that need no more than the placed partition;
+# the flat timing, clock and IR checks' tests read the routed levels too.
+SELFTESTS = tests.own_checks.test_own_checks tests.own_checks.test_mbist_netlist tests.test_check_floorplan
+test-own-checks:
 	SCAN_TEST_NETLIST=$(PARTITION_NETLIST) OWN_CHECKS_OUT=$(OWN_CHECKS_OUT)/selftest \
-	  python3 -m unittest -v tests.own_checks.test_own_checks tests.test_check_floorplan
+	  python3 -m unittest -v $(SELFTESTS)
+	@echo "PASS self-tests: every check failed on its broken inputs"
+
+own-check-selftest:
+	SCAN_TEST_NETLIST=$(PARTITION_NETLIST) OWN_CHECKS_OUT=$(OWN_CHECKS_OUT)/selftest \
+	  python3 -m unittest -v $(SELFTESTS) tests.own_checks.test_layout_checks
 	@echo "PASS self-tests: every check failed on its broken inputs"
 
 # Clock arrival at every register, the partitions' through their timing views.
