@@ -7,20 +7,27 @@ global_connect
 set_voltage_domain -name Core -power VDD -ground VSS
 
 # Core grid
-# The rails follow the rows. M5 straps run north-south over the macros too,
-# where they take the macros' M4 supply bars; M6 straps cross them east-west
-# and become the pins that the top's M7 grid lands on.
+# The rails follow the rows. M5 straps run north-south, and M6 straps cross
+# them east-west and become the pins that the top's M7 grid lands on. The
+# rails are 18 nm wide, so the M5 straps stand 1.8 um apart: at 5.4 um the
+# cells between them dropped 0.51%, and at 2.7 um a clock buffer in a macro
+# channel 0.44%, against the partition's 0.4%.
 define_pdn_grid -name core -voltage_domains Core -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 1.8 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # Macros
+# The core's M5 straps, 5.4 um apart, met some of the 8.4 um wide register files once a net
+# and one of them not at all, and the drop at that macro was 1.7%. Their own M5 straps every
+# 0.96 um take each M4 supply bar up to the M6 pins over the macro.
 define_pdn_grid -name macros -macro -default -halo {1.0 1.0 1.0 1.0} -voltage_domains Core
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 0.96 -offset 0.66
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
 
 pdngen
