@@ -15,12 +15,15 @@ include scripts/own_checks/own_checks.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_OUT = $(BUILD_ROOT)/signoff
+# --record for a run whose figures renew runs/signoff.csv
+SIGNOFF_FLAGS ?=
 
 .PHONY: help
 help:
 	@echo "make ci              checks run on every landing (the README's test command)"
 	@echo "make bench           the testbench in the sign-off command's simulator (lock, design, bench)"
 	@echo "make mutants         mutant runs of the testbench"
+	@echo "make coverage / coverage-lse_partition   line and branch coverage of the testbench runs"
 	@echo "make place-lse_partition / place-chibaite_lse   flow through global placement"
 	@echo "make equiv-lse_partition   placed partition netlist against its RTL"
 	@echo "make early-lse_partition / early-chibaite_lse   sign-off's early checks on the placed DEF"
@@ -28,14 +31,16 @@ help:
 	@echo "make model           protocol model checks (outside CI)"
 	@echo "make cts-, groute-, route-, final-, gds-LEVEL   layout stages of lse_partition or chibaite_lse"
 	@echo "make handoff-lse_partition   routed partition's GDS, LEF, Liberty (SS, TT, FF), netlist, SPEF and SDC"
+	@echo "make handoff-chibaite_lse    the same for the routed top, its GDS merged with the partitions'"
 	@echo "make modes-LEVEL STAGE=final   timing of a stage in every mode"
 	@echo "make layout          both levels to GDS"
+	@echo "make pictures        doc/layout.png and doc/layout_partition.png from the routed levels"
 	@echo "make signoff-LEVEL   the sign-off command's whole run on one level (20 minutes or more)"
 	@echo "make slack-LEVEL     its slack and electrical checks alone, between layouts"
 	@echo "make signoff         both levels to GDS, then the whole run on each, partition first"
 
-# Testbench and mutants through the sign-off command
-.PHONY: bench bench-lse_partition mutants
+# Testbench, mutants and coverage through the sign-off command
+.PHONY: bench bench-lse_partition mutants coverage coverage-lse_partition
 bench:
 	$(SIGNOFF) run signoff/chibaite_lse.toml --only lock,design,bench --out $(SIGNOFF_OUT)/chibaite_lse.bench
 
@@ -44,6 +49,12 @@ bench-lse_partition:
 
 mutants:
 	$(SIGNOFF) run signoff/chibaite_lse.toml --only mutants --out $(SIGNOFF_OUT)/chibaite_lse.mutants
+
+coverage:
+	$(SIGNOFF) run signoff/chibaite_lse.toml --only coverage --out $(SIGNOFF_OUT)/chibaite_lse.coverage
+
+coverage-lse_partition:
+	$(SIGNOFF) run signoff/lse_partition.toml --only coverage --out $(SIGNOFF_OUT)/lse_partition.coverage
 
 # Own checks of the placed design against the floorplan and scan targets
 .PHONY: check-floorplan-lse_partition test-check-floorplan
@@ -75,16 +86,22 @@ early-chibaite_lse-synth: $(SYNTH_CHIP)/chibaite_lse.v
 ci:
 	scripts/ci_checks.sh
 
+# Pictures of the routed levels for the documents (cells and macros, no wiring)
+.PHONY: pictures
+pictures: $(LAYOUT_TOP)/final.def $(LAYOUT_PARTITION)/final.def
+	scripts/layout_picture.sh $(LAYOUT_TOP)/final.def doc/layout.png 900 $(TOP_LEFS)
+	scripts/layout_picture.sh $(LAYOUT_PARTITION)/final.def doc/layout_partition.png 700 $(PARTITION_LEFS)
+
 # Layout of both levels, and the sign-off runs
 # A whole run takes up to about 36 GB, so the levels run one after the other.
 .PHONY: layout signoff signoff-lse_partition signoff-chibaite_lse slack-lse_partition slack-chibaite_lse
-layout: handoff-lse_partition gds-chibaite_lse
+layout: handoff-lse_partition handoff-chibaite_lse
 
 signoff-lse_partition: handoff-lse_partition
-	$(SIGNOFF) run signoff/lse_partition.toml --out $(SIGNOFF_OUT)/lse_partition.full
+	$(SIGNOFF) run signoff/lse_partition.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/lse_partition.full
 
 signoff-chibaite_lse: gds-chibaite_lse
-	$(SIGNOFF) run signoff/chibaite_lse.toml --out $(SIGNOFF_OUT)/chibaite_lse.full
+	$(SIGNOFF) run signoff/chibaite_lse.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/chibaite_lse.full
 
 slack-lse_partition: gds-lse_partition
 	$(SIGNOFF) run signoff/lse_partition.toml --only slack,electrical --out $(SIGNOFF_OUT)/lse_partition.slack

@@ -13,9 +13,12 @@ table, each with the counterexample the model gave. L1 was found by reading the
 TAP against IEEE 1149.1 after the RTL was written.
 
 The last two columns give the test or run that covers each finding and its
-result. Testbench runs are named by their ``test`` plusarg, and their results
-are from commit 137d6d6, at which every run passes. Flow runs are named as in
-the run table. "Planned" means the run is defined but has not been made yet.
+result. Testbench runs are named by their ``test`` plusarg. Their results
+come from the sign-off command's bench check (``make bench``) on the
+testbench and RTL as they stand with this table, in which all ten runs pass,
+and the figures are the ones it printed. Flow runs are named as in the run
+table and were not run again for this table. "Planned" means the run is
+defined but has not been made yet.
 
 .. list-table::
    :header-rows: 1
@@ -42,8 +45,8 @@ the run table. "Planned" means the run is defined but has not been made yet.
        ``test=mixed`` with ``mixed_buckets_per_kcycle``. Run record B2 for the
        per-key cycle count.
      - pass. 500 buckets per 1,000 cycles (goal 500), 34 own cycles per key
-       (budget 48), 386 with one key in 64 taking a hop (estimate 379). The
-       rate holds up to a latency of 1,003 cycles.
+       (budget 48), 372 with one key in 64 taking a hop (estimate 379). Run
+       record B2 found that the rate holds up to a latency of 1,003 cycles.
    * - R2
      - The 64-bit result word had no room for an outcome, so a hit with result
        0, a miss and a hop-limit error looked the same.
@@ -53,7 +56,7 @@ the run table. "Planned" means the run is defined but has not been made yet.
      - ``test=directed``: a hit with result 0, a hit with every result bit set,
        misses and hop-limit errors, each result checked against the reference
        model.
-     - pass
+     - pass, 239 keys
    * - R3
      - On a false signature match the next-address field already held the
        record pointer, so the first-bucket address was lost, and a restart
@@ -76,7 +79,8 @@ the run table. "Planned" means the run is defined but has not been made yet.
        67.8 um given (run S1).
      - Top global route without overflow, with its congestion map in a run
        record.
-     - planned
+     - Runs T3 and T4 routed the top with no overflow (run table). The
+       congestion map is not in a run record yet.
    * - R5
      - The TAP was reset through a ``tck`` synchronizer. With ``tck`` stopped at
        power-up the TAP and the MBIST enable kept random values, and after
@@ -88,7 +92,7 @@ the run table. "Planned" means the run is defined but has not been made yet.
      - ``test=mbist`` and ``test=resets``: ``trst_n`` with ``tck`` stopped, then
        IR and DR scans from the first ``tck`` edge. The four-state check of
        control outputs after reset (``make own-check-control-x``).
-     - bench pass. The four-state check has no run record yet.
+     - bench pass, both runs. The four-state check has no run record yet.
    * - R6
      - The MBIST multiplexer select came from a ``tck`` register with no
        interlock. Switching it under traffic corrupted traversals in flight, and
@@ -98,9 +102,11 @@ the run table. "Planned" means the run is defined but has not been made yet.
        engine before switching, the select is a ``clk`` register cleared by
        ``rst_n``, and the engine is cleared after MBIST ends or aborts.
      - ``test=mbist``: MBIST during traffic to its end, abort by ``trst_n`` in
-       the drain, abort by ``rst_n`` in the test, each followed by traffic
-       checked against the model.
-     - pass
+       the drain, abort by ``rst_n`` in the test, a whole MBIST on an idle
+       engine, each followed by traffic checked against the model.
+     - pass. The idle MBIST is active for about 1,554 cycles, against the
+       1,500 to 1,700 that the bench allows for a test of 6 x 128 x 2 =
+       1,536 cycles measured by register polls.
    * - R7
      - ``rst_n`` resets the configuration, yet ``key_ready`` rose in the first
        cycle after reset, so keys were reduced with the reset table size (and
@@ -146,7 +152,8 @@ the run table. "Planned" means the run is defined but has not been made yet.
        the pin channel widths are derived.
      - Partition global route without overflow. The floorplan check
        (``make check-floorplan-lse_partition``, pin sides and keep-outs).
-     - planned. The floorplan check runs in CI with no run record yet.
+     - Runs P4 and P5 routed the partition with no overflow (run table). The
+       floorplan check runs in CI with no run record yet.
    * - R11
      - The partition estimate left about 2,900 cells for everything but the
        multipliers, context reads, MBIST multiplexers and hold buffers. A
@@ -266,6 +273,11 @@ the run table. "Planned" means the run is defined but has not been made yet.
      - medium
      - Test-Logic-Reset clears the MBIST_CTRL start level, whichever way it is
        reached.
-     - planned: a bench case that starts MBIST, resets the TAP through
-       ``tms`` and checks that the engine takes keys again.
-     - not run yet
+     - ``test=mbist``: MBIST started on an idle engine, then five ``tck``
+       cycles with ``tms`` high during the test. The bench checks that
+       ``STATUS.mbist_active`` falls, the engine is cleared, MBIST_STATUS
+       reads 0, no key is taken before configuration, traffic afterwards
+       matches the model, and MBIST_CTRL then captures a start level of 0.
+     - pass. On a copy of the TAP whose Test-Logic-Reset keeps the start
+       level, the same case fails: MBIST runs to done and no key is taken
+       after configuration.

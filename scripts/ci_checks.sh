@@ -8,6 +8,8 @@ steps=(
   "bench:make bench"
   "bench-lse_partition:make bench-lse_partition"
   "mutants:make mutants"
+  "coverage:make coverage"
+  "coverage-lse_partition:make coverage-lse_partition"
   "place-lse_partition:make place-lse_partition"
   "equiv-lse_partition:make equiv-lse_partition"
   "check-floorplan-lse_partition:make check-floorplan-lse_partition"
