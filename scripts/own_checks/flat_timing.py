@@ -9,6 +9,7 @@ import sys
 
 RESULT = re.compile(r"^flat (\w+) (\w+): setup WNS (\S+) ps, TNS (\S+) ps, hold WNS (\S+) ps, unconstrained (\d+)$")
 COPIES = re.compile(r"^flat (\w+) (\w+): (\d+) partition copies$")
+PORTS = re.compile(r"^flat (\w+) (\w+) ports: setup WNS (\S+) ps, hold WNS (\S+) ps$")
 NO_PATH = 1e20
 
 
@@ -22,6 +23,7 @@ def read_session(path, mode, corner):
         raise InputError(f"no log {path}")
     result = None
     copies = 0
+    ports = None
     with open(path, errors="replace") as log:
         for line in log:
             line = line.strip()
@@ -29,6 +31,11 @@ def read_session(path, mode, corner):
                 raise InputError(f"{mode} {corner}: {line}")
             if (match := COPIES.match(line)) is not None:
                 copies = int(match.group(3))
+            elif line.startswith(f"flat {mode} {corner} ports:"):
+                match = PORTS.match(line)
+                if match is None:
+                    raise InputError(f"{path}: unreadable line '{line}'")
+                ports = match.group(3, 4)
             elif line.startswith(f"flat {mode} {corner}:"):
                 match = RESULT.match(line)
                 if match is None:
@@ -39,7 +46,9 @@ def read_session(path, mode, corner):
                     raise InputError(f"{path}: unreadable line '{line}'") from None
     if result is None:
         raise InputError(f"{mode} {corner}: no result in {path}")
-    return result + [copies]
+    if ports is None:
+        raise InputError(f"{mode} {corner}: no port paths in {path}")
+    return result + [copies, ports]
 
 
 def main():
@@ -52,20 +61,22 @@ def main():
     arguments = parser.parse_args()
     label = "flat timing"
 
-    rows = ["| mode | corner | setup WNS (ps) | setup TNS (ps) | hold WNS (ps) | unconstrained endpoints |",
-            "|---|---|---|---|---|---|"]
+    rows = ["| mode | corner | setup WNS (ps) | setup TNS (ps) | hold WNS (ps) | unconstrained endpoints "
+            "| port paths, setup / hold WNS (ps), not judged |",
+            "|---|---|---|---|---|---|---|"]
     problems = []
     worst = {"setup": None, "hold": None}
     for mode in arguments.modes:
         for corner in arguments.corners:
             path = os.path.join(arguments.folder, f"{mode}_{corner}.log")
             try:
-                setup, total, hold, unconstrained, copies = read_session(path, mode, corner)
+                setup, total, hold, unconstrained, copies, ports = read_session(path, mode, corner)
             except (OSError, InputError) as error:
                 problems.append(str(error))
-                rows.append(f"| {mode} | {corner} | no result | | | |")
+                rows.append(f"| {mode} | {corner} | no result | | | | |")
                 continue
-            rows.append(f"| {mode} | {corner} | {setup:.1f} | {total:.1f} | {hold:.1f} | {unconstrained} |")
+            rows.append(f"| {mode} | {corner} | {setup:.1f} | {total:.1f} | {hold:.1f} | {unconstrained} "
+                        f"| {ports[0]} / {ports[1]} |")
             where = f"{mode} {corner}"
             for kind, slack in (("setup", setup), ("hold", hold)):
                 if not math.isfinite(slack) or abs(slack) >= NO_PATH:
@@ -84,7 +95,10 @@ def main():
     print(table)
     if arguments.report:
         with open(arguments.report, "w") as report:
-            report.write(f"Flat timing of chibaite_lse with every partition copy, extracted parasitics\n\n{table}\n")
+            report.write(f"Flat timing of chibaite_lse with every partition copy, extracted parasitics. Slack is "
+                         f"judged on paths between registers and macros; port paths count from a mean clock "
+                         f"arrival that takes in the partitions' registers, and sign-off judges them at each "
+                         f"level.\n\n{table}\n")
             report.write("\n".join(problems) + "\n" if problems else "")
     if problems:
         print(f"FAIL {label}: {'; '.join(problems[:6])}" + (f"; {len(problems) - 6} more" if len(problems) > 6 else ""))

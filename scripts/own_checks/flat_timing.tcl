@@ -74,5 +74,20 @@ report_checks -path_delay min -group_path_count 10 -sort_by_slack -digits 1 >> $
 report_clock_latency -digits 1 > $out/${name}_latency.rpt
 report_clock_skew -digits 1 > $out/${name}_skew.rpt
 report_clock_skew -hold -digits 1 >> $out/${name}_skew.rpt
+# Paths between registers and macros are judged here. A port's delay counts
+# from the mean clock arrival at the level's registers, which in the flat
+# design takes in the partitions' registers too, so port paths are only
+# reported: sign-off judges them against their budgets at each level.
+proc worst_internal {delay} {
+  foreach path [find_timing_paths -path_delay $delay -sort_by_slack -group_path_count 2000 -endpoint_path_count 1] {
+    set start [get_full_name [get_property $path startpoint]]
+    set end [get_full_name [get_property $path endpoint]]
+    if {[string first / $start] >= 0 && [string first / $end] >= 0} {
+      return [get_property $path slack]
+    }
+  }
+  error "no path between registers among the 2000 worst $delay paths"
+}
+puts [format "flat %s %s ports: setup WNS %.1f ps, hold WNS %.1f ps" $mode $corner [worst_slack -max] [worst_slack -min]]
 puts [format "flat %s %s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, unconstrained %d" $mode $corner \
-  [worst_slack -max] [total_negative_slack -max] [worst_slack -min] $unconstrained]
+  [worst_internal max] [total_negative_slack -max] [worst_internal min] $unconstrained]

@@ -6,7 +6,8 @@
 OWN_CHECKS_OUT = $(BUILD_ROOT)/own_checks
 SLVT_SHARE_LIMIT = 25
 TURNAROUND_LIMIT = 14
-BENCH_RUN = $(SIGNOFF_OUT)/chibaite_lse.bench
+# The whole sign-off run's bench when there is one, else make bench's
+BENCH_RUN = $(if $(wildcard $(SIGNOFF_OUT)/chibaite_lse.full/bench/run.test=*.log),$(SIGNOFF_OUT)/chibaite_lse.full,$(SIGNOFF_OUT)/chibaite_lse.bench)
 BENCH_LOGS = $(wildcard $(BENCH_RUN)/bench/run.test=*.log)
 export SIMULATE_FOUR_STATE ROUTER_REPORT
 

@@ -38,8 +38,10 @@ def router(script, log, **settings):
     return log
 
 
-def flat_log(mode, corner, setup=42.0, hold=3.5, unconstrained=0, result=True):
+def flat_log(mode, corner, setup=42.0, hold=3.5, unconstrained=0, result=True, port_hold=2.0, ports=True):
     lines = [f"flat {mode} {corner}: 4 partition copies"]
+    if ports:
+        lines.append(f"flat {mode} {corner} ports: setup WNS 300.0 ps, hold WNS {port_hold:.1f} ps")
     if result:
         lines.append(f"flat {mode} {corner}: setup WNS {setup:.1f} ps, TNS {min(setup, 0) * 7:.1f} ps, "
                      f"hold WNS {hold:.1f} ps, unconstrained {unconstrained}")
@@ -68,8 +70,18 @@ class FlatTiming(unittest.TestCase):
     def test_hold_missed(self):
         code, output = self.verdict_of(self.sessions("flat_hold", hold=-4.2))
         self.assertEqual(code, 1)
-        self.assertIn("| shift | FF | 42.0 | 0.0 | -4.2 | 0 |", output)
+        self.assertIn("| shift | FF | 42.0 | 0.0 | -4.2 | 0 | 300.0 / 2.0 |", output)
         self.assertRegex(verdict(output), r"^FAIL flat timing: shift FF: hold WNS -4.2 ps$")
+
+    def test_port_paths_reported_not_judged(self):
+        code, output = self.verdict_of(self.sessions("flat_port_hold", port_hold=-7.0))
+        self.assertEqual(code, 0)
+        self.assertIn("| shift | FF | 42.0 | 0.0 | 3.5 | 0 | 300.0 / -7.0 |", output)
+
+    def test_port_paths_missing(self):
+        code, output = self.verdict_of(self.sessions("flat_no_ports", ports=False))
+        self.assertEqual(code, 1)
+        self.assertRegex(verdict(output), r"^FAIL flat timing: shift FF: no port paths in \S+shift_FF.log$")
 
     def test_unconstrained(self):
         code, output = self.verdict_of(self.sessions("flat_unconstrained", unconstrained=3))
