@@ -191,7 +191,8 @@ proc unstitch_chains {kept} {
 # trees can be apart by more than the hold margin in shift. A chain whose
 # last flop is a synchronizer's first stage (a name that matches
 # tail_excluded) is ended on the flop before it, so that no scan output
-# follows a stage that may be metastable.
+# follows a stage that may be metastable, and no such stage launches into a
+# lockup latch.
 proc stitch_chains {chains band lockup_cell tail_excluded {by_leaf 0}} {
   set block [ord::get_db_block]
   if {![llength $chains]} {
@@ -277,6 +278,21 @@ proc stitch_chains {chains band lockup_cell tail_excluded {by_leaf 0}} {
     for {set spot $last} {$spot > 0 && [matches_any [[lindex $members $spot] getName] $tail_excluded]} {incr spot -1} {}
     if {$spot < $last} {
       set members [concat [lrange $members 0 $spot-1] [lrange $members $spot+1 end] [list [lindex $members $spot]]]
+    }
+
+    # No lockup latch behind a synchronizer stage
+    # The latch's D is a plain data pin, so a stage feeding it feeds more
+    # than its second stage. Such a stage trades places with the flop before
+    # it, when that one hangs on the same tree.
+    for {set spot 0} {$spot < [llength $members] - 1} {incr spot} {
+      set inst [lindex $members $spot]
+      if {![matches_any [$inst getName] $tail_excluded]} continue
+      if {[dict get $tree_of $inst] eq [dict get $tree_of [lindex $members $spot+1]]} continue
+      set before [lindex $members $spot-1]
+      if {$spot == 0 || [dict get $tree_of $before] ne [dict get $tree_of $inst] || [matches_any [$before getName] $tail_excluded]} {
+        error "scan chain $chain: [$inst getName] is followed by a lockup latch, and no flop of its tree stands before it"
+      }
+      set members [lreplace $members $spot-1 $spot $inst $before]
     }
 
     # Stitch, with a lockup latch between trees
