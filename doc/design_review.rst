@@ -10,7 +10,8 @@ was eased. R1 to R11 come from the first review and S1 to S6 from a second
 review of the revised specification. M1 to M3 are the findings of the protocol
 models (specification, Protocol model checks) that were not already in the
 table, each with the counterexample the model gave. L1 was found by reading the
-TAP against IEEE 1149.1 after the RTL was written.
+TAP against IEEE 1149.1 after the RTL was written, and L2 by the first routed
+top (run T4), where it changed the plan's floorplan.
 
 The last two columns give the test or run that covers each finding and its
 result. Testbench runs are named by their ``test`` plusarg. Their results
@@ -75,12 +76,15 @@ defined but has not been made yet.
        930.
      - medium
      - The port register feeds two mid registers, so the bus runs west once.
-       The strip is sized at 60% of the M4 and M6 tracks, 56.0 um needed and
-       67.8 um given (run S1).
+       The strip is sized at 60% of the M4 and M6 tracks, 42.5 um needed clear
+       of macros and 67.8 um given (run S1); across the upright reorder macros
+       (finding L2) the cut keeps 987 tracks for 930 signals.
      - Top global route without overflow, with its congestion map in a run
        record.
-     - Runs T3 and T4 routed the top with no overflow (run table). The
-       congestion map is not in a run record yet.
+     - pass. Runs T3 to T8 routed the top with no overflow (run table). Run
+       record P6 to P8 and T5 to T8 gives T7's congestion: 251 gcell edges
+       over the adjusted capacity, all with free tracks, around the counter
+       unit, and no router marker after detailed routing.
    * - R5
      - The TAP was reset through a ``tck`` synchronizer. With ``tck`` stopped at
        power-up the TAP and the MBIST enable kept random values, and after
@@ -152,7 +156,7 @@ defined but has not been made yet.
        the pin channel widths are derived.
      - Partition global route without overflow. The floorplan check
        (``make check-floorplan-lse_partition``, pin sides and keep-outs).
-     - Runs P4 and P5 routed the partition with no overflow (run table). The
+     - Runs P4 to P8 routed the partition with no overflow (run table). The
        floorplan check runs in CI with no run record yet.
    * - R11
      - The partition estimate left about 2,900 cells for everything but the
@@ -281,3 +285,20 @@ defined but has not been made yet.
      - pass. On a copy of the TAP whose Test-Logic-Reset keeps the start
        level, the same case fails: MBIST runs to done and no key is taken
        after configuration.
+   * - L2
+     - The plan laid the four reorder macros along the south edge with their
+       pins facing north. The macro's 24 nm M4 pins lie 24 nm from the ends of
+       its own M4 supply bars and can only be reached along M4. Turned by
+       R270, they were reached from M5 between the bar ends: run T4 left 1,082
+       router markers, 35 DRC errors and 39 LVS shorts at the four macros.
+     - high
+     - The macros stand upright in two pairs whose pins face a 7.5 um channel,
+       as in the partitions, each moved so that an M5 track lies 4 nm outside
+       its pin edge (with the track through the pins' centres, run T5 left
+       753 markers at the two macros placed so). The strip's worst cut keeps
+       987 tracks for its 930 signals. The floorplan check holds the macros
+       upright and paired.
+     - Runs T5 to T8 and sign-off's routing, drc and lvs checks on T8. The
+       floorplan check's self-test with a turned macro.
+     - pass. T8 has no router marker, DRC error or LVS short. The self-test
+       fails the turned macro.

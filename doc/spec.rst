@@ -844,17 +844,27 @@ under Sizes and margins.
      - 602.0 x 172.0 um (3.5:1)
      - about 557 x 159 um
    * - top strip along the south edge
-     - 67.8 um high (56.0 um needed), the full die width
+     - 67.8 um high (42.5 um needed clear of macros), the full die width
      - about 57 um
 
 The partitions stand in one row along the north edge. The top's logic and its
 four macros fill the strip below them, west to east in the order of the data
-flow: key and result ports and key dispatch, then the reorder window macros
-lying along the south edge with their pins facing north, then the register
-port, the TAP, the MBIST controller and the counter unit in the middle, then the
-request arbiter, the response ingress and the memory ports at the east end. The
-two crossbar mid registers sit under the partition pairs, so the response bus
-leaves the port register and runs west once without doubling back.
+flow: key and result ports and key dispatch, then the reorder window macros,
+then the register port, the TAP, the MBIST controller and the counter unit in
+the middle, then the request arbiter, the response ingress and the memory ports
+at the east end. The two crossbar mid registers sit under the partition pairs,
+so the response bus leaves the port register and runs west once without doubling
+back.
+
+The reorder macros stand upright on the south edge in two pairs, with the pins
+of each pair facing each other across a 7.5 um channel, as in the partitions.
+The plan laid them on their side with the pins facing north, but the macro's
+24 nm M4 pins lie 24 nm from the ends of its own M4 supply bars and can only be
+reached along M4. Turned, they were reached from M5 between the bar ends, and
+run T4 left 1,082 router markers, 35 DRC errors and 39 LVS shorts there (design
+review, finding L2). Upright, the macros block M4 over 46 um of the strip's
+width up to 38.7 um from the south edge, and the strip's worst cut still has
+987 tracks on M4 and M6 at 60% use for its 930 signals.
 
 Inside a partition the seven macros stand in one row along the north edge,
 mirrored in pairs so that two pin edges face each other across one channel of
@@ -1215,14 +1225,16 @@ the request ports of three partitions (46 each), the result port of ``u_part3``
 wires, about 820 signals. We size the strip for 930, which leaves room for
 repeater and closure changes. At 60% of the M4 and M6 tracks (21.9 per um) that
 needs 930 / 21.9 = 42.5 um free of macros along the whole strip. At the west
-end the reorder macros lie along the south edge, 8.4 um deep, and with their
-halos and the core margin the strip needs 56.0 um.
+end the reorder macros stand upright, 33.6 um tall, and block M4 up to 38.7 um
+from the south edge. Across them the cut has M6 over the whole strip and M4
+above the macros, which on the routed die (run T5, strip 69.7 um) is
+0.6 x (66.6 / 0.064 + 29.0 / 0.048) = 987 tracks for the 930 signals.
 
 Four partitions with three 9.7 um channels and 5.2 um at each end make
 4 x 140.6 + 3 x 9.7 + 2 x 5.2 = 601.9 um, which the track steps bring to
 602.0 um. A 3.5:1 die is then 602.0 / 3.5 = 172.0 um high. Under the
 partitions and their 2 um margin that leaves a strip of 67.8 um on the
-placement grid, 11.8 um more than its wiring needs.
+placement grid, 25.3 um more than the 42.5 um that its wiring needs.
 
 Rate and lifetime
 -----------------
