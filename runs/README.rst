@@ -124,8 +124,90 @@ area with macros, in um2. A dash means the stage did not produce that figure.
      - 4,885 in cells
      - `P4, T3 <p4-t3-first-full-pass.rst>`__
 
+   * - P6
+     - lse_partition
+     - 998fd7a with macro M5 straps
+     - routed, IR check
+     - +41.5 (flow, 4 threads)
+     - 0
+     - +10.1 (FF, flow)
+     - 0
+     - 0
+     - -
+     - `P6 to T8 <p6-t8-grid-and-reorder-macros.rst>`__
+   * - P7
+     - lse_partition
+     - 998fd7a with macro straps, core M5 at 2.7 um
+     - routed, IR check
+     - +21.6 (flow)
+     - 0
+     - +10.5 (FF, flow)
+     - 0
+     - 0
+     - -
+     - `P6 to T8 <p6-t8-grid-and-reorder-macros.rst>`__
+   * - P8
+     - lse_partition
+     - 0abbd57
+     - sign-off (routed, GDS)
+     - +36.8
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 8,330 (6,551 in cells)
+     - `P6 to T8 <p6-t8-grid-and-reorder-macros.rst>`__
+   * - T5
+     - chibaite_lse
+     - 998fd7a with upright reorder macros
+     - routed
+     - +33.7 (flow, 4 threads)
+     - 0
+     - +11.4 (FF, flow)
+     - 0
+     - 753 router markers
+     - -
+     - `P6 to T8 <p6-t8-grid-and-reorder-macros.rst>`__
+   * - T6
+     - chibaite_lse
+     - 998fd7a with T5 and pins off the M5 track
+     - routed
+     - +58.4 (flow)
+     - 0
+     - +9.8 (FF, flow)
+     - 0
+     - 0 router markers
+     - -
+     - `P6 to T8 <p6-t8-grid-and-reorder-macros.rst>`__
+   * - T7
+     - chibaite_lse
+     - 0abbd57
+     - sign-off, stopped on a crossing fault
+     - +60.5 (flow)
+     - 0
+     - +9.3 (FF, flow)
+     - 0
+     - 0
+     - -
+     - `P6 to T8 <p6-t8-grid-and-reorder-macros.rst>`__
+   * - T8
+     - chibaite_lse
+     - 938d10b
+     - sign-off (routed, GDS)
+     - +43.0
+     - 0
+     - +11.0
+     - 0
+     - 0
+     - 4,888 in cells
+     - `P6 to T8 <p6-t8-grid-and-reorder-macros.rst>`__
+
 Other records:
 
 - `S1: first synthesis, cell count and NUM_CONTEXTS <s1-first-synthesis.rst>`_
 - `B1: response-buffer deadlock and where a hit waits <b1-hit-parking.rst>`_
 - `B2: sustained rate <b2-sustained-rate.rst>`_
+
+The sign-off figures of the last whole run of each level, which sign-off's
+``record`` check compares later runs with, are in ``signoff.csv``, written by
+``make signoff SIGNOFF_FLAGS=--record``.
