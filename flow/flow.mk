@@ -146,7 +146,14 @@ $(LAYOUT_PARTITION)/final.gds: $(LAYOUT_PARTITION)/gds.sha256
 # written in a session of its own from the views' constraints, and the
 # netlist, parasitics and functional constraints
 PARTITION_HANDOFF = $(LAYOUT_PARTITION)/handoff
-handoff-lse_partition: $(foreach corner,SS TT FF,$(PARTITION_HANDOFF)/lse_partition_$(corner).lib) $(LAYOUT_PARTITION)/final.gds
+handoff-lse_partition: $(foreach corner,SS TT FF,$(PARTITION_HANDOFF)/lse_partition_$(corner).lib) $(LAYOUT_PARTITION)/final.gds \
+  $(PARTITION_HANDOFF)/lse_partition_scan_chains.txt
+
+# Scan chain description, traced in the routed database
+$(PARTITION_HANDOFF)/lse_partition_scan_chains.txt: $(LAYOUT_PARTITION)/final.odb flow/lib/scan_chains.tcl
+	@mkdir -p $(@D)
+	DESIGN=lse_partition SCAN_CHAINS_FILE=$@ $(ROUTER) flow/lib/scan_chains.tcl > $(@D)/scan_chains.log 2>&1 \
+	  || { tail -20 $(@D)/scan_chains.log; exit 1; }
 
 $(PARTITION_HANDOFF)/inputs.sha256: $(LAYOUT_PARTITION)/final.odb $(LAYOUT_PARTITION)/final.spef flow/lib/views.tcl \
     constraints/lse_partition/views.sdc constraints/lse_partition/clocks.sdc constraints/lse_partition/func.sdc \

@@ -93,7 +93,13 @@ $(LAYOUT_TOP)/final.gds: $(LAYOUT_TOP)/gds.sha256
 # netlist, parasitics and functional constraints; the merged GDS beside them
 TOP_HANDOFF = $(LAYOUT_TOP)/handoff
 .PHONY: handoff-chibaite_lse
-handoff-chibaite_lse: $(foreach corner,SS TT FF,$(TOP_HANDOFF)/chibaite_lse_$(corner).lib) $(TOP_HANDOFF)/chibaite_lse.gds
+handoff-chibaite_lse: $(foreach corner,SS TT FF,$(TOP_HANDOFF)/chibaite_lse_$(corner).lib) $(TOP_HANDOFF)/chibaite_lse.gds \
+  $(TOP_HANDOFF)/chibaite_lse_scan_chains.txt
+
+$(TOP_HANDOFF)/chibaite_lse_scan_chains.txt: $(LAYOUT_TOP)/final.odb flow/lib/scan_chains.tcl
+	@mkdir -p $(@D)
+	DESIGN=chibaite_lse SCAN_CHAINS_FILE=$@ $(ROUTER) flow/lib/scan_chains.tcl > $(@D)/scan_chains.log 2>&1 \
+	  || { tail -20 $(@D)/scan_chains.log; exit 1; }
 
 $(TOP_HANDOFF)/inputs.sha256: $(LAYOUT_TOP)/final.odb $(LAYOUT_TOP)/final.spef $(PARTITION_LIBS) flow/lib/views.tcl \
     constraints/chibaite_lse/views.sdc constraints/chibaite_lse/clocks.sdc constraints/chibaite_lse/func.sdc \
