@@ -192,6 +192,17 @@ Own checks on P8 and T8
     PASS own-check-ir-chibaite_lse (workload IR drop chibaite_lse: VDD 0.82%, VSS 0.95%, limit 2%)
     PASS response to request latency: worst 10 cycles, limit 14 (logs read: 10)
 
+The clock report over both levels (``make own-check-clock-skew``, no limit
+in the specification) gives each clock's insertion at every register of the
+flat block, at SS and FF::
+
+    | clk | func | SS | 489.4 | 663.7 | 155.3 | 184.3 | -118.7 |
+    | clk | func | FF | 272.2 | 372.6 | 92.8 | 128.8 | -65.4 |
+    | cfg_clk | func | SS | 151.6 | 193.5 | 33.9 | 45.0 | -20.1 |
+    | tck | shift | SS | 386.8 | 656.2 | 217.0 | 250.4 | -221.2 |
+
+(columns: insertion min and max, spread, setup and hold skew, in ps).
+
 Flat timing judges paths between registers and macros. Port paths count from
 the mean clock arrival at the level's registers, which in the flat design
 takes in the partitions' registers, so flat timing reports them without a
