@@ -7,6 +7,12 @@ synth = "build/synth/lse_partition/lse_partition.v"
 def = "build/lse_partition/final.def"
 gds = "build/lse_partition/final.gds"
 
+# Power and IR at the sustained two-read workload, pass-through bus toggling
+[power]
+workload = "test=workload"
+from_ns = "sustained_from_ns"
+to_ns = "sustained_to_ns"
+
 # Modes, one SDC each
 [[mode]]
 name = "func"
