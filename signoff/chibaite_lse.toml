@@ -1,5 +1,5 @@
 # Chibaite-LSE top level, with the four partitions as a hardened block
-include = "signoff/chibaite_lse.limits.toml"
+include = ["signoff/chibaite_lse.limits.toml", "flow/chibaite_lse/bumps.toml"]
 design = "design.json"
 
 [files]

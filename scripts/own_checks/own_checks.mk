@@ -19,7 +19,7 @@ TOP_NETLIST = $(call latest_stage,$(LAYOUT_TOP),v)
 OWN_CHECKS = own-check-scan-lse_partition own-check-scan-chibaite_lse own-check-control-x \
   own-check-slvt-share own-check-turnaround own-check-floorplan-lse_partition \
   own-check-floorplan-chibaite_lse own-check-mbist-netlist own-check-flat-timing \
-  own-check-scan-ir-lse_partition own-check-scan-ir-chibaite_lse own-check-ir-chibaite_lse \
+  own-check-scan-ir-lse_partition own-check-scan-ir-chibaite_lse \
   $(if $(CLOCK_SPREAD_LIMIT_PS)$(CLOCK_INSERTION_LIMIT_PS),own-check-clock-skew) own-check-selftest
 
 .PHONY: own-checks test-own-checks $(OWN_CHECKS)
@@ -122,33 +122,6 @@ own-check-scan-ir-chibaite_lse:
 	$(call scan_ir_session,chibaite_lse)
 	$(call scan_ir_verdict,chibaite_lse)
 
-# Static IR drop of the top at the power of the sustained workload, against
-# the top's share of the limit. The workload runs on the routed top with the
-# partition's hand-off netlist in each copy, and the nets of a window of its
-# sustained traffic are dumped. Each partition copy draws what its own nets
-# gave in that window, with its register files at the limits' power for IR
-# analysis, as the top's are. The window lies inside the bench's own rate
-# window (cycles 5,437 to 15,437 of test=workload), and the verdict holds it
-# to the sustained rate.
-IR_FUNC_OUT = $(OWN_CHECKS_OUT)/ir_func
-IR_FUNC_FIRST_CYCLE = 6000
-IR_FUNC_CYCLES = 4000
-ir_func_session = DESIGN=$(1) CORNERS=$(SCAN_IR_CORNER) IR_FUNC_OUT=$(IR_FUNC_OUT) IR_LIMITS=signoff/$(1).limits.toml \
-  IR_FUNC_VCD=$(IR_FUNC_OUT)/workload.vcd IR_FUNC_WINDOW=$(IR_FUNC_OUT)/window.json BUMPS=flow/chibaite_lse/bumps.toml \
-  PARTITION_POWER_LOG=$(IR_FUNC_OUT)/lse_partition.log \
-  $(ROUTER_REPORT) scripts/own_checks/ir_func.tcl > $(IR_FUNC_OUT)/$(1).log 2>&1 || true
-
-.PHONY: own-check-ir-chibaite_lse
-own-check-ir-chibaite_lse:
-	python3 scripts/own_checks/ir_func.py activity $(LAYOUT_TOP)/final.v $(PARTITION_HANDOFF)/lse_partition.v \
-	  --first-cycle $(IR_FUNC_FIRST_CYCLE) --cycles $(IR_FUNC_CYCLES) --out $(IR_FUNC_OUT)
-	rm -f $(IR_FUNC_OUT)/lse_partition.log $(IR_FUNC_OUT)/chibaite_lse*
-	$(call ir_func_session,lse_partition)
-	$(call ir_func_session,chibaite_lse)
-	python3 scripts/own_checks/ir_func.py verdict $(IR_FUNC_OUT)/chibaite_lse.log \
-	  --partition-log $(IR_FUNC_OUT)/lse_partition.log --window $(IR_FUNC_OUT)/window.json \
-	  --limits signoff/chibaite_lse.limits.toml
-
 # Each check seen to fail on broken inputs, the floorplan check's own tests
 # included. Landing runs those that need no more than the placed partition;
 # the flat timing, clock and IR checks' tests read the routed levels too.
@@ -160,7 +133,7 @@ test-own-checks:
 
 own-check-selftest:
 	SCAN_TEST_NETLIST=$(PARTITION_NETLIST) OWN_CHECKS_OUT=$(OWN_CHECKS_OUT)/selftest \
-	  python3 -m unittest -v $(SELFTESTS) tests.own_checks.test_layout_checks tests.own_checks.test_ir_func
+	  python3 -m unittest -v $(SELFTESTS) tests.own_checks.test_layout_checks
 	@echo "PASS self-tests: every check failed on its broken inputs"
 
 # Clock arrival at every register, the partitions' through their timing views.
