@@ -83,6 +83,12 @@ module lse_reorder_bist (
     end
   end
 
+  // March order
+  // An element ends only on the last address in its direction, so every
+  // element passes over all 128 rows.
+  ended_at_last: assert property (@(posedge clk) disable iff (!rst_n)
+    running && !start && !(reading && has_write) && element_done |-> address == (descending ? 7'd0 : 7'd127));
+
   // operation registers
   always_ff @(posedge clk) begin
     if (!rst_n) begin
