@@ -1123,8 +1123,67 @@ The strap pitch of the top mesh was set from an IR run of the top grid at
 floorplan. With a VDD and a VSS strap every 5.4 um on M8 and M9 the run gave
 1.26% on VDD and 0.85% on VSS, and with straps every 10.8 um it gave 2.71%, over
 the top's share. That run used an assumed partition power, not the workload's,
-so its figures are estimates. The sign-off IR runs of both levels have not been
-made yet, and the scan-shift script is still to be written.
+so its figures are estimates. Both levels are now judged by sign-off's IR check
+at the workload power, and scan shift by the project's own check.
+
+Partition grid
+--------------
+
+The cells hang on 18 nm M1/M2 rails, about 46 ohm a micron on M2, so the M5
+straps that tap them stand every 1.8 um. With M5 every 5.4 um the cells between
+the straps dropped 0.51%, and at 2.7 um a clock buffer in a macro channel
+dropped 0.44%. M6 straps, a VDD and a VSS one every 5.4 um, cross the M5 straps
+and are the partition's supply pins, where the top's M7 straps land.
+
+The register files draw most of the current. At the workload each counts about
+5.0 mW from its Liberty view plus the 2.5 mW above, 7.5 mW or 10.7 mA, and a
+response-buffer file (8.36 x 28 um) takes it in on 18 M4 bars a net, 1.536 um
+apart. Each macro has M5 straps of its own every 0.96 um, eight a net across
+its width, which take every bar up to M6. With the pins 5.4 um apart a bar can
+lie 2.7 um from the nearest pin of its net, and each M5 strap carries the
+current of about 3.5 bars (5.4 / 1.536) through one V5 via. Over the macro row,
+from the bottom of the lowest macro to the top of the core, a second VDD and
+VSS pair of M6 pins therefore stands halfway between each pair of the core's.
+The pitch there is 2.7 um, so no bar lies more than 1.35 um from a pin and a V5
+via carries about 1.75 bars. The drop at the worst response-buffer file is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - M6 pitch over the macro row
+     - VDD
+     - VSS
+   * - 5.4 um
+     - 2.72 mV (0.389%)
+     - 2.65 mV (0.379%)
+   * - 2.7 um
+     - 2.14 mV (0.306%)
+     - 2.03 mV (0.290%)
+
+What is left, about 2.1 mV, lies in the bars between the macro's centre, where
+the analysis feeds a block's current, and its nearest M5 straps, and in their
+V4 cuts, which more M6 pins do not reach. A third pair (1.8 um) would gain
+little: in an analysis of the grid alone, with the files at 2.5 mW and the pins
+fed at points, the response buffer dropped 0.94 mV on VDD with the pins 5.4 um
+apart, 0.34 mV at 2.7 um and still 0.30 mV at 1.8 um. The added pins take 0.58 um of every 5.4 um of M6 over the macro row, so straps
+fill about 21% of its M6 tracks there instead of 11%.
+
+Edge gaps of the top
+--------------------
+
+At the top, the M7 straps (a VSS and a VDD one every 5.4 um) run over the
+partitions and the channels between them. The gaps between the outer partitions
+and the west and east die edges are 5.2 um wide and hold about 2.1 um of rows
+for the ``tm_in`` and ``tm_out`` buffers, which the 10.8 um M5 pitch and the
+5.4 um M7 pitch would meet only by chance. Up to run T8 they were fed by
+straps that the grid generator added of its own accord, and a grid without an M7 VDD strap in the
+east gap dropped 18% at the ``tm_out`` buffers. Each gap therefore has a VSS
+and VDD pair of M5 straps over the middle of its rows, which taps the rails and
+reaches the top's M6 straps, and a pair of M7 straps on the same line, which
+the M8 mesh feeds. The flow finds the gaps from the partitions' placement and
+the rows, so the pairs follow the floorplan. In sign-off's IR check the worst
+``tm_out`` buffer drops 1.54 mV (0.22%) on VDD and 1.50 mV on VSS, and the
+worst ``tm_in`` buffer 0.86 mV and 0.74 mV.
 
 
 Sizes and margins

@@ -17,6 +17,27 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 1.8 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+
+# Macro row
+# A register file draws about 10 mA on the workload, which its M5 straps took
+# up to 2.7 um to the nearest M6 pin, and the response buffer dropped 0.389%.
+# A second pair of M6 pins halfway between each pair of the core's, from the
+# lowest macro's bottom to the core's top, halves that run (0.306%).
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core_bottom [expr {[[$block getCoreArea] yMin] / double($dbu)}]
+set core_top [expr {[[$block getCoreArea] yMax] / double($dbu)}]
+set row_bottom $core_top
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set row_bottom [expr {min($row_bottom, [[$inst getBBox] yMin] / double($dbu))}]
+  }
+}
+set first [expr {int(ceil(($row_bottom + 0.144 - $core_bottom - 0.513 - 2.7) / 5.4))}]
+set last [expr {int(floor(($core_top - 0.144 - 0.384 - $core_bottom - 0.513 - 2.7) / 5.4))}]
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset [expr {0.513 + 2.7 + 5.4 * $first}] \
+  -number_of_straps [expr {$last - $first + 1}]
+
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
