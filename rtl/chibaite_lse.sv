@@ -647,6 +647,131 @@ module chibaite_lse
     .tm_out_data   (tm_out_data),
     .tm_out_ctrl   (tm_out_ctrl)
   );
+
+`ifndef SYNTHESIS
+  // partition port rules
+  logic [NUM_PARTS:0][255:0] chain_data;
+  logic [NUM_PARTS:0][15:0]  chain_ctrl;
+
+  assign chain_data = {tm_out_data, tm_link_data, tm_in_data};
+  assign chain_ctrl = {tm_out_ctrl, tm_link_ctrl, tm_in_ctrl};
+
+  for (genvar p = 0; p < NUM_PARTS; p++) begin : g_port_rules
+    // Registers power up random, so the checks wait until a reset has been seen.
+    /* verilator lint_off PROCASSINIT */
+    logic                      reset_seen = 1'b0;
+    /* verilator lint_on PROCASSINIT */
+    logic                      clear_q;
+    logic                      quiet;
+    logic                      quiet_q;
+    logic                      beat;
+    logic [7:0]                beat_ctx;
+    logic [CTX_BITS:0]         ctx_credits;
+    logic [2:0]                request_credits;
+    logic [2:0]                result_credits;
+    logic [6:0]                free_slots;
+    logic                      second_owed;
+    logic [7:0]                second_ctx;
+    logic                      loaded;
+    logic [5:0]                load_age;
+    logic                      start_q;
+    logic                      bist_running;
+    logic                      done_q;
+
+    assign beat = p < 2 ? west_beat : east_beat;
+    assign beat_ctx = p < 2 ? west_ctx : east_ctx;
+
+    // The partition registers eng_clear first, so its engine clears a cycle
+    // after the pin. Nothing is judged from the pin until that clear ends.
+    assign quiet = !part_rst_n[p] || part_clear[p] || clear_q;
+
+    always_ff @(posedge clk_core) begin
+      if (!part_rst_n[p])
+        reset_seen <= 1'b1;
+      clear_q <= part_rst_n[p] && part_clear[p];
+      quiet_q <= quiet;
+      done_q <= part_mbist_done[p];
+    end
+
+    // credit and slot counts at the pins
+    always_ff @(posedge clk_core) begin
+      if (quiet) begin
+        ctx_credits <= (CTX_BITS + 1)'(NUM_CONTEXTS);
+        request_credits <= 3'(PREQ_CREDITS);
+        result_credits <= 3'(PRES_CREDITS);
+        free_slots <= 7'(RBUF_SLOTS);
+        second_owed <= 1'b0;
+      end else begin
+        ctx_credits <= ctx_credits - (CTX_BITS + 1)'(disp_valid[p]) + (CTX_BITS + 1)'(ctx_free[p]);
+        request_credits <= request_credits - 3'(preq_valid[p]) + 3'(preq_credit[p]);
+        result_credits <= result_credits - 3'(pres_valid[p]) + 3'(pres_credit[p]);
+        free_slots <= free_slots - 7'(prsp_valid[p]) + 7'(rbuf_release[p]);
+        if (prsp_valid[p])
+          second_owed <= !beat;
+      end
+      if (prsp_valid[p])
+        second_ctx <= beat_ctx;
+    end
+
+    // table load and memory test
+    always_ff @(posedge clk_core) begin
+      if (quiet) begin
+        loaded <= 1'b0;
+        load_age <= '0;
+        start_q <= 1'b0;
+        bist_running <= 1'b0;
+      end else begin
+        if (table_load) begin
+          loaded <= 1'b1;
+          load_age <= 6'd1;
+        end else if (load_age < 6'd35) begin
+          load_age <= load_age + 6'd1;
+        end
+        start_q <= bist_start;
+        if (bist_start)
+          bist_running <= 1'b1;
+        else if (part_mbist_done[p])
+          bist_running <= 1'b0;
+      end
+    end
+
+    // dispatch
+    dispatch_credit: assert property (@(posedge clk_core) disable iff (reset_seen !== 1'b1 || quiet !== 1'b0) disp_valid[p] |-> ctx_credits != '0);
+    free_returned: assert property (@(posedge clk_core) disable iff (reset_seen !== 1'b1 || quiet !== 1'b0) ctx_free[p] |-> ctx_credits != (CTX_BITS + 1)'(NUM_CONTEXTS));
+
+    // table
+    load_when_idle: assert property (@(posedge clk_core) disable iff (reset_seen !== 1'b1 || quiet !== 1'b0) table_load |-> addr_idle[p] && !disp_valid[p]);
+    ready_after_reset: assert property (@(posedge clk_core) disable iff (reset_seen !== 1'b1 || quiet !== 1'b0) quiet_q |-> !tbl_ready[p]);
+    ready_low_in_load: assert property (@(posedge clk_core) disable iff (reset_seen !== 1'b1 || quiet !== 1'b0) loaded && load_age < 6'd34 |-> !tbl_ready[p]);
+    ready_after_load: assert property (@(posedge clk_core) disable iff (reset_seen !== 1'b1 || quiet !== 1'b0) loaded && load_age >= 6'd34 |-> tbl_ready[p]);
+
+    // requests
+    request_credit: assert property (@(posedge clk_core) disable iff (reset_seen !== 1'b1 || quiet !== 1'b0) preq_valid[p] |-> request_credits != '0);
+    request_returned: assert property (@(posedge clk_core) disable iff (reset_seen !== 1'b1 || quiet !== 1'b0) preq_credit[p] |-> request_credits != 3'(PREQ_CREDITS));
+
+    // responses
+    beat_room: assert property (@(posedge clk_core) disable iff (reset_seen !== 1'b1 || quiet !== 1'b0) prsp_valid[p] |-> free_slots != '0);
+    release_pair: assert property (@(posedge clk_core) disable iff (reset_seen !== 1'b1 || quiet !== 1'b0) rbuf_release[p] == 2'd0 || rbuf_release[p] == 2'd2);
+    release_held: assert property (@(posedge clk_core) disable iff (reset_seen !== 1'b1 || quiet !== 1'b0) rbuf_release[p] != 2'd0 |-> free_slots <= 7'(RBUF_SLOTS - 2));
+    beat_order: assert property (@(posedge clk_core) disable iff (reset_seen !== 1'b1 || quiet !== 1'b0) prsp_valid[p] |-> beat == second_owed && (!second_owed || beat_ctx == second_ctx));
+
+    // results
+    result_credit: assert property (@(posedge clk_core) disable iff (reset_seen !== 1'b1 || quiet !== 1'b0) pres_valid[p] |-> result_credits != '0);
+    result_returned: assert property (@(posedge clk_core) disable iff (reset_seen !== 1'b1 || quiet !== 1'b0) pres_credit[p] |-> result_credits != 3'(PRES_CREDITS));
+
+    // memory test
+    start_in_mode: assert property (@(posedge clk_core) disable iff (reset_seen !== 1'b1 || quiet !== 1'b0) bist_start |-> mbist_mode);
+    done_after_reset: assert property (@(posedge clk_core) disable iff (reset_seen !== 1'b1 || quiet !== 1'b0) quiet_q |-> !part_mbist_done[p]);
+    done_after_start: assert property (@(posedge clk_core) disable iff (reset_seen !== 1'b1 || quiet !== 1'b0) start_q |-> !part_mbist_done[p]);
+    done_held: assert property (@(posedge clk_core) disable iff (reset_seen !== 1'b1 || quiet !== 1'b0) done_q && !quiet_q && !start_q |-> part_mbist_done[p]);
+    done_from_run: assert property (@(posedge clk_core) disable iff (reset_seen !== 1'b1 || quiet !== 1'b0) part_mbist_done[p] && !done_q |-> bist_running);
+
+    // pass-through, reset by rst_n alone
+    pass_data: assert property (@(posedge clk_core) disable iff (reset_seen !== 1'b1) chain_data[p + 1] == $past(chain_data[p]));
+    pass_ctrl: assert property (@(posedge clk_core) disable iff (reset_seen !== 1'b1) chain_ctrl[p + 1] == ($past(part_rst_n[p]) ? $past(chain_ctrl[p]) : 16'd0));
+  end
+`endif
+
   assign scan_out[63:48] = '0;
   assign unused_scan_in = scan_in[63:48];
 
