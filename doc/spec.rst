@@ -946,6 +946,69 @@ together. No port runs on a divided clock.
    * - ``trst_n``
      - asynchronous reset of the TAP flops, as IEEE 1149.1 requires.
 
+Clock trees
+-----------
+
+Each level builds its own trees. In the partition one tree from the ``clk``
+pin reaches every register, the clock gates and the seven macros, about 250 ps
+deep at SS. At the top the ``clk`` tree runs from the clock multiplexer to the
+four partition pins, the reorder macros and the strip's registers, and it
+balances each partition pin by the insertion delay in the partition's timing
+view, so that the partition's registers and the top's meet near one mean. The
+``cfg_clk`` tree serves the register port's 87 registers in the middle of the
+strip, and ``tck`` has a small tree of its own for the TAP. In ``shift`` the
+clock multiplexers put ``tck`` on both functional trees, so ``tck`` then reaches
+every scanned register of both levels as well as the TAP.
+
+The targets below hold over both levels at every corner. Insertion is the
+latest arrival at a register, and the spread is the latest late arrival less
+the earliest early arrival, with the 5% derates in and no credit for the shared
+part of the tree. The derates alone add about a tenth of the insertion to the
+spread (some 65 ps for ``clk`` at SS).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 14 58
+
+   * - Clock
+     - Insertion
+     - Spread
+     - Reason
+   * - ``clk``
+     - 700 ps
+     - 180 ps
+     - The partition's tree (about 50 ps of skew at SS), the top's tree across
+       the strip (30 ps built, about 40 ps more after routing) and the
+       derates. Every hold pad between two registers of the clock is bounded
+       by the spread, and each 100 ps of insertion below the shared trunk
+       costs 10 ps of derate on a path.
+   * - ``cfg_clk``
+     - 250 ps
+     - 60 ps
+     - One small tree. The register port's budget of 2 ns leaves ample room,
+       and the bound keeps the tree from growing into the ``clk`` tree's depth.
+   * - ``tck`` in ``shift``
+     - 700 ps
+     - 250 ps
+     - The three trees share ``tck`` here. The scan chains are stitched by
+       tree leaf and cross between trees only through lockup latches, which
+       take half a ``tck`` period, so the spread costs no hold pad on a chain.
+       It is bounded by the ``clk`` tree's spread and the TAP tree, which
+       arrives up to 100 ps before the earliest ``clk`` register.
+
+The register port and the MBIST start level cross between trees that arrive
+apart in ``shift`` (the ``cfg_clk`` and TAP trees some 150 ps ahead of the
+``clk`` tree at SS, with the derates). Their functional paths are not
+hold-checked in ``shift``, as they are not in any other mode, because no flop of
+the ``clk`` or ``cfg_clk`` tree loads its D pin there. A ``tck`` edge reaches
+those trees only through the clock multiplexers, which pass it only while
+``test_mode`` and ``scan_en`` are both high, and the same ``scan_en`` holds the
+SE pin of every scan flop and the test enable of every clock gate high. Timed as
+paths of one clock, these crossings took up to 13 hold buffers a path (about 350
+ps at SS), which the at-speed modes then paid in setup. The chains' own
+crossings, through the lockup latches, keep their checks, and so does every path
+into the TAP, whose flops are not scanned.
+
 
 Resets
 ======
@@ -1001,12 +1064,12 @@ Modes
      - Clocks
    * - ``func``
      - 0
-     - free
+     - 0
      - 0
      - ``clk`` 900 MHz, ``cfg_clk`` 250 MHz, ``tck`` 50 MHz
    * - ``shift``
      - 1
-     - 1
+     - 1 (timed free)
      - 0
      - every scanned flop on ``tck`` (50 MHz)
    * - ``capture``
@@ -1022,11 +1085,13 @@ Modes
 
 Each mode has a separate SDC, which sets these values by case analysis and
 sources a common clock file. ``mbist_mode`` is the output of the top's ``clk``
-register that switches the macro multiplexers. In ``func``, ``scan_en`` is left free so
-that its paths are timed at speed, since sign-off rejects a scan enable held
-constant in every mode. The tester stops both functional clocks while it changes
-``scan_en``. In ``shift`` all ports are timed against ``tck`` at 40% of its
-period. Every mode must close.
+register that switches the macro multiplexers. In ``shift``, ``scan_en`` is held
+at 1 by the tester but left free in the constraints, so that its distribution
+to every scan flop is timed against ``tck``, since sign-off rejects a scan enable
+held constant in every mode. The clock multiplexers' selects are held at 1
+instead. The tester stops both functional clocks while it changes ``scan_en``.
+In ``shift`` all ports are timed against ``tck`` at 40% of its period. Every
+mode must close.
 
 
 Test

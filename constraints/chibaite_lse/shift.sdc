@@ -12,6 +12,33 @@ set_case_analysis 0 [get_ports {clk cfg_clk}]
 # it changes it, so the clock muxes are held on tck at their select pins.
 set_case_analysis 1 [get_pins {u_clk_mux.u_mux/B2 u_clk_mux.u_select_inv/A u_cfg_clk_mux.u_mux/B2 u_cfg_clk_mux.u_select_inv/A}]
 
+# Crossings between the trees
+# The register port and the TAP's start level cross between clocks that are
+# asynchronous in every other mode. Here they are one clock on three trees
+# (the cfg_clk and TAP trees some 150 ps ahead of the clk tree at SS, with the
+# derates), and their hold checks would pad the functional paths with delay
+# that the at-speed modes then pay in setup. The checks are false in shift: a
+# tck edge reaches the clk and cfg_clk trees only through the clock muxes,
+# which pass it only while test_mode and scan_en are high, and that same
+# scan_en holds SE of every scan flop and the test enable of every clock gate
+# high, so no flop on these trees loads its D pin or follows its gate's enable
+# in shift. The scan paths between the trees (SI, through the lockup latches)
+# and the TAP's own flops, which are not scanned, keep their checks.
+set register_file_inputs [concat \
+  [get_pins -of_objects [get_cells u_reg_file.* -filter "ref_name =~ SDFH*"] -filter "name == D"] \
+  [get_pins -of_objects [get_cells u_reg_file.* -filter "ref_name =~ ICG*"] -filter "name == ENA"]]
+set register_port_inputs [get_pins -of_objects [get_cells u_reg_port.* -filter "ref_name =~ SDFH*"] -filter "name == D"]
+set start_level_input [get_pins -of_objects [get_cells u_mbist_ctrl.u_start_sync.* -filter "ref_name =~ SDFH*"] -filter "name == D"]
+
+# Register port: request, address and write data into the register file
+set_false_path -hold -from [get_cells u_reg_port.*] -to $register_file_inputs
+
+# Register port: done and read data back
+set_false_path -hold -from [get_cells u_reg_file.*] -to $register_port_inputs
+
+# TAP: the MBIST start level into its synchronizer
+set_false_path -hold -from [get_cells u_tap.*] -to $start_level_input
+
 # Boundary
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]

@@ -24,7 +24,7 @@ estimate_parasitics -placement
 # Setup at the slow corner and hold at both; the register files want 50 ps of
 # hold on their inputs at every corner. The margin leaves room for what
 # routing and flat timing at the top take.
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement

@@ -23,7 +23,7 @@ puts "groute before repair: setup WNS [format %.1f [worst_slack -max]] ps, TNS [
 # Setup at the slow corner and hold at both, on the routes' parasitics; the
 # cells that move are routed again before the guides are saved.
 global_route -start_incremental
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 
 # Slew, load and fanout limits

@@ -16,10 +16,14 @@ set clock_layers M4-M6
 set place_density 0.6
 set input_register_padding 0
 
-# Repair and routing: hold margin over the SDC's uncertainty, share of each
-# routing layer kept back from global routing, and the cells that fill rows
-# (one set a flavour, since each threshold has its own implant layer)
+# Repair and routing: hold and setup margins over the SDC's uncertainty,
+# share of each routing layer kept back from global routing, and the cells
+# that fill rows (one set a flavour, since each threshold has its own implant
+# layer). Setup repair aims 15 ps above zero, because repairs that aimed at
+# zero left the partition's Barrett paths at +21 to +29 ps after routing by
+# the flow's extraction, which reads some 8 ps below sign-off's there.
 set hold_margin 10
+set setup_margin 15
 set routing_adjustment 0.25
 set filler_cells [concat {*}[lmap vt $flavours {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]
 
