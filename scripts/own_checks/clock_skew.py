@@ -43,13 +43,29 @@ def read_skews(path):
     return skews
 
 
+def limits(entries, clocks, what):
+    """Each clock's limit in ps, from CLOCK=PS entries; every clock needs one once any is given."""
+    found = {}
+    for entry in entries or []:
+        clock, _, value = entry.partition("=")
+        try:
+            found[clock] = float(value)
+        except ValueError:
+            raise ValueError(f"unreadable {what} limit '{entry}'") from None
+    if found and (missing := [clock for clock in clocks if clock not in found]):
+        raise ValueError(f"no {what} limit for {', '.join(missing)}")
+    if unknown := [clock for clock in found if clock not in clocks]:
+        raise ValueError(f"{what} limit for {', '.join(unknown)}, which is not reported")
+    return found
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("folder", help="folder of MODE_CORNER_latency.rpt and MODE_CORNER_skew.rpt")
     parser.add_argument("--clock", nargs="+", required=True, metavar="CLOCK=MODE", help="each clock and its mode")
     parser.add_argument("--corners", nargs="+", required=True)
-    parser.add_argument("--spread-limit", type=float, help="largest latency spread allowed, in ps")
-    parser.add_argument("--insertion-limit", type=float, help="largest insertion delay allowed, in ps")
+    parser.add_argument("--spread-limit", nargs="+", metavar="CLOCK=PS", help="largest latency spread of each clock")
+    parser.add_argument("--insertion-limit", nargs="+", metavar="CLOCK=PS", help="largest insertion delay of each clock")
     parser.add_argument("--report", help="file for the table of results")
     arguments = parser.parse_args()
     label = "clock skew over both levels"
@@ -58,6 +74,13 @@ def main():
             "| hold skew (ps) | earliest register | latest register |", "|---|---|---|---|---|---|---|---|---|---|"]
     problems = []
     spreads = {}
+    clocks = [entry.partition("=")[0] for entry in arguments.clock]
+    try:
+        spread_limits = limits(arguments.spread_limit, clocks, "spread")
+        insertion_limits = limits(arguments.insertion_limit, clocks, "insertion")
+    except ValueError as error:
+        print(f"FAIL {label}: {error}")
+        return 1
     for entry in arguments.clock:
         clock, _, mode = entry.partition("=")
         for corner in arguments.corners:
@@ -86,10 +109,10 @@ def main():
             spreads[where] = spread
             rows.append(f"| {clock} | {mode} | {corner} | {first:.1f} | {last:.1f} | {spread:.1f} "
                         f"| {skews[clock]['setup']:.1f} | {skews[clock]['hold']:.1f} | {earliest} | {latest} |")
-            if arguments.spread_limit is not None and spread > arguments.spread_limit:
-                problems.append(f"{where} spread {spread:.1f} ps over {arguments.spread_limit:g}")
-            if arguments.insertion_limit is not None and last > arguments.insertion_limit:
-                problems.append(f"{where} insertion delay {last:.1f} ps over {arguments.insertion_limit:g}")
+            if clock in spread_limits and spread > spread_limits[clock]:
+                problems.append(f"{where} spread {spread:.1f} ps over {spread_limits[clock]:g}")
+            if clock in insertion_limits and last > insertion_limits[clock]:
+                problems.append(f"{where} insertion delay {last:.1f} ps over {insertion_limits[clock]:g}")
 
     table = "\n".join(rows)
     print(table)
@@ -103,8 +126,8 @@ def main():
         print(f"FAIL {label}: {'; '.join(problems)}")
         return 1
     summary = ", ".join(f"{where} spread {spread:.1f} ps" for where, spread in spreads.items())
-    limits = arguments.spread_limit is not None or arguments.insertion_limit is not None
-    print(f"{'PASS' if limits else 'REPORT'} {label}: {summary}" + ("" if limits else " (no limit given)"))
+    judged = bool(spread_limits or insertion_limits)
+    print(f"{'PASS' if judged else 'REPORT'} {label}: {summary}" + ("" if judged else " (no limit given)"))
     return 0
 
 

@@ -10,6 +10,8 @@ import sys
 RESULT = re.compile(r"^flat (\w+) (\w+): setup WNS (\S+) ps, TNS (\S+) ps, hold WNS (\S+) ps, unconstrained (\d+)$")
 COPIES = re.compile(r"^flat (\w+) (\w+): (\d+) partition copies$")
 PORTS = re.compile(r"^flat (\w+) (\w+) ports: setup WNS (\S+) ps, hold WNS (\S+) ps$")
+REFERENCE = re.compile(r"^flat (\w+) (\w+) reference (\S+): top mean \S+ ps at \S+, constraints took \S+ ps at \S+, "
+                       r"gap (\S+) ps$")
 NO_PATH = 1e20
 
 
@@ -24,6 +26,7 @@ def read_session(path, mode, corner):
     result = None
     copies = 0
     ports = None
+    gaps = {}
     with open(path, errors="replace") as log:
         for line in log:
             line = line.strip()
@@ -31,11 +34,19 @@ def read_session(path, mode, corner):
                 raise InputError(f"{mode} {corner}: {line}")
             if (match := COPIES.match(line)) is not None:
                 copies = int(match.group(3))
+            elif line.startswith(f"flat {mode} {corner} reference "):
+                match = REFERENCE.match(line)
+                if match is None:
+                    raise InputError(f"{path}: unreadable line '{line}'")
+                gaps[match.group(3)] = float(match.group(4))
             elif line.startswith(f"flat {mode} {corner} ports:"):
                 match = PORTS.match(line)
                 if match is None:
                     raise InputError(f"{path}: unreadable line '{line}'")
-                ports = match.group(3, 4)
+                try:
+                    ports = [float(value) for value in match.group(3, 4)]
+                except ValueError:
+                    raise InputError(f"{path}: unreadable line '{line}'") from None
             elif line.startswith(f"flat {mode} {corner}:"):
                 match = RESULT.match(line)
                 if match is None:
@@ -48,7 +59,9 @@ def read_session(path, mode, corner):
         raise InputError(f"{mode} {corner}: no result in {path}")
     if ports is None:
         raise InputError(f"{mode} {corner}: no port paths in {path}")
-    return result + [copies, ports]
+    if not gaps:
+        raise InputError(f"{mode} {corner}: no port reference in {path}")
+    return result + [copies, ports, gaps]
 
 
 def main():
@@ -62,23 +75,24 @@ def main():
     label = "flat timing"
 
     rows = ["| mode | corner | setup WNS (ps) | setup TNS (ps) | hold WNS (ps) | unconstrained endpoints "
-            "| port paths, setup / hold WNS (ps), not judged |",
-            "|---|---|---|---|---|---|---|"]
+            "| port paths, setup / hold WNS (ps) | reference gap (ps) |",
+            "|---|---|---|---|---|---|---|---|"]
     problems = []
-    worst = {"setup": None, "hold": None}
+    worst = {"setup": None, "hold": None, "port setup": None, "port hold": None}
     for mode in arguments.modes:
         for corner in arguments.corners:
             path = os.path.join(arguments.folder, f"{mode}_{corner}.log")
             try:
-                setup, total, hold, unconstrained, copies, ports = read_session(path, mode, corner)
+                setup, total, hold, unconstrained, copies, ports, gaps = read_session(path, mode, corner)
             except (OSError, InputError) as error:
                 problems.append(str(error))
-                rows.append(f"| {mode} | {corner} | no result | | | | |")
+                rows.append(f"| {mode} | {corner} | no result | | | | | |")
                 continue
+            shown = ", ".join(f"{clock} {gap:.1f}" for clock, gap in gaps.items())
             rows.append(f"| {mode} | {corner} | {setup:.1f} | {total:.1f} | {hold:.1f} | {unconstrained} "
-                        f"| {ports[0]} / {ports[1]} |")
+                        f"| {ports[0]:.1f} / {ports[1]:.1f} | {shown} |")
             where = f"{mode} {corner}"
-            for kind, slack in (("setup", setup), ("hold", hold)):
+            for kind, slack in (("setup", setup), ("hold", hold), ("port setup", ports[0]), ("port hold", ports[1])):
                 if not math.isfinite(slack) or abs(slack) >= NO_PATH:
                     problems.append(f"{where}: no {kind} path timed")
                     continue
@@ -95,16 +109,19 @@ def main():
     print(table)
     if arguments.report:
         with open(arguments.report, "w") as report:
-            report.write(f"Flat timing of chibaite_lse with every partition copy, extracted parasitics. Slack is "
-                         f"judged on paths between registers and macros; port paths count from a mean clock "
-                         f"arrival that takes in the partitions' registers, and sign-off judges them at each "
-                         f"level.\n\n{table}\n")
+            report.write(f"Flat timing of chibaite_lse with every partition copy, extracted parasitics. Paths "
+                         f"between registers and macros and the top's port paths are judged. A port's budget "
+                         f"counts from the top register nearest the mean arrival at the top's own registers, as "
+                         f"at the top's sign-off; the gap is that register's latency less the one that the "
+                         f"constraints took over both levels.\n\n{table}\n")
             report.write("\n".join(problems) + "\n" if problems else "")
     if problems:
         print(f"FAIL {label}: {'; '.join(problems[:6])}" + (f"; {len(problems) - 6} more" if len(problems) > 6 else ""))
         return 1
     print(f"PASS {label}: worst setup {worst['setup'][0]:.1f} ps ({worst['setup'][1]}), "
-          f"worst hold {worst['hold'][0]:.1f} ps ({worst['hold'][1]}) in {len(rows) - 2} sessions")
+          f"worst hold {worst['hold'][0]:.1f} ps ({worst['hold'][1]}); ports setup {worst['port setup'][0]:.1f} ps "
+          f"({worst['port setup'][1]}), hold {worst['port hold'][0]:.1f} ps ({worst['port hold'][1]}) "
+          f"in {len(rows) - 2} sessions")
     return 0
 
 

@@ -20,7 +20,7 @@ OWN_CHECKS = own-check-scan-lse_partition own-check-scan-chibaite_lse own-check-
   own-check-slvt-share own-check-turnaround own-check-floorplan-lse_partition \
   own-check-floorplan-chibaite_lse own-check-mbist-netlist own-check-flat-timing \
   own-check-scan-ir-lse_partition own-check-scan-ir-chibaite_lse \
-  $(if $(CLOCK_SPREAD_LIMIT_PS)$(CLOCK_INSERTION_LIMIT_PS),own-check-clock-skew) own-check-selftest
+  own-check-clock-skew own-check-selftest
 
 .PHONY: own-checks test-own-checks $(OWN_CHECKS)
 own-checks:
@@ -90,16 +90,16 @@ own-check-flat-timing:
 	  --report $(FLAT_TIMING_OUT)/report.md
 
 # Insertion delay and skew of each clock at every register of both levels,
-# on flat sessions of their own: clk and cfg_clk in func, tck in shift. A
-# report unless CLOCK_SPREAD_LIMIT_PS or CLOCK_INSERTION_LIMIT_PS (below)
-# is given, and part of own-checks only then.
+# on flat sessions of their own (clk and cfg_clk in func, tck in shift),
+# against the clock plan's targets at every corner
 CLOCK_SKEW_OUT = $(OWN_CHECKS_OUT)/clock_skew
+CLOCK_INSERTION_LIMIT_PS = clk=700 cfg_clk=250 tck=700
+CLOCK_SPREAD_LIMIT_PS = clk=180 cfg_clk=60 tck=250
 own-check-clock-skew:
 	@$(call flat_sessions,func shift,$(CLOCK_SKEW_OUT))
 	python3 scripts/own_checks/clock_skew.py $(CLOCK_SKEW_OUT) --clock clk=func cfg_clk=func tck=shift \
 	  --corners $(FLAT_CORNERS) --report $(CLOCK_SKEW_OUT)/report.md \
-	  $(if $(CLOCK_SPREAD_LIMIT_PS),--spread-limit $(CLOCK_SPREAD_LIMIT_PS)) \
-	  $(if $(CLOCK_INSERTION_LIMIT_PS),--insertion-limit $(CLOCK_INSERTION_LIMIT_PS))
+	  --spread-limit $(CLOCK_SPREAD_LIMIT_PS) --insertion-limit $(CLOCK_INSERTION_LIMIT_PS)
 
 # Static IR drop in scan shift against each level's share of the limit, at
 # the typical corner, where the sign-off command takes power too. Each
@@ -136,11 +136,11 @@ own-check-selftest:
 	  python3 -m unittest -v $(SELFTESTS) tests.own_checks.test_layout_checks
 	@echo "PASS self-tests: every check failed on its broken inputs"
 
-# Clock arrival at every register, the partitions' through their timing views.
-# A report unless limits are given, since the specification sets none; it
-# needs a database with a clock tree, so it stays out of own-checks for now.
-CLOCK_SPREAD_LIMIT_PS =
-CLOCK_INSERTION_LIMIT_PS =
+# Clock arrival at every register of one level, the partitions' through their
+# timing views. A report unless limits are given, since the targets hold over
+# both levels (own-check-clock-skew); it needs a database with a clock tree.
+LEVEL_CLOCK_SPREAD_LIMIT_PS =
+LEVEL_CLOCK_INSERTION_LIMIT_PS =
 tree_stage = $(basename $(notdir $(firstword $(wildcard $(addprefix $(1)/,final.odb route.odb groute.odb cts.odb)))))
 
 .PHONY: own-report-clock-arrival-lse_partition own-report-clock-arrival-chibaite_lse
@@ -149,5 +149,5 @@ own-report-clock-arrival-lse_partition own-report-clock-arrival-chibaite_lse: ow
 	DESIGN=$* CLOCK_STAGE=$(call tree_stage,$(BUILD_ROOT)/$*) $(ROUTER_REPORT) scripts/own_checks/clock_arrival.tcl \
 	  > $(OWN_CHECKS_OUT)/clock_arrival_$*.log 2>&1 || { tail -5 $(OWN_CHECKS_OUT)/clock_arrival_$*.log; exit 1; }
 	python3 scripts/own_checks/clock_arrival.py $(OWN_CHECKS_OUT)/clock_arrival_$*.log \
-	  $(if $(CLOCK_SPREAD_LIMIT_PS),--spread-limit $(CLOCK_SPREAD_LIMIT_PS)) \
-	  $(if $(CLOCK_INSERTION_LIMIT_PS),--insertion-limit $(CLOCK_INSERTION_LIMIT_PS))
+	  $(if $(LEVEL_CLOCK_SPREAD_LIMIT_PS),--spread-limit $(LEVEL_CLOCK_SPREAD_LIMIT_PS)) \
+	  $(if $(LEVEL_CLOCK_INSERTION_LIMIT_PS),--insertion-limit $(LEVEL_CLOCK_INSERTION_LIMIT_PS))

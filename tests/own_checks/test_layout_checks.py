@@ -38,8 +38,12 @@ def router(script, log, **settings):
     return log
 
 
-def flat_log(mode, corner, setup=42.0, hold=3.5, unconstrained=0, result=True, port_hold=2.0, ports=True):
+def flat_log(mode, corner, setup=42.0, hold=3.5, unconstrained=0, result=True, port_hold=2.0, ports=True,
+             reference=True):
     lines = [f"flat {mode} {corner}: 4 partition copies"]
+    if reference:
+        lines.append(f"flat {mode} {corner} reference clk: top mean 572.8 ps at u_key_dispatch.key_q[95]$_DFF_P_/CLK, "
+                     f"constraints took 557.7 ps at u_part3/u_state.line_stored[4]$_DFF_P_/CLK, gap 15.1 ps")
     if ports:
         lines.append(f"flat {mode} {corner} ports: setup WNS 300.0 ps, hold WNS {port_hold:.1f} ps")
     if result:
@@ -65,18 +69,25 @@ class FlatTiming(unittest.TestCase):
     def test_all_met(self):
         code, output = self.verdict_of(self.sessions("flat_met"))
         self.assertEqual(code, 0)
-        self.assertEqual(verdict(output), "PASS flat timing: worst setup 42.0 ps (func SS), worst hold 3.5 ps (func SS) in 8 sessions")
+        self.assertEqual(verdict(output), "PASS flat timing: worst setup 42.0 ps (func SS), worst hold 3.5 ps (func SS); "
+                                          "ports setup 300.0 ps (func SS), hold 2.0 ps (func SS) in 8 sessions")
 
     def test_hold_missed(self):
         code, output = self.verdict_of(self.sessions("flat_hold", hold=-4.2))
         self.assertEqual(code, 1)
-        self.assertIn("| shift | FF | 42.0 | 0.0 | -4.2 | 0 | 300.0 / 2.0 |", output)
+        self.assertIn("| shift | FF | 42.0 | 0.0 | -4.2 | 0 | 300.0 / 2.0 | clk 15.1 |", output)
         self.assertRegex(verdict(output), r"^FAIL flat timing: shift FF: hold WNS -4.2 ps$")
 
-    def test_port_paths_reported_not_judged(self):
+    def test_port_hold_missed(self):
         code, output = self.verdict_of(self.sessions("flat_port_hold", port_hold=-7.0))
-        self.assertEqual(code, 0)
-        self.assertIn("| shift | FF | 42.0 | 0.0 | 3.5 | 0 | 300.0 / -7.0 |", output)
+        self.assertEqual(code, 1)
+        self.assertIn("| shift | FF | 42.0 | 0.0 | 3.5 | 0 | 300.0 / -7.0 | clk 15.1 |", output)
+        self.assertRegex(verdict(output), r"^FAIL flat timing: shift FF: port hold WNS -7.0 ps$")
+
+    def test_port_reference_missing(self):
+        code, output = self.verdict_of(self.sessions("flat_no_reference", reference=False))
+        self.assertEqual(code, 1)
+        self.assertRegex(verdict(output), r"^FAIL flat timing: shift FF: no port reference in \S+shift_FF.log$")
 
     def test_port_paths_missing(self):
         code, output = self.verdict_of(self.sessions("flat_no_ports", ports=False))
@@ -187,11 +198,32 @@ class ClockSkew(unittest.TestCase):
                       "| u_part3/u_store.key_q[5]/CLK |", output)
         self.assertRegex(verdict(output), r"^REPORT clock skew over both levels: .*tck FF spread 80.0 ps \(no limit given\)$")
 
+    def test_within_limits(self):
+        code, output = self.verdict_of(self.reports("skew_within", ["clk", "cfg_clk"]),
+                                       "--spread-limit", "clk=60", "cfg_clk=60", "tck=80",
+                                       "--insertion-limit", "clk=310", "cfg_clk=310", "tck=330")
+        self.assertEqual(code, 0)
+        self.assertRegex(verdict(output), r"^PASS clock skew over both levels: clk SS spread 60.0 ps, .*tck FF spread 80.0 ps$")
+
     def test_spread_over_limit(self):
-        code, output = self.verdict_of(self.reports("skew_wide", ["clk", "cfg_clk"]), "--spread-limit", "70")
+        code, output = self.verdict_of(self.reports("skew_wide", ["clk", "cfg_clk"]),
+                                       "--spread-limit", "clk=100", "cfg_clk=100", "tck=70")
         self.assertEqual(code, 1)
         self.assertRegex(verdict(output), r"^FAIL clock skew over both levels: tck SS spread 80.0 ps over 70; "
                                           r"tck FF spread 80.0 ps over 70$")
+
+    def test_insertion_over_limit(self):
+        code, output = self.verdict_of(self.reports("skew_late", ["clk", "cfg_clk"]),
+                                       "--insertion-limit", "clk=300", "cfg_clk=400", "tck=400")
+        self.assertEqual(code, 1)
+        self.assertRegex(verdict(output), r"^FAIL clock skew over both levels: clk SS insertion delay 310.0 ps over 300; "
+                                          r"clk FF insertion delay 310.0 ps over 300$")
+
+    def test_limit_missing_for_a_clock(self):
+        code, output = self.verdict_of(self.reports("skew_no_tck_limit", ["clk", "cfg_clk"]),
+                                       "--spread-limit", "clk=100", "cfg_clk=100")
+        self.assertEqual(code, 1)
+        self.assertEqual(verdict(output), "FAIL clock skew over both levels: no spread limit for tck")
 
     def test_clock_missing(self):
         code, output = self.verdict_of(self.reports("skew_no_cfg_clk", ["clk"]))
