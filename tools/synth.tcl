@@ -1,15 +1,16 @@
 # Synthesis of one level with gatesyn
 #   gatesyn tools/synth.tcl TOP OUT_DIR SDC RTL_FILES..
 # PLATFORM_DIR names the ASAP7 platform, VT_FLAVOURS the threshold flavours
-# (R, L, SL) that may be mixed, the first of them giving the tie cells, and
-# BLOCK_VIEWS the hardened blocks below this level.
+# (R, L, SL) that may be mixed, the first of them giving the tie cells,
+# BLOCK_VIEWS the hardened blocks below this level and SYNTH_THREADS the
+# threads (8 if unset).
 lassign $argv top out_dir sdc
 set rtl_files [lrange $argv 3 end]
 set lib_dir [file join $env(PLATFORM_DIR) lib NLDM]
 set flavours $env(VT_FLAVOURS)
 file mkdir $out_dir
 
-set_thread_count 8
+set_thread_count [expr {[info exists env(SYNTH_THREADS)] ? $env(SYNTH_THREADS) : 8}]
 
 # Slow-corner cells of each flavour
 # The first library read sets the units, so the cells (ps, fF) come before

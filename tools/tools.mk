@@ -5,9 +5,10 @@
 # the simulator and the equivalence checker, and EQUIVALENCE proves a
 # netlist equal to its RTL.
 
-# Synthesis
+# Synthesis; the netlist is the same at any thread count
 SYNTH_TOOL := gatesyn
-SYNTHESIZE = $(SYNTH_TOOL) tools/synth.tcl
+SYNTH_THREADS ?= 8
+SYNTHESIZE = SYNTH_THREADS=$(SYNTH_THREADS) $(SYNTH_TOOL) tools/synth.tcl
 SYNTH_SCRIPT := tools/synth.tcl
 
 # Place and route
