@@ -15,12 +15,16 @@ include scripts/own_checks/own_checks.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_OUT = $(BUILD_ROOT)/signoff
+# Cores of one run (its -j); empty gives it every core of the machine
+SIGNOFF_CORES ?=
+SIGNOFF_RUN = $(SIGNOFF) run $(if $(SIGNOFF_CORES),-j $(SIGNOFF_CORES))
 # --record for a run whose figures renew runs/signoff.csv
 SIGNOFF_FLAGS ?=
 
 .PHONY: help
 help:
-	@echo "make ci              checks run on every landing (the README's test command)"
+	@echo "make ci              checks run on every landing (the README's test command), side by side"
+	@echo "                     on CI_CORES cores (default: all)"
 	@echo "make bench           the testbench in the sign-off command's simulator (lock, design, bench)"
 	@echo "make mutants         mutant runs of the testbench"
 	@echo "make coverage / coverage-lse_partition   line and branch coverage of the testbench runs"
@@ -42,19 +46,19 @@ help:
 # Testbench, mutants and coverage through the sign-off command
 .PHONY: bench bench-lse_partition mutants coverage coverage-lse_partition
 bench:
-	$(SIGNOFF) run signoff/chibaite_lse.toml --only lock,design,bench --out $(SIGNOFF_OUT)/chibaite_lse.bench
+	$(SIGNOFF_RUN) signoff/chibaite_lse.toml --only lock,design,bench --out $(SIGNOFF_OUT)/chibaite_lse.bench
 
 bench-lse_partition:
-	$(SIGNOFF) run signoff/lse_partition.toml --only lock,design --out $(SIGNOFF_OUT)/lse_partition.bench
+	$(SIGNOFF_RUN) signoff/lse_partition.toml --only lock,design --out $(SIGNOFF_OUT)/lse_partition.bench
 
 mutants:
-	$(SIGNOFF) run signoff/chibaite_lse.toml --only mutants --out $(SIGNOFF_OUT)/chibaite_lse.mutants
+	$(SIGNOFF_RUN) signoff/chibaite_lse.toml --only mutants --out $(SIGNOFF_OUT)/chibaite_lse.mutants
 
 coverage:
-	$(SIGNOFF) run signoff/chibaite_lse.toml --only coverage --out $(SIGNOFF_OUT)/chibaite_lse.coverage
+	$(SIGNOFF_RUN) signoff/chibaite_lse.toml --only coverage --out $(SIGNOFF_OUT)/chibaite_lse.coverage
 
 coverage-lse_partition:
-	$(SIGNOFF) run signoff/lse_partition.toml --only coverage --out $(SIGNOFF_OUT)/lse_partition.coverage
+	$(SIGNOFF_RUN) signoff/lse_partition.toml --only coverage --out $(SIGNOFF_OUT)/lse_partition.coverage
 
 # Own checks of the placed design against the floorplan and scan targets
 .PHONY: check-floorplan-lse_partition test-check-floorplan
@@ -71,15 +75,15 @@ test-check-floorplan:
 # Constraints and taps before routing, on every level
 .PHONY: early-lse_partition early-chibaite_lse
 early-lse_partition: $(LAYOUT_PARTITION)/place.odb
-	$(SIGNOFF) run signoff/lse_partition.toml --early $(LAYOUT_PARTITION)/place.def --out $(SIGNOFF_OUT)/lse_partition.early
+	$(SIGNOFF_RUN) signoff/lse_partition.toml --early $(LAYOUT_PARTITION)/place.def --out $(SIGNOFF_OUT)/lse_partition.early
 
 early-chibaite_lse: $(LAYOUT_TOP)/place.odb
-	$(SIGNOFF) run signoff/chibaite_lse.toml --early $(LAYOUT_TOP)/place.def --out $(SIGNOFF_OUT)/chibaite_lse.early
+	$(SIGNOFF_RUN) signoff/chibaite_lse.toml --early $(LAYOUT_TOP)/place.def --out $(SIGNOFF_OUT)/chibaite_lse.early
 
 # Before the top is placed: its synthesized netlist, without taps
 .PHONY: early-chibaite_lse-synth
 early-chibaite_lse-synth: $(SYNTH_CHIP)/chibaite_lse.v
-	$(SIGNOFF) run signoff/chibaite_lse.toml --early $< --out $(SIGNOFF_OUT)/chibaite_lse.early_synth
+	$(SIGNOFF_RUN) signoff/chibaite_lse.toml --early $< --out $(SIGNOFF_OUT)/chibaite_lse.early_synth
 
 # Landing checks
 .PHONY: ci
@@ -98,16 +102,16 @@ pictures: $(LAYOUT_TOP)/final.def $(LAYOUT_PARTITION)/final.def
 layout: handoff-lse_partition handoff-chibaite_lse
 
 signoff-lse_partition: handoff-lse_partition
-	$(SIGNOFF) run signoff/lse_partition.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/lse_partition.full
+	$(SIGNOFF_RUN) signoff/lse_partition.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/lse_partition.full
 
 signoff-chibaite_lse: gds-chibaite_lse
-	$(SIGNOFF) run signoff/chibaite_lse.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/chibaite_lse.full
+	$(SIGNOFF_RUN) signoff/chibaite_lse.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/chibaite_lse.full
 
 slack-lse_partition: gds-lse_partition
-	$(SIGNOFF) run signoff/lse_partition.toml --only slack,electrical --out $(SIGNOFF_OUT)/lse_partition.slack
+	$(SIGNOFF_RUN) signoff/lse_partition.toml --only slack,electrical --out $(SIGNOFF_OUT)/lse_partition.slack
 
 slack-chibaite_lse: gds-chibaite_lse
-	$(SIGNOFF) run signoff/chibaite_lse.toml --only slack,electrical --out $(SIGNOFF_OUT)/chibaite_lse.slack
+	$(SIGNOFF_RUN) signoff/chibaite_lse.toml --only slack,electrical --out $(SIGNOFF_OUT)/chibaite_lse.slack
 
 signoff: layout
 	status=0; \

@@ -3,7 +3,8 @@
 # Each stage restarts from the database that the stage before saved. A stage
 # is redone when the contents of its inputs change, not their dates: every
 # stage keeps the checksums of its inputs in a file that is rewritten only
-# when they differ.
+# when they differ. The checksums go to a file of the make process's own
+# first, so that makes side by side (CI) can check the same stage.
 
 PLATFORM_DIR ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
 VT_FLAVOURS ?= R L
@@ -15,8 +16,8 @@ FORCE:
 
 define hash_inputs
 	@mkdir -p $(@D)
-	@{ sha256sum $(filter-out FORCE,$^); echo "VT_FLAVOURS=$(VT_FLAVOURS)"; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@{ sha256sum $(filter-out FORCE,$^); echo "VT_FLAVOURS=$(VT_FLAVOURS)"; } > $@.new$$PPID
+	@if cmp -s $@.new$$PPID $@; then rm $@.new$$PPID; else mv $@.new$$PPID $@; fi
 endef
 
 # Sources
@@ -167,6 +168,11 @@ $(PARTITION_HANDOFF)/lse_partition_%.lib: $(PARTITION_HANDOFF)/inputs.sha256
 # The slow corner's session writes the rest of the hand-off.
 $(PARTITION_HANDOFF)/lse_partition.lef: $(PARTITION_HANDOFF)/lse_partition_SS.lib
 	@test -f $@
+
+# Timing views and abstract of the routed partition alone, as the top's
+# synthesis and placement read them
+.PHONY: views-handoff-lse_partition
+views-handoff-lse_partition: $(foreach corner,SS TT FF,$(PARTITION_HANDOFF)/lse_partition_$(corner).lib)
 
 # Views from the placed partition with its clock tree, for a top that starts
 # before the partition is routed (PARTITION_VIEWS=$(LAYOUT_PARTITION)/views)
