@@ -41,7 +41,7 @@ help:
 	@echo "make pictures        doc/layout.png and doc/layout_partition.png from the routed levels"
 	@echo "make signoff-LEVEL   the sign-off command's whole run on one level (20 minutes or more)"
 	@echo "make slack-LEVEL     its slack and electrical checks alone, between layouts"
-	@echo "make signoff         both levels to GDS, then the whole run on each, partition first"
+	@echo "make signoff         both levels to GDS, the whole run on each (partition beside the top layout), own checks"
 
 # Testbench, mutants and coverage through the sign-off command
 .PHONY: bench bench-lse_partition mutants coverage coverage-lse_partition
@@ -97,7 +97,7 @@ pictures: $(LAYOUT_TOP)/final.def $(LAYOUT_PARTITION)/final.def
 	scripts/layout_picture.sh $(LAYOUT_PARTITION)/final.def doc/layout_partition.png 700 $(PARTITION_LEFS)
 
 # Layout of both levels, and the sign-off runs
-# A whole run takes up to about 36 GB, so the levels run one after the other.
+# The top's whole run takes up to about 36 GB, so it runs alone.
 .PHONY: layout signoff signoff-lse_partition signoff-chibaite_lse slack-lse_partition slack-chibaite_lse
 layout: handoff-lse_partition handoff-chibaite_lse
 
@@ -113,9 +113,14 @@ slack-lse_partition: gds-lse_partition
 slack-chibaite_lse: gds-chibaite_lse
 	$(SIGNOFF_RUN) signoff/chibaite_lse.toml --only slack,electrical --out $(SIGNOFF_OUT)/chibaite_lse.slack
 
-signoff: layout
+# The partition's whole run goes beside the top's layout, the testbench run
+# and the own checks; the top's whole run needs the partition's finished.
+signoff: handoff-lse_partition
 	status=0; \
-	$(MAKE) signoff-lse_partition || status=1; \
-	$(MAKE) signoff-chibaite_lse || status=1; \
+	$(MAKE) signoff-lse_partition & partition=$$!; \
+	$(MAKE) handoff-chibaite_lse || status=1; \
+	$(MAKE) bench || status=1; \
 	$(MAKE) own-checks || status=1; \
+	wait $$partition || status=1; \
+	$(MAKE) signoff-chibaite_lse || status=1; \
 	exit $$status
