@@ -33,7 +33,7 @@ help:
 	@echo "make early-lse_partition / early-chibaite_lse   sign-off's early checks on the placed DEF"
 	@echo "make check-floorplan-lse_partition / check-floorplan-chibaite_lse   floorplan and scan targets"
 	@echo "make model           protocol model checks (outside CI)"
-	@echo "make cts-, groute-, route-, final-, gds-LEVEL   layout stages of lse_partition or chibaite_lse"
+	@echo "make cts-, groute-, route-, eco-, final-, gds-LEVEL   layout stages of lse_partition or chibaite_lse"
 	@echo "make handoff-lse_partition   routed partition's GDS, LEF, Liberty (SS, TT, FF), netlist, SPEF, SDC, scan chains"
 	@echo "make handoff-chibaite_lse    the same for the routed top, its GDS merged with the partitions'"
 	@echo "make modes-LEVEL STAGE=final   timing of a stage in every mode"

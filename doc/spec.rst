@@ -1360,6 +1360,58 @@ Four partitions with three 9.7 um channels and 5.2 um at each end make
 partitions and their 2 um margin that leaves a strip of 67.8 um on the
 placement grid, 25.3 um more than the 42.5 um that its wiring needs.
 
+Spare cells
+-----------
+
+Both levels carry spare cells, so that a late logic fix can be made by
+changing metal alone. They stand in groups, one group on each tile of about
+50 um square, and a fix takes the group nearest the logic it changes. From the
+middle of a tile to its farthest corner is 25 + 25 = 50 um along the tracks,
+so a fix that goes out to the spare and back adds at most about 100 um of
+wire. On M4 (about 20 ohm and 0.19 fF per um in the kit's wire values) that is
+2 kohm and 19 fF, some 19 ps by the Elmore estimate, under 2% of the
+1,111 ps period. A fix on a path with less slack than that goes through the
+ECO stage's repair afterwards. A coarser grid would put the spares out of
+reach of most paths, and a finer one would add area for little gain.
+
+The core is cut into tiles of about 50 um in each direction (the core's width
+and height over 50 um, rounded). A tile that rows cover by less than half
+gets no group, because macros, the partitions or the channels between them
+fill it and no logic there needs a spare. The group stands at the point of its
+tile nearest the middle that a row holds, and the legalizer puts it on sites.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Level
+     - Tiles
+     - Groups
+   * - partition
+     - 3 x 2, 46.7 x 50.0 um
+     - 5 (the middle tile of the north half is macros)
+   * - top
+     - 12 x 3, 50.5 x 57.2 um
+     - 12, all in the south strip
+
+A group holds one inverter (``INVx2``), one buffer (``BUFx2``), one ``NAND2x1``
+and one ``NOR2x1`` in each of the two flavours that the flow uses, RVT and LVT,
+and one ``TIELOx1``. An inverter with a NAND2 or a NOR2 makes any two-input
+function, the buffer drives a new load or adds delay for hold, and the LVT
+copies serve a fix on a slow path. The tie cell holds every input of the group
+low, as the function's own constants are held, so no input floats and the
+spares draw only leakage. A group is nine cells and 0.66 um2, so a partition
+carries 45 spares and the top 108, 288 over the whole block, under 0.1% of
+the cell area.
+
+Every spare is named ``spare_<group>_<cell>`` (``spare_3_nand2x1_l``), its tie
+net ``spare_<group>_low`` and each output net ``spare_<group>_<cell>_y``. The
+flow places them after global placement and marks them and their nets
+dont_touch, so that the repairs leave them. The placement and final stages
+count them apart from the function's cells (``reports/place_spares.rpt`` and
+``reports/final_spares.rpt``), and the floorplan check finds one complete,
+tied group on each tile.
+
 Rate and lifetime
 -----------------
 

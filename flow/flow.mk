@@ -23,7 +23,7 @@ endef
 # Sources
 PARTITION_RTL = rtl/lse_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/partition/*.sv)) rtl/lse_partition.sv
 PARTITION_SDC = $(wildcard constraints/lse_partition/*.sdc)
-FLOW_LIB = flow/lib/setup.tcl flow/lib/checks.tcl flow/lib/scan.tcl
+FLOW_LIB = flow/lib/setup.tcl flow/lib/checks.tcl flow/lib/scan.tcl flow/lib/spares.tcl
 
 # Synthesis
 SYNTH_PARTITION = $(BUILD_ROOT)/synth/lse_partition
@@ -57,7 +57,9 @@ $(SYNTH_CHIP)/chibaite_lse.v: $(SYNTH_CHIP)/inputs.sha256
 
 # Partition layout
 LAYOUT_PARTITION = $(BUILD_ROOT)/lse_partition
-PARTITION_FLOW = $(FLOW_LIB) $(wildcard flow/lse_partition/*.tcl) $(PARTITION_SDC)
+# The ECO script feeds the ECO stage alone, so that a change to it redoes no
+# earlier stage.
+PARTITION_FLOW = $(FLOW_LIB) $(filter-out %/eco.tcl,$(wildcard flow/lse_partition/*.tcl)) $(PARTITION_SDC)
 
 .PHONY: floorplan-lse_partition place-lse_partition cts-lse_partition
 floorplan-lse_partition: $(LAYOUT_PARTITION)/floorplan.odb
@@ -90,9 +92,10 @@ $(LAYOUT_PARTITION)/cts.odb: $(LAYOUT_PARTITION)/cts.sha256
 	  || { tail -20 $(@D)/cts.log; exit 1; }
 
 # Global route with repair on its parasitics, then detailed routing
-.PHONY: groute-lse_partition route-lse_partition final-lse_partition gds-lse_partition handoff-lse_partition
+.PHONY: groute-lse_partition route-lse_partition eco-lse_partition final-lse_partition gds-lse_partition handoff-lse_partition
 groute-lse_partition: $(LAYOUT_PARTITION)/groute.odb
 route-lse_partition: $(LAYOUT_PARTITION)/route.odb
+eco-lse_partition: $(LAYOUT_PARTITION)/eco.odb
 final-lse_partition: $(LAYOUT_PARTITION)/final.odb
 gds-lse_partition: $(LAYOUT_PARTITION)/final.gds
 
@@ -112,8 +115,32 @@ $(LAYOUT_PARTITION)/route.odb: $(LAYOUT_PARTITION)/route.sha256
 	DESIGN=lse_partition $(ROUTER) flow/lib/route.tcl > $(@D)/route.log 2>&1 \
 	  || { tail -20 $(@D)/route.log; exit 1; }
 
+# ECO on the routed database: setup, hold and limits that still miss on the
+# extracted wires, at both corners, repaired and rerouted where they touched.
+# A round that finds nothing saves the routed database as it is and says so
+# in eco.rpt. ECO_SETUP_MARGIN and ECO_HOLD_MARGIN (ps) raise what counts as
+# missed, for a trial.
+ECO_LIB = flow/lib/eco.tcl flow/lib/eco_round.tcl
+ECO_SETUP_MARGIN ?= 0
+ECO_HOLD_MARGIN ?= 0
+ECO_MARGINS = ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
+
+define hash_eco_inputs
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); echo "VT_FLAVOURS=$(VT_FLAVOURS) $(ECO_MARGINS)"; } > $@.new$$PPID
+	@if cmp -s $@.new$$PPID $@; then rm $@.new$$PPID; else mv $@.new$$PPID $@; fi
+endef
+
+$(LAYOUT_PARTITION)/eco.sha256: $(LAYOUT_PARTITION)/route.odb $(ECO_LIB) flow/lse_partition/eco.tcl $(PARTITION_FLOW) FORCE
+	$(hash_eco_inputs)
+
+$(LAYOUT_PARTITION)/eco.odb: $(LAYOUT_PARTITION)/eco.sha256
+	rm -f $@
+	DESIGN=lse_partition CORNERS="SS FF" $(ECO_MARGINS) $(ROUTER) flow/lse_partition/eco.tcl > $(@D)/eco.log 2>&1 \
+	  || { tail -20 $(@D)/eco.log; exit 1; }
+
 # Fillers, the final database and DEF, extraction and timing at both corners
-$(LAYOUT_PARTITION)/final.sha256: $(LAYOUT_PARTITION)/route.odb flow/lib/final.tcl $(PARTITION_FLOW) FORCE
+$(LAYOUT_PARTITION)/final.sha256: $(LAYOUT_PARTITION)/eco.odb flow/lib/final.tcl $(PARTITION_FLOW) FORCE
 	$(hash_inputs)
 
 $(LAYOUT_PARTITION)/final.odb: $(LAYOUT_PARTITION)/final.sha256

@@ -4,7 +4,7 @@
 # when the checksums of their inputs change (hash_inputs, as for the partition).
 
 TOP_SDC = $(wildcard constraints/chibaite_lse/*.sdc)
-TOP_FLOW = $(FLOW_LIB) $(wildcard flow/chibaite_lse/*.tcl) $(TOP_SDC)
+TOP_FLOW = $(FLOW_LIB) $(filter-out %/eco.tcl,$(wildcard flow/chibaite_lse/*.tcl)) $(TOP_SDC)
 LAYOUT_TOP = $(BUILD_ROOT)/chibaite_lse
 
 # Partition abstract and timing views, as its views stage writes them
@@ -35,10 +35,11 @@ $(LAYOUT_TOP)/place.odb: $(LAYOUT_TOP)/place.sha256
 
 # Clock trees balanced against the partitions' insertion delay, then the
 # same stages as the partition's
-.PHONY: cts-chibaite_lse groute-chibaite_lse route-chibaite_lse final-chibaite_lse gds-chibaite_lse
+.PHONY: cts-chibaite_lse groute-chibaite_lse route-chibaite_lse eco-chibaite_lse final-chibaite_lse gds-chibaite_lse
 cts-chibaite_lse: $(LAYOUT_TOP)/cts.odb
 groute-chibaite_lse: $(LAYOUT_TOP)/groute.odb
 route-chibaite_lse: $(LAYOUT_TOP)/route.odb
+eco-chibaite_lse: $(LAYOUT_TOP)/eco.odb
 final-chibaite_lse: $(LAYOUT_TOP)/final.odb
 gds-chibaite_lse: $(LAYOUT_TOP)/final.gds
 
@@ -66,7 +67,16 @@ $(LAYOUT_TOP)/route.odb: $(LAYOUT_TOP)/route.sha256
 	DESIGN=chibaite_lse $(ROUTER) flow/lib/route.tcl > $(@D)/route.log 2>&1 \
 	  || { tail -20 $(@D)/route.log; exit 1; }
 
-$(LAYOUT_TOP)/final.sha256: $(LAYOUT_TOP)/route.odb flow/lib/final.tcl $(TOP_FLOW) FORCE
+# ECO on the routed top, as on the partition
+$(LAYOUT_TOP)/eco.sha256: $(LAYOUT_TOP)/route.odb $(ECO_LIB) flow/chibaite_lse/eco.tcl $(TOP_FLOW) FORCE
+	$(hash_eco_inputs)
+
+$(LAYOUT_TOP)/eco.odb: $(LAYOUT_TOP)/eco.sha256
+	rm -f $@
+	DESIGN=chibaite_lse CORNERS="SS FF" $(ECO_MARGINS) $(ROUTER) flow/chibaite_lse/eco.tcl > $(@D)/eco.log 2>&1 \
+	  || { tail -20 $(@D)/eco.log; exit 1; }
+
+$(LAYOUT_TOP)/final.sha256: $(LAYOUT_TOP)/eco.odb flow/lib/final.tcl $(TOP_FLOW) FORCE
 	$(hash_inputs)
 
 $(LAYOUT_TOP)/final.odb: $(LAYOUT_TOP)/final.sha256

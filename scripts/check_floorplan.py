@@ -13,6 +13,9 @@ SCAN_FLOP = re.compile(r"^SDF")
 LOCKUP_LATCH = re.compile(r"^DLL|^DHL")
 REPEATER = re.compile(r"^(BUF|INV|HB)")
 FILL = re.compile(r"^(FILLER|DECAP)")
+SPARE = re.compile(r"^spare_(\d+)_")
+TIE = re.compile(r"^TIE(LO|HI)")
+SPARE_KINDS = ("INV", "BUF", "NAND2", "NOR2")
 
 
 class InputError(Exception):
@@ -238,6 +241,12 @@ def read_settings(folder):
         settings["macro_halo"] = float(match.group(1))
     match = re.search(r"^\s*set\s+synchronizer_first_stages\s+\{([^}]*)\}", text, re.M)
     settings["first_stages"] = match.group(1).split() if match else []
+    # the spare pitch, the level's own or the flow's shared setting
+    shared = os.path.join(folder, os.pardir, "lib", "setup.tcl")
+    if os.path.isfile(shared):
+        text += "\n" + open(shared).read()
+    match = re.search(r"^\s*set\s+spare_pitch\s+([\d.]+)", text, re.M)
+    settings["spare_pitch"] = float(match.group(1)) if match else None
     return settings
 
 
@@ -407,6 +416,7 @@ def check_top(design, macros, settings, stage, report):
     if partitions:
         check_pass_through_levels(design, partitions, report)
     check_layers(design, settings, report, 7, {8, 9})
+    check_spares(design, macros, settings, stage, report)
     check_chains(design, macros, settings, stage, report, own_chains=range(48, 64),
                  partition_chains={name: 12 * index for index, name in
                                    enumerate(sorted(names, key=lambda n: int(re.sub(r"\D", "", n) or 0)))})
@@ -462,7 +472,101 @@ def check_partition(design, macros, settings, stage, report):
     rules = [(r"^tm_in_", "west", None), (r"^tm_out_", "east", None), (r".", "south", None)]
     check_pins(design, rules, report)
     check_layers(design, settings, report, 6, {6})
+    check_spares(design, macros, settings, stage, report)
     check_chains(design, macros, settings, stage, report, own_chains=range(0, 12), partition_chains={})
+
+
+def spare_tiles(design, macros, pitch):
+    """Tiles of about pitch um over the rows' extent that rows cover by half or more, as the flow lays them."""
+    rows = []
+    for site, x, y, count_x, count_y, step in design["rows"]:
+        rows.append((x, y, x + count_x * step, y + count_y * macros[site]["size"][1]))
+    if not rows:
+        return []
+    x1, y1 = min(r[0] for r in rows), min(r[1] for r in rows)
+    x2, y2 = max(r[2] for r in rows), max(r[3] for r in rows)
+    columns = max(1, round((x2 - x1) / pitch))
+    tile_rows = max(1, round((y2 - y1) / pitch))
+    width, height = (x2 - x1) / columns, (y2 - y1) / tile_rows
+    tiles = []
+    for row in range(tile_rows):
+        for column in range(columns):
+            tile = (x1 + column * width, y1 + row * height, x1 + (column + 1) * width, y1 + (row + 1) * height)
+            covered = sum(max(0.0, min(tile[2], r[2]) - max(tile[0], r[0])) * max(0.0, min(tile[3], r[3]) - max(tile[1], r[1]))
+                          for r in rows)
+            if covered >= 0.5 * width * height:
+                tiles.append(tile)
+    return tiles
+
+
+def check_spares(design, macros, settings, stage, report):
+    """One complete group of spare cells on each tile of rows, inputs tied, outputs free."""
+    if stage == "floorplan":
+        report.add("NOT DUE", "spare cells", "spares are placed after global placement")
+        return
+    if settings["spare_pitch"] is None:
+        report.add("FAIL", "spare cells", "the flow settings give no spare_pitch")
+        return
+    groups = {}
+    for name, component in design["components"].items():
+        match = SPARE.match(name)
+        if match:
+            groups.setdefault(int(match.group(1)), []).append((name, component))
+    connections = {}
+    for net, pins in design["nets"].items():
+        for pin in pins:
+            connections[pin] = net
+    problems, contents = [], None
+    centres = []
+    for index, members in sorted(groups.items()):
+        ties = [name for name, component in members if TIE.match(component["master"])]
+        if len(ties) != 1:
+            problems.append(f"group {index} has {len(ties)} tie cells")
+            continue
+        tie_pins = [pin for pin, data in macros[design["components"][ties[0]]["master"]]["pins"].items()
+                    if data["use"] == "SIGNAL"]
+        tie_net = connections.get((ties[0], tie_pins[0])) if tie_pins else None
+        kinds = sorted(component["master"] for name, component in members if name not in ties)
+        if contents is None:
+            contents = kinds
+        elif kinds != contents:
+            problems.append(f"group {index} holds {kinds}, not {contents}")
+        for name, component in members:
+            if component["x"] is None:
+                problems.append(f"{name} is not placed")
+                continue
+            if name in ties:
+                continue
+            for pin, data in macros[component["master"]]["pins"].items():
+                if data["use"] != "SIGNAL":
+                    continue
+                net = connections.get((name, pin))
+                if data["direction"] == "INPUT" and (tie_net is None or net != tie_net):
+                    problems.append(f"{name}/{pin} is not tied")
+                elif data["direction"] == "OUTPUT" and net is not None and len(design["nets"][net]) > 1:
+                    problems.append(f"{name}/{pin} drives {len(design['nets'][net]) - 1} pins")
+        placed = [placed_box(component, macros[component["master"]]) for _, component in members
+                  if component["x"] is not None]
+        if placed:
+            centres.append((index, sum((b[0] + b[2]) / 2 for b in placed) / len(placed),
+                            sum((b[1] + b[3]) / 2 for b in placed) / len(placed)))
+    missing = [kind for kind in SPARE_KINDS if not any(re.match(kind + r"x", master) for master in contents or [])]
+    if groups and missing:
+        problems.append(f"groups hold no {missing}")
+    tiles = spare_tiles(design, macros, settings["spare_pitch"])
+    if len(groups) != len(tiles):
+        problems.append(f"{len(groups)} groups for {len(tiles)} tiles of rows at a {settings['spare_pitch']:g} um pitch")
+    # each tile holds the group that the legalizer left near it
+    margin = 5.0
+    for tile in tiles:
+        inside = [index for index, x, y in centres
+                  if tile[0] - margin <= x <= tile[2] + margin and tile[1] - margin <= y <= tile[3] + margin]
+        if not inside:
+            problems.append(f"no group on the tile at ({tile[0]:.1f}, {tile[1]:.1f}) um")
+    cells = sum(len(members) for members in groups.values())
+    report.add("FAIL" if problems else "PASS", "spare cells", "; ".join(problems[:5]) or
+               f"{cells} spares in {len(groups)} groups of {len(contents or []) + 1}, one on each of {len(tiles)} tiles, "
+               f"inputs tied, outputs free")
 
 
 def check_pins(design, rules, report):

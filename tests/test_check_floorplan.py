@@ -30,8 +30,30 @@ def line_of(output, check):
     return next((line for line in output.splitlines() if f" {check}:" in line), "")
 
 
-def partition_def(chain_lengths, orients, unstitched=0):
-    """A partition with a row of 128x64 macros along its north edge and scan chains of the given lengths."""
+SPARE_GROUP = (("invx2_r", "INVx2", ("A",), "Y"), ("bufx2_r", "BUFx2", ("A",), "Y"),
+               ("nand2x1_r", "NAND2x1", ("A", "B"), "Y"), ("nor2x1_r", "NOR2x1", ("A", "B"), "Y"))
+
+
+def spare_groups(xs, y=1080, untied=None):
+    """Components and nets of spare groups at these x (nm); untied names a spare whose input A floats."""
+    components, nets = [], []
+    for group, x in enumerate(xs):
+        tie = f"spare_{group}_tie"
+        loads = []
+        for suffix, kind, inputs, output in SPARE_GROUP:
+            name = f"spare_{group}_{suffix}"
+            components.append(f"- {name} {kind}_ASAP7_75t_R + PLACED ( {x} {y} ) N ;")
+            loads += [f"( {name} {pin} )" for pin in inputs if not (name == untied and pin == "A")]
+            nets.append(f"- {name}_y ( {name} {output} ) ;")
+            x += 432
+        components.append(f"- {tie} TIELOx1_ASAP7_75t_R + PLACED ( {x} {y} ) N ;")
+        nets.append(f"- spare_{group}_low ( {tie} L ) {' '.join(loads)} ;")
+    return components, nets
+
+
+def partition_def(chain_lengths, orients, unstitched=0, spares=(), untied=None):
+    """A partition with a row of 128x64 macros along its north edge, scan chains of the given lengths and
+    spare groups at the given x."""
     lines = ["VERSION 5.8 ;", 'BUSBITCHARS "[]" ;', "DESIGN lse_partition ;", "UNITS DISTANCE MICRONS 1000 ;",
              "DIEAREA ( 0 0 ) ( 100000 80000 ) ;", "ROW ROW_0 asap7sc7p5t 1080 1080 N DO 1800 BY 1 STEP 54 0 ;"]
     components, nets, pins = [], [], []
@@ -55,6 +77,9 @@ def partition_def(chain_lengths, orients, unstitched=0):
     for _ in range(unstitched):
         components.append(f"- flop{flop} SDFHx1_ASAP7_75t_R + PLACED ( {1080 + 1404 * (flop % 60)} 1080 ) N ;")
         flop += 1
+    spare_components, spare_nets = spare_groups(spares, untied=untied)
+    components += spare_components
+    nets += spare_nets
     lines.append(f"COMPONENTS {len(components)} ;")
     lines += components + ["END COMPONENTS", f"PINS {len(pins)} ;"] + pins + ["END PINS"]
     lines += [f"NETS {len(nets)} ;"] + nets + ["END NETS", "END DESIGN"]
@@ -185,6 +210,26 @@ class CheckFloorplanTest(unittest.TestCase):
         code, output = run_check(layout, settings="tests/cases/floorplan_partition_settings")
         self.assertEqual(code, 1)
         self.assertTrue(line_of(output, "macro orientation").startswith("FAIL"), output)
+
+    # the test partition's one row makes two tiles, centred near x = 25 and 74 um
+    def test_spare_group_on_each_tile_passes(self):
+        layout = self.write(partition_def([20] * 12, ["FN", "N"], spares=(24000, 73000)))
+        code, output = run_check(layout, settings="tests/cases/floorplan_partition_settings")
+        self.assertTrue(line_of(output, "spare cells").startswith("PASS"), output)
+        self.assertIn("10 spares in 2 groups of 5", line_of(output, "spare cells"))
+
+    def test_missing_spare_group_fails(self):
+        layout = self.write(partition_def([20] * 12, ["FN", "N"], spares=(24000,)))
+        code, output = run_check(layout, settings="tests/cases/floorplan_partition_settings")
+        self.assertEqual(code, 1)
+        self.assertIn("1 groups for 2 tiles", line_of(output, "spare cells"))
+        self.assertIn("no group on the tile at (49.7, 1.1) um", line_of(output, "spare cells"))
+
+    def test_untied_spare_fails(self):
+        layout = self.write(partition_def([20] * 12, ["FN", "N"], spares=(24000, 73000), untied="spare_1_nand2x1_r"))
+        code, output = run_check(layout, settings="tests/cases/floorplan_partition_settings")
+        self.assertEqual(code, 1)
+        self.assertIn("spare_1_nand2x1_r/A is not tied", line_of(output, "spare cells"))
 
     def test_crossing_with_lockup_latch_passes(self):
         layout = self.write(two_tree_def(lockup_latch=True))

@@ -1,8 +1,9 @@
 # Final stage: filled rows, the final database, extraction and timing on it
 source flow/lib/setup.tcl
 source flow/lib/checks.tcl
+source flow/lib/spares.tcl
 
-read_design route
+read_design eco
 set ::clock_tree_built 1
 read_constraints_strictly
 
@@ -45,3 +46,4 @@ report_checks -path_delay max -group_path_count 10 -fields {slew capacitance fan
 report_checks -path_delay min -group_path_count 10 -digits 3 > $reports/final_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_electrical.rpt
 report_cell_usage -verbose > $reports/final_cells.rpt
+report_spares $reports/final_spares.rpt

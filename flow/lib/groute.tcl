@@ -50,6 +50,10 @@ if {[llength $broken]} {
   unset_dont_touch [get_nets $broken]
   repair_design -case_ports
   unset_dont_touch [get_nets *]
+  set spare_nets [get_nets -quiet spare_*]
+  if {[llength $spare_nets]} {
+    set_dont_touch $spare_nets
+  }
 }
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/groute_congestion_repaired.rpt

@@ -2,6 +2,7 @@
 source flow/lib/setup.tcl
 source flow/lib/checks.tcl
 source flow/lib/scan.tcl
+source flow/lib/spares.tcl
 
 read_design floorplan
 read_constraints_strictly
@@ -34,6 +35,9 @@ global_placement -timing_driven -virtual_cts -routability_driven -density $place
 
 # Scan chains
 stitch_chains $scan_chains $scan_band $scan_lockup_cell $synchronizer_first_stages
+
+# Spare cells, placed before the repairs so that the legalizer makes room
+place_spares $spare_cells $spare_tie_cell $spare_pitch 1.0
 
 # Port buffers
 # Sign-off wants a buffer at every port that switches, and the repairs keep
@@ -84,5 +88,6 @@ report_worst_slack -min -digits 3
 report_checks -path_delay min -group_path_count 5 -sort_by_slack -digits 3 > $reports/place_hold.rpt
 report_failing_paths -format tsv -file $reports/place_failing.tsv
 report_cell_usage -verbose > $reports/place_cells.rpt
+report_spares $reports/place_spares.rpt
 
 save_stage place

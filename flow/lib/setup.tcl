@@ -27,6 +27,12 @@ set setup_margin 15
 set routing_adjustment 0.25
 set filler_cells [concat {*}[lmap vt $flavours {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]
 
+# Spare cells: a group on each tile of about spare_pitch um, in both
+# flavours, tied low (specification, Sizes and margins)
+set spare_cells [concat {*}[lmap vt $flavours {list INVx2_ASAP7_75t_$vt BUFx2_ASAP7_75t_$vt NAND2x1_ASAP7_75t_$vt NOR2x1_ASAP7_75t_$vt}]]
+set spare_tie_cell TIELOx1_ASAP7_75t_R
+set spare_pitch 50.0
+
 # Scan: the scan_in and scan_out bits that the level's own chains use,
 # registers kept off them, the lockup latch, and the synchronizer stages that
 # may not end a chain
