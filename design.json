@@ -90,6 +90,7 @@
       "+test=counters",
       "+test=resets",
       "+test=mbist",
+      "+test=coupling +macro_coupling",
       "+test=backpressure",
       "+test=table",
       "+test=random +seed=7",

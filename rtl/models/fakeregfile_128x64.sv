@@ -19,9 +19,24 @@ module fakeregfile_128x64 (
     end
   end
 
+  // Coupling fault, only in runs with +macro_coupling
+  // A write that takes row 127 from all ones to all zeros inverts row 5. Of
+  // March C-, only a descending element reads row 5 between that write and
+  // the next one that inverts it back, so a sequencer that skips rows there
+  // passes this macro.
+  bit coupling;
+  logic [63:0] written;
+
+  initial coupling = $test$plusargs("macro_coupling");
+
+  assign written = (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+
   always_ff @(posedge wclk) begin
     if (wen_in) begin
-      memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+      memory[waddr_in] <= written;
+      if (coupling && waddr_in == 7'd127 && memory[127] == '1 && written == '0) begin
+        memory[5] <= ~memory[5];
+      end
     end
   end
 
