@@ -42,6 +42,15 @@ add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offse
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.35
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 5.4 -offset $m7_offset -number_of_straps $m7_count \
   -extend_to_boundary
+
+# Second M7 pairs over the partitions
+# Each partition draws about 95 mA, which reaches its M6 pins through the M7
+# straps over it; with one pair every 5.4 um the drop at the partitions was
+# 2.3% (specification, Top grid). A second pair halfway between doubles the
+# landings. It is cut back to the partitions after pdngen, so that the strip
+# keeps its M7 tracks.
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 5.4 -offset [expr {$m7_offset + 2.7}] \
+  -number_of_straps [expr {$m7_count - 1}]
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 2.0 -extend_to_boundary
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 2.0 -extend_to_boundary
 
@@ -132,3 +141,51 @@ foreach net [list [$block findNet VDD] [$block findNet VSS]] {
   }
 }
 puts "Power grid: $removed M5 and M6 shapes and their vias taken out of the channels between partitions"
+
+# Second M7 pairs: cut back to the partitions
+# The second pairs are the only M7 straps that stop at the core's edge, the
+# others reaching the die's. Their shapes below the partitions' bottom edge
+# go, with their V6 and V7 vias, and each strap keeps its part over the
+# partitions.
+set partition_bottom [expr {round([tcl::mathfunc::min {*}[lmap box $partitions {lindex $box 1}]] * $dbu)}]
+set die [$block getDieArea]
+set m7 [[ord::get_db_tech] findLayer M7]
+set second_straps {}
+foreach net [list [$block findNet VDD] [$block findNet VSS]] {
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M7"} continue
+      if {[$box yMin] > [$die yMin] && [$box yMax] < [$die yMax]} {
+        lappend second_straps [list [$box xMin] [$box xMax]]
+      }
+    }
+  }
+}
+set cut 0
+foreach net [list [$block findNet VDD] [$block findNet VSS]] {
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box yMin] >= $partition_bottom} continue
+      if {[$box isVia]} {
+        set bottom [[[$box getBlockVia] getBottomLayer] getRoutingLevel]
+        if {$bottom != 6 && $bottom != 7} continue
+      } elseif {[[$box getTechLayer] getName] ne "M7"} {
+        continue
+      }
+      set inside 0
+      foreach strap $second_straps {
+        if {[$box xMin] >= [lindex $strap 0] && [$box xMax] <= [lindex $strap 1]} {
+          set inside 1
+          break
+        }
+      }
+      if {!$inside} continue
+      if {![$box isVia] && [$box yMax] > $partition_bottom} {
+        odb::dbSBox_create $swire $m7 [$box xMin] $partition_bottom [$box xMax] [$box yMax] STRIPE
+      }
+      odb::dbSBox_destroy $box
+      incr cut
+    }
+  }
+}
+puts "Power grid: [llength $second_straps] second M7 straps, $cut of their shapes and vias below the partitions taken out"
