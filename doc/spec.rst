@@ -1182,7 +1182,8 @@ with current, so at the workload power the budget is 3% / 1.25 = 2.4%. The drops
 of the two levels add, so we split it as 2.0% at the top and 0.4% inside a
 partition. Each macro counts 2.5 mW, so the 32 macros alone are 80 mW on a
 0.104 mm2 die, about 0.8 W/mm2. Scan-shift drop is held to the same split and
-is to be measured by a project script.
+is measured by the project's own check, since sign-off judges only the
+workload.
 
 The strap pitch of the top mesh was set from an IR run of the top grid at
 floorplan. With a VDD and a VSS strap every 5.4 um on M8 and M9 the run gave
@@ -1232,6 +1233,28 @@ little: in an analysis of the grid alone, with the files at 2.5 mW and the pins
 fed at points, the response buffer dropped 0.94 mV on VDD with the pins 5.4 um
 apart, 0.34 mV at 2.7 um and still 0.30 mV at 1.8 um. The added pins take 0.58 um of every 5.4 um of M6 over the macro row, so straps
 fill about 21% of its M6 tracks there instead of 11%.
+
+Top grid
+--------
+
+Sign-off's IR check of the top takes its sources at the bumps, as points on
+the M9 straps under each 16 um pad, and counts each partition at the power of
+its own run (about 66 mW at the workload, 95 mA), drawn where the partition's
+M6 pins meet the top's M7 straps. M8 and M9 carry a VDD and a VSS strap every
+5.4 um, 1.6 um wide with 1.1 um between them. The kit wants 1.0 um between
+straps as long as the die is wide, so wider straps gain little: at 2.0 um,
+with 0.7 um between them, a trial gained only 0.17 points of drop and broke
+that spacing.
+
+The partitions' current reaches their pins through M7. With one VSS and VDD
+pair of M7 straps every 5.4 um, landing on the partition's 25 M6 pins a net
+(669 V6 arrays a net over a partition), the drop at the partitions was 2.27%
+on VDD against the top's 2.0%. A second pair halfway between the first, over
+the partitions only, doubles the landings to 1,319. The second pairs are cut
+back at the partitions' bottom edge so that the strip keeps its M7 tracks for
+the wiring between the strip and the partitions' south pins.
+
+@TOPGRID@
 
 Edge gaps of the top
 --------------------
