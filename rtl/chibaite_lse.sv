@@ -677,6 +677,8 @@ module chibaite_lse
     logic                      start_q;
     logic                      bist_running;
     logic                      done_q;
+    logic                      shift_q;
+    logic                      off;
 
     assign beat = p < 2 ? west_beat : east_beat;
     assign beat_ctx = p < 2 ? west_ctx : east_ctx;
@@ -685,12 +687,17 @@ module chibaite_lse
     // after the pin. Nothing is judged from the pin until that clear ends.
     assign quiet = !part_rst_n[p] || part_clear[p] || clear_q;
 
+    // In scan shift a netlist's registers take chain data, so nothing is
+    // judged then or in the cycle after it.
+    assign off = reset_seen !== 1'b1 || scan_shift !== 1'b0 || shift_q !== 1'b0;
+
     always_ff @(posedge clk_core) begin
       if (!part_rst_n[p])
         reset_seen <= 1'b1;
       clear_q <= part_rst_n[p] && part_clear[p];
       quiet_q <= quiet;
       done_q <= part_mbist_done[p];
+      shift_q <= scan_shift;
     end
 
     // credit and slot counts at the pins
@@ -736,39 +743,40 @@ module chibaite_lse
     end
 
     // dispatch
-    dispatch_credit: assert property (@(posedge clk_core) disable iff (reset_seen !== 1'b1 || quiet !== 1'b0) disp_valid[p] |-> ctx_credits != '0);
-    free_returned: assert property (@(posedge clk_core) disable iff (reset_seen !== 1'b1 || quiet !== 1'b0) ctx_free[p] |-> ctx_credits != (CTX_BITS + 1)'(NUM_CONTEXTS));
+    dispatch_credit: assert property (@(posedge clk_core) disable iff (off || quiet !== 1'b0) disp_valid[p] |-> ctx_credits != '0);
+    free_returned: assert property (@(posedge clk_core) disable iff (off || quiet !== 1'b0) ctx_free[p] |-> ctx_credits != (CTX_BITS + 1)'(NUM_CONTEXTS));
 
     // table
-    load_when_idle: assert property (@(posedge clk_core) disable iff (reset_seen !== 1'b1 || quiet !== 1'b0) table_load |-> addr_idle[p] && !disp_valid[p]);
-    ready_after_reset: assert property (@(posedge clk_core) disable iff (reset_seen !== 1'b1 || quiet !== 1'b0) quiet_q |-> !tbl_ready[p]);
-    ready_low_in_load: assert property (@(posedge clk_core) disable iff (reset_seen !== 1'b1 || quiet !== 1'b0) loaded && load_age < 6'd34 |-> !tbl_ready[p]);
-    ready_after_load: assert property (@(posedge clk_core) disable iff (reset_seen !== 1'b1 || quiet !== 1'b0) loaded && load_age >= 6'd34 |-> tbl_ready[p]);
+    load_when_idle: assert property (@(posedge clk_core) disable iff (off || quiet !== 1'b0) table_load |-> addr_idle[p] && !disp_valid[p]);
+    ready_after_reset: assert property (@(posedge clk_core) disable iff (off || quiet !== 1'b0) quiet_q |-> !tbl_ready[p]);
+    ready_low_in_load: assert property (@(posedge clk_core) disable iff (off || quiet !== 1'b0) loaded && load_age < 6'd34 |-> !tbl_ready[p]);
+    ready_after_load: assert property (@(posedge clk_core) disable iff (off || quiet !== 1'b0) loaded && load_age >= 6'd34 |-> tbl_ready[p]);
 
     // requests
-    request_credit: assert property (@(posedge clk_core) disable iff (reset_seen !== 1'b1 || quiet !== 1'b0) preq_valid[p] |-> request_credits != '0);
-    request_returned: assert property (@(posedge clk_core) disable iff (reset_seen !== 1'b1 || quiet !== 1'b0) preq_credit[p] |-> request_credits != 3'(PREQ_CREDITS));
+    request_credit: assert property (@(posedge clk_core) disable iff (off || quiet !== 1'b0) preq_valid[p] |-> request_credits != '0);
+    request_returned: assert property (@(posedge clk_core) disable iff (off || quiet !== 1'b0) preq_credit[p] |-> request_credits != 3'(PREQ_CREDITS));
 
     // responses
-    beat_room: assert property (@(posedge clk_core) disable iff (reset_seen !== 1'b1 || quiet !== 1'b0) prsp_valid[p] |-> free_slots != '0);
-    release_pair: assert property (@(posedge clk_core) disable iff (reset_seen !== 1'b1 || quiet !== 1'b0) rbuf_release[p] == 2'd0 || rbuf_release[p] == 2'd2);
-    release_held: assert property (@(posedge clk_core) disable iff (reset_seen !== 1'b1 || quiet !== 1'b0) rbuf_release[p] != 2'd0 |-> free_slots <= 7'(RBUF_SLOTS - 2));
-    beat_order: assert property (@(posedge clk_core) disable iff (reset_seen !== 1'b1 || quiet !== 1'b0) prsp_valid[p] |-> beat == second_owed && (!second_owed || beat_ctx == second_ctx));
+    beat_room: assert property (@(posedge clk_core) disable iff (off || quiet !== 1'b0) prsp_valid[p] |-> free_slots != '0);
+    release_pair: assert property (@(posedge clk_core) disable iff (off || quiet !== 1'b0) rbuf_release[p] == 2'd0 || rbuf_release[p] == 2'd2);
+    release_held: assert property (@(posedge clk_core) disable iff (off || quiet !== 1'b0) rbuf_release[p] != 2'd0 |-> free_slots <= 7'(RBUF_SLOTS - 2));
+    beat_order: assert property (@(posedge clk_core) disable iff (off || quiet !== 1'b0) prsp_valid[p] |-> beat == second_owed && (!second_owed || beat_ctx == second_ctx));
 
     // results
-    result_credit: assert property (@(posedge clk_core) disable iff (reset_seen !== 1'b1 || quiet !== 1'b0) pres_valid[p] |-> result_credits != '0);
-    result_returned: assert property (@(posedge clk_core) disable iff (reset_seen !== 1'b1 || quiet !== 1'b0) pres_credit[p] |-> result_credits != 3'(PRES_CREDITS));
+    result_credit: assert property (@(posedge clk_core) disable iff (off || quiet !== 1'b0) pres_valid[p] |-> result_credits != '0);
+    result_returned: assert property (@(posedge clk_core) disable iff (off || quiet !== 1'b0) pres_credit[p] |-> result_credits != 3'(PRES_CREDITS));
 
     // memory test
-    start_in_mode: assert property (@(posedge clk_core) disable iff (reset_seen !== 1'b1 || quiet !== 1'b0) bist_start |-> mbist_mode);
-    done_after_reset: assert property (@(posedge clk_core) disable iff (reset_seen !== 1'b1 || quiet !== 1'b0) quiet_q |-> !part_mbist_done[p]);
-    done_after_start: assert property (@(posedge clk_core) disable iff (reset_seen !== 1'b1 || quiet !== 1'b0) start_q |-> !part_mbist_done[p]);
-    done_held: assert property (@(posedge clk_core) disable iff (reset_seen !== 1'b1 || quiet !== 1'b0) done_q && !quiet_q && !start_q |-> part_mbist_done[p]);
-    done_from_run: assert property (@(posedge clk_core) disable iff (reset_seen !== 1'b1 || quiet !== 1'b0) part_mbist_done[p] && !done_q |-> bist_running);
+    start_in_mode: assert property (@(posedge clk_core) disable iff (off || quiet !== 1'b0) bist_start |-> mbist_mode);
+    done_after_reset: assert property (@(posedge clk_core) disable iff (off || quiet !== 1'b0) quiet_q |-> !part_mbist_done[p]);
+    done_after_start: assert property (@(posedge clk_core) disable iff (off || quiet !== 1'b0) start_q |-> !part_mbist_done[p]);
+    done_held: assert property (@(posedge clk_core) disable iff (off || quiet !== 1'b0) done_q && !quiet_q && !start_q |-> part_mbist_done[p]);
+    done_from_run: assert property (@(posedge clk_core) disable iff (off || quiet !== 1'b0) part_mbist_done[p] && !done_q |-> bist_running);
 
     // pass-through, reset by rst_n alone
-    pass_data: assert property (@(posedge clk_core) disable iff (reset_seen !== 1'b1) chain_data[p + 1] == $past(chain_data[p]));
-    pass_ctrl: assert property (@(posedge clk_core) disable iff (reset_seen !== 1'b1) chain_ctrl[p + 1] == ($past(part_rst_n[p]) ? $past(chain_ctrl[p]) : 16'd0));
+    // The data registers have no reset and may hold unknowns, which they pass on.
+    pass_data: assert property (@(posedge clk_core) disable iff (off) chain_data[p + 1] === $past(chain_data[p]));
+    pass_ctrl: assert property (@(posedge clk_core) disable iff (off) chain_ctrl[p + 1] === ($past(part_rst_n[p]) ? $past(chain_ctrl[p]) : 16'd0));
   end
 `endif
 
