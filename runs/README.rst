@@ -202,11 +202,36 @@ area with macros, in um2. A dash means the stage did not produce that figure.
      - 4,888 in cells
      - `P6 to T8 <p6-t8-grid-and-reorder-macros.rst>`__
 
+   * - P9
+     - lse_partition
+     - 1f74ad1
+     - sign-off (routed, ECO stage, GDS), SIGNOFF PASS
+     - +55.7
+     - 0
+     - +8.5
+     - 89 edges at global route, none left
+     - 0
+     - 8,341 (6,562 in cells, 3.3 of them in 45 spare cells)
+     - `P9, T9 <p9-t9-closure.rst>`__
+   * - T9
+     - chibaite_lse
+     - 1f74ad1
+     - sign-off (routed, ECO stage, GDS), SIGNOFF PASS
+     - +72.1
+     - 0
+     - +10.2
+     - 105 edges at global route, none left
+     - 0
+     - 64,298 (5,130 in cells, 7.9 of them in 108 spare cells;
+       partitions as macros)
+     - `P9, T9 <p9-t9-closure.rst>`__
+
 Other records:
 
 - `S1: first synthesis, cell count and NUM_CONTEXTS <s1-first-synthesis.rst>`_
 - `B1: response-buffer deadlock and where a hit waits <b1-hit-parking.rst>`_
 - `B2: sustained rate <b2-sustained-rate.rst>`_
+- `M1, M2: mutant closure at both levels <mutant-closure.rst>`_
 
 The sign-off figures of the last whole run of each level, which sign-off's
 ``record`` check compares later runs with, are in ``signoff.csv``, written by
