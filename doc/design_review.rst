@@ -11,7 +11,9 @@ review of the revised specification. M1 to M3 are the findings of the protocol
 models (specification, Protocol model checks) that were not already in the
 table, each with the counterexample the model gave. L1 was found by reading the
 TAP against IEEE 1149.1 after the RTL was written, and L2 by the first routed
-top (run T4), where it changed the plan's floorplan.
+top (run T4), where it changed the plan's floorplan. C1 to C10 were found in
+closing runs P8 and T8 and their mutant, power, IR and flat timing reports,
+and are covered by runs P9 and T9.
 
 The last two columns give the test or run that covers each finding and its
 result. Testbench runs are named by their ``test`` plusarg. Their results
@@ -302,3 +304,114 @@ defined but has not been made yet.
        floorplan check's self-test with a turned macro.
      - pass. T8 has no router marker, DRC error or LVS short. The self-test
        fails the turned macro.
+   * - C1
+     - The workload drove the pass-through control half as a counter, so its
+       upper bits hardly switched, against the IR condition's bus toggling
+       every cycle. Sign-off's power also averaged the whole run, start-up and
+       drain included.
+     - medium
+     - Every ``tm_in_data`` and ``tm_in_ctrl`` bit toggles each cycle in
+       ``test=workload``, and power is taken over its measured window of
+       sustained traffic (``sustained_from_ns`` to ``sustained_to_ns``).
+     - Sign-off's power check on the top: the activity it reads over the
+       window.
+     - pass. Every pass-through bit changes 0.9 times per ns (once a cycle),
+       and ``key_valid`` and ``mrsp_valid`` stay high over the window.
+   * - C2
+     - Sign-off's top IR check fed each rail over all 336 of its M9 pin
+       shapes, which spreads the supply evenly over the die. The bumps at
+       50 um pitch that the specification gives were not its sources, and on
+       T8 the drop with them was 2.39% against 2.0%.
+     - high
+     - The top's configuration takes the bump points as its power sources.
+       A second M7 pair over the partitions doubles the landings on
+       their M6 pins (specification, Top grid).
+     - Sign-off's IR check of the top.
+     - pass. T9 drops 1.707% on VDD and 1.798% on VSS from the bumps.
+   * - C3
+     - The partition dropped 0.389% against 0.4% (P8), at the response-buffer
+       register files, whose current ran up to 2.7 um along their own M5
+       straps to the nearest M6 pin.
+     - medium
+     - A second pair of M6 pins over the macro row, halfway between the core's
+       (specification, Partition grid).
+     - Sign-off's IR check of the partition.
+     - pass. P9 drops 0.306% on VDD and 0.290% on VSS.
+   * - C4
+     - The top's east edge gap, where the ``tm_out`` buffers stand, was fed by
+       an M7 strap that the grid generator placed there unasked. A grid
+       without it dropped 18% at those buffers.
+     - medium
+     - Each edge gap gets its own M5 and M7 pairs, placed from the
+       partitions' placement and the rows (specification, Edge gaps of the
+       top).
+     - Sign-off's IR check of the top, read at the ``tm_in`` and ``tm_out``
+       buffers.
+     - pass. In T9's layout the ``tm_out`` buffers drop 0.432% on VDD and
+       0.249% on VSS, the ``tm_in`` buffers 0.156% and 0.181%, with the pairs
+       placed by query.
+   * - C5
+     - Three partition faults were invisible at the top's pins (``tbl_ready``
+       cleared late, the engine clear lost, a request credit never used), and
+       sign-off's design check refuses a bench that reaches inside the design.
+     - medium
+     - The interface specification's partition rules are assertions on the
+       four partitions' ports in the top RTL, outside synthesis. The
+       ``backpressure`` run checks the access engine's round-robin order and
+       that a lone partition fills its four request credits.
+     - Sign-off's mutant check of the partition. Each assertion seen to fire
+       on a planted fault.
+     - pass. The partition catches 26 of its general draw of 30 (M1); the
+       three faults are caught by ``ready_low_in_load``,
+       ``done_after_reset`` and the lone-partition check.
+   * - C6
+     - With good macros, a March C- that skips rows in its descending
+       elements still passes, so the reorder window's MBIST address order was
+       unchecked.
+     - low
+     - ``test=coupling`` arms a coupling fault in the 128 x 64 macro model
+       that only the descending elements find, and every 128 x 64 macro must
+       fail MBIST. An assertion in the reorder window's sequencer also holds
+       each element to its last row in RTL runs.
+     - ``test=coupling``, and the top's mutant check.
+     - pass. Every 128 x 64 macro fails and no other. With the descending end
+       address inverted the reorder macros pass and the run fails; the top's
+       mutant check catches that mutant (M2).
+   * - C7
+     - Nothing checked what the engine does in scan shift, so a clock
+       multiplexer that kept ``clk`` on the logic in shift went unseen.
+     - low
+     - ``test=resets`` enters shift with ``tck`` stopped and both resets
+       asserted. ``key_ready`` must hold while ``clk`` runs and move once
+       ``tck`` runs with ``scan_in`` toggling.
+     - ``test=resets`` on the RTL and in sign-off's gatesim check.
+     - pass. A multiplexer with its ``tck`` input stuck at 0 fails it.
+   * - C8
+     - The key dispatch compares its reserved count with 511. With bit 2 of
+       the count inverted the mutant survived every run.
+     - none
+     - None needed: the count is 10 bits, so the compare is bit 9 alone, and
+       the two forms are equal for every count.
+     - A proof by SAT of the two compares over all 10-bit counts.
+     - pass. The two compares are proved equal, so no input reaches a
+       difference.
+   * - C9
+     - The flat worst setup path (+23.5 ps at SS) ran from the register port
+       into the register file through 13 hold buffers, about 350 ps. Shift
+       mode's hold repair had padded this crossing, which is false in shift.
+     - medium
+     - No hold check on the functional crossings between trees in shift
+       (specification, Clock trees), and setup repair aims 15 ps above zero.
+     - Flat timing and sign-off's slack check on both levels.
+     - pass. Flat setup +46.8 ps between registers, and the top's and the
+       partition's sign-off +72.1 and +55.7 ps (T9, P9).
+   * - C10
+     - The flow had no stage to repair what the routed timing still showed,
+       and no spare cells for a metal-only change.
+     - low
+     - An ECO stage between routing and the final stage at each level, and
+       spare cell groups on a grid (specification, Spare cells).
+     - The ECO stage's report in each run, and sign-off's whole run with the
+       spares placed.
+     - pass. The stage found nothing to repair in P9 and T9 and repaired
+       setup and hold misses in trials; every spare passes P9 and T9.

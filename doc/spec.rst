@@ -1254,7 +1254,9 @@ the partitions only, doubles the landings to 1,319. The second pairs are cut
 back at the partitions' bottom edge so that the strip keeps its M7 tracks for
 the wiring between the strip and the partitions' south pins.
 
-@TOPGRID@
+In run T9, with the partitions at the 64.96 mW of their own run P9, the top
+drops 1.707% on VDD, worst at the partitions, and 1.798% on VSS, worst at a
+reorder macro in the strip, against the 2.0% limit and an aim of 1.8%.
 
 Edge gaps of the top
 --------------------
