@@ -234,7 +234,18 @@ CI
 
 ``make ci`` now starts each step once its prerequisites have passed and its
 cores are free, with the top's chain first. On 8 cores of a loaded machine it
-@CI@
+took 33 minutes while other runs shared it. A run of ``.ci/run`` on a clean
+clone of 1f74ad1, empty ``HOME`` and ``CI_CORES=8``, with the last minutes of T9
+beside it at its start and no other load after, passed 16
+of 16 steps in 1,139 s::
+
+    --- mutants passed in 908 s (cpu 3259 s), at 908 s
+    --- early-chibaite_lse passed in 688 s (cpu 899 s), at 1037 s
+    --- early-lse_partition passed in 963 s (cpu 1388 s), at 1139 s
+    16 passed, 0 failed
+
+The landing run gives the time on the CI machine.
+
 
 Whole sign-off
 ==============
@@ -291,5 +302,5 @@ port paths is +3.3 ps at FF, under the +5 ps aim, where the top's own sign-off
 reads +10.2 ps; the ``tck`` spread in shift is 245 ps against 250 ps; the hold
 exceptions in shift rest on a structural argument rather than an assertion;
 the ECO stage had nothing to repair here, so its repair path was seen only in
-trials, and it does not retry after DRT-1231. The landing machine's CI time
-was not measured here.
+trials, and it does not retry after DRT-1231. CI's time on the landing
+machine is not measured here.
