@@ -2,26 +2,23 @@
 Chibaite-LSE design review
 ==========================
 
-The specification was reviewed before design work by reviewers who had no part
-in it and had only the requirements and the specification. They worked concrete
-cases through it and recomputed its budgets, and each finding came with a
-failing case. Each finding was fixed in the specification, and no requirement
-was eased. R1 to R11 come from the first review and S1 to S6 from a second
-review of the revised specification. M1 to M3 are the findings of the protocol
-models (specification, Protocol model checks) that were not already in the
-table, each with the counterexample the model gave. L1 was found by reading the
-TAP against IEEE 1149.1 after the RTL was written, and L2 by the first routed
-top (run T4), where it changed the plan's floorplan. C1 to C10 were found in
+Each row is a fault in the design that a concrete case showed, with its fix
+and the test or run that covers it. No requirement was eased for any of them.
+R1 to R11 come from the review of the specification before design work, by
+reviewers who had no part in it and had only the requirements and the
+specification, and S1 to S6 from the same review of the revised
+specification. M1 to M3 are the findings of the protocol models
+(specification, Protocol model checks) that were not already in the table,
+each with the counterexample the model gave. L1 was found by reading the TAP
+against IEEE 1149.1 after the RTL was written, and L2 by the first routed top
+(run T4), where it changed the plan's floorplan. C1 to C10 were found in the
 closing runs P8 and T8 and their mutant, power, IR and flat timing reports,
 and are covered by runs P9 and T9.
 
-The last two columns give the test or run that covers each finding and its
-result. Testbench runs are named by their ``test`` plusarg. Their results
-come from the sign-off command's bench check (``make bench``) on the
-testbench and RTL as they stand with this table, in which all ten runs pass,
-and the figures are the ones it printed. Flow runs are named as in the run
-table and were not run again for this table. "Planned" means the run is
-defined but has not been made yet.
+Testbench runs are named by their ``test`` plusarg. Their results and
+figures come from the bench check of the whole sign-off runs P9 and T9
+(commit 1f74ad1), in which all eleven runs pass. Flow runs are named as in
+the run table.
 
 .. list-table::
    :header-rows: 1
@@ -83,7 +80,8 @@ defined but has not been made yet.
        (finding L2) the cut keeps 987 tracks for 930 signals.
      - Top global route without overflow, with its congestion map in a run
        record.
-     - pass. Runs T3 to T8 routed the top with no overflow (run table). Run
+     - pass. Runs T3 to T8 routed the top with no overflow, and T9 left none
+       of the 105 edges over capacity at global route (run table). Run
        record P6 to P8 and T5 to T8 gives T7's congestion: 251 gcell edges
        over the adjusted capacity, all with free tracks, around the counter
        unit, and no router marker after detailed routing.
@@ -98,7 +96,9 @@ defined but has not been made yet.
      - ``test=mbist`` and ``test=resets``: ``trst_n`` with ``tck`` stopped, then
        IR and DR scans from the first ``tck`` edge. The four-state check of
        control outputs after reset (``make own-check-control-x``).
-     - bench pass, both runs. The four-state check has no run record yet.
+     - pass, both bench runs. The four-state check passes on the routed
+       netlists of P8 and T8 and of P9 and T9 (1,391 cycles, no unknown
+       control output).
    * - R6
      - The MBIST multiplexer select came from a ``tck`` register with no
        interlock. Switching it under traffic corrupted traversals in flight, and
@@ -146,9 +146,12 @@ defined but has not been made yet.
        2.0% at the top and 0.4% in a partition.
      - An IR run of the top grid at floorplan. Sign-off IR at both levels and
        the scan-shift IR script.
-     - Floorplan run, on an assumed partition power and so an estimate: 1.26%
-       VDD and 0.85% VSS with straps every 5.4 um, 2.71% at 10.8 um, which set
-       the pitch. Sign-off and scan-shift IR planned.
+     - pass. The floorplan run, on an assumed partition power and so an
+       estimate, gave 1.26% VDD and 0.85% VSS with straps every 5.4 um and
+       2.71% at 10.8 um, which set the pitch. Sign-off's IR check, fed from
+       the bumps, gives 1.707% and 1.798% at the top (T9) and 0.306% and
+       0.290% in the partition (P9). Scan shift drops 0.40% and 0.67% at the
+       top and 0.16% and 0.14% in the partition (own check on P9 and T9).
    * - R10
      - The pass-through register at mid-width fell over the macro row, where 544
        vertical wires would take all of M5 over three macros or crowd the
@@ -158,8 +161,10 @@ defined but has not been made yet.
        the pin channel widths are derived.
      - Partition global route without overflow. The floorplan check
        (``make check-floorplan-lse_partition``, pin sides and keep-outs).
-     - Runs P4 to P8 routed the partition with no overflow (run table). The
-       floorplan check runs in CI with no run record yet.
+     - pass. Runs P4 to P8 routed the partition with no overflow, and P9 left
+       none of the 89 edges over capacity at global route (run table). The
+       floorplan check passes on P9 and T9 (10 checks at the partition, 13
+       at the top).
    * - R11
      - The partition estimate left about 2,900 cells for everything but the
        multipliers, context reads, MBIST multiplexers and hold buffers. A
@@ -170,9 +175,12 @@ defined but has not been made yet.
        from it, and ``NUM_CONTEXTS`` is set after the first synthesis.
      - Run S1 (first synthesis): cells per unit, the ``NUM_CONTEXTS`` decision
        and the outline derived from the count.
-     - 26,541 cells synthesized, 29,129 placed without taps, an estimate
-       resting on typical-only macro timing. ``NUM_CONTEXTS`` kept at 128 for
-       the rate. Partition 140.6 x 102.1 um, die 602.0 x 172.0 um.
+     - S1: 26,541 cells synthesized, 29,129 placed without taps (P2), an
+       estimate resting on typical-only macro timing. ``NUM_CONTEXTS`` kept at
+       128 for the rate. Partition 140.6 x 102.1 um, die 602.0 x 172.0 um.
+       P9 and T9: 26,335 cells in sign-off's count and 33,168 placed a
+       partition, partition 142.2 x 102.1 um, die 608.7 x 173.9 um
+       (specification, Sizes and margins).
    * - S1
      - A TABLE_SIZE write under traffic gave keys already in the address
        pipeline a reduction mixing the old and the new size.

@@ -2,11 +2,14 @@
 Chibaite-LSE interface specification
 ====================================
 
-This document gives what is seen at the ports and registers of both levels,
-``chibaite_lse`` and ``lse_partition``, fully enough to write a checking
-testbench from it. The design behind the ports is described in the
-specification, including the traversal that a reference model
-follows.
+Chibaite-LSE takes keys on a valid/ready port, reads the lookup memory
+through a credited request and response port, and returns one result per key
+in key order on a second valid/ready port. Software configures it through a
+request-and-acknowledge register port, and test reaches it through the TAP and
+the scan ports. What is seen at these ports and registers, and at the ports of
+the partition (``lse_partition``), is given here fully enough to write a
+checking testbench from. The design behind the ports, including the traversal
+that a reference model follows, is described in the specification.
 
 All signals are active high except the resets. A valid/ready transfer happens
 on a rising clock edge at which both are high. A credit is a one-cycle pulse
@@ -1032,5 +1035,5 @@ T2 + dT = 3,045 cycles, and the key rate settles near 512 / 3,045 = 0.168 per
 cycle whatever f is. The bucket rate then rises slightly with f only because
 each key makes more reads. A latency above 1,000 cycles, or more engine cycles
 per key, lowers all rows. The testbench's mixed-chain run, with one key in 64
-taking a hop at a 1,000-cycle latency, gives 386 buckets per 1,000 cycles
-against 379 in the table.
+taking a hop at a 1,000-cycle latency, gives 372 buckets per 1,000 cycles in
+runs P9 and T9 against 379 in the table.

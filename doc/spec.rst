@@ -811,9 +811,14 @@ wraps. The testbench checks the totals in memory after every flush.
 Floorplan
 =========
 
-The outline below comes from the first synthesized netlist (run S1). The
-floorplan script derives it again from each new netlist, and the derivation is
-under Sizes and margins.
+The partitions stand in one row along the north edge. The top's logic and its
+four macros fill the strip below them, west to east in the order of the data
+flow: key and result ports and key dispatch, then the reorder window macros,
+then the register port, the TAP, the MBIST controller and the counter unit in
+the middle, then the request arbiter, the response ingress and the memory ports
+at the east end. The two crossbar mid registers sit under the partition pairs,
+so the response bus leaves the port register and runs west once without doubling
+back. The heights below are those of runs P9 and T9.
 
 ::
 
@@ -822,39 +827,39 @@ under Sizes and margins.
     | u_part0 |    | u_part1 |    | u_part2 |    | u_part3 |  102.1 um
     +---------+----+---------+----+---------+----+---------+
     | dispatch  reorder   cfg, TAP, MBIST,   arbiter,      |
-    | result    window    counter unit       rsp ingress   |   67.8 um
+    | result    window    counter unit       rsp ingress   |   69.7 um
     | [reorder macros]                                     |
     +------------------------------------------------------+
       key, res pins     cfg, TAP, test pins     mreq, mrsp pins
 
+The floorplan scripts derive the outline again from each new netlist, as
+shown under Sizes and margins. It has grown with the netlist since the first
+synthesis.
+
 .. list-table::
    :header-rows: 1
-   :widths: 30 35 35
+   :widths: 25 22 26 27
 
    * - Item
-     - From run S1
      - First estimate
+     - Run S1
+     - Runs P9 and T9
    * - partition outline
-     - 140.6 x 102.1 um (core 138.1 x 99.9 um)
      - about 129 x 100 um
+     - 140.6 x 102.1 um
+     - 142.2 x 102.1 um (core 140.0 x 99.9 um)
    * - channels between partitions
-     - 9.7 um, with 5.2 um to the west and east die edges
-     - 10 um and 5 um
+     - 10 um, 5 um to the die edges
+     - 9.7 um, 5.2 um to the die edges
+     - 9.9 um, 5.2 um to the die edges
    * - die
-     - 602.0 x 172.0 um (3.5:1)
      - about 557 x 159 um
-   * - top strip along the south edge
-     - 67.8 um high (42.5 um needed clear of macros), the full die width
+     - 602.0 x 172.0 um
+     - 608.7 x 173.9 um (3.50:1)
+   * - south strip
      - about 57 um
-
-The partitions stand in one row along the north edge. The top's logic and its
-four macros fill the strip below them, west to east in the order of the data
-flow: key and result ports and key dispatch, then the reorder window macros,
-then the register port, the TAP, the MBIST controller and the counter unit in
-the middle, then the request arbiter, the response ingress and the memory ports
-at the east end. The two crossbar mid registers sit under the partition pairs,
-so the response bus leaves the port register and runs west once without doubling
-back.
+     - 67.8 um
+     - 69.7 um (42.5 um needed clear of macros)
 
 The reorder macros stand upright on the south edge in two pairs, with the pins
 of each pair facing each other across a 7.5 um channel, as in the partitions.
@@ -964,7 +969,8 @@ The targets below hold over both levels at every corner. Insertion is the
 latest arrival at a register, and the spread is the latest late arrival less
 the earliest early arrival, with the 5% derates in and no credit for the shared
 part of the tree. The derates alone add about a tenth of the insertion to the
-spread (some 65 ps for ``clk`` at SS).
+spread (some 60 ps for ``clk`` at SS). The targets are derived, with the
+figures of run T9, under Sizes and margins.
 
 .. list-table::
    :header-rows: 1
@@ -1104,7 +1110,7 @@ The design has 64 scan chains: 12 in each partition (``scan_in[12p +: 12]`` for
 partition ``p``) and 16 at the top (chains 48 to 63). They are stitched by
 placement after the first global placement, and each chain is within 5% of the
 longest at its level. A partition chain is about 880 flops long at 128
-contexts (10,532 flops in run S1). A lockup latch sits wherever a chain crosses
+contexts (885 to 886 flops in run P9). A lockup latch sits wherever a chain crosses
 between clock trees, which at the top is between the ``clk`` and ``cfg_clk``
 trees. No chain ends on a synchronizer's first stage, and the TAP flops are not
 scanned. In the RTL the ``scan_out`` bits are driven 0, and the flow stitches
@@ -1162,8 +1168,8 @@ that returns the block to normal operation.
 
 A sequencer takes two cycles for each address of an element, so the partitions
 finish in 6 x 128 x 2 = 1,536 cycles and the reorder window's sequencer
-earlier. The MBIST run is shown passing in simulation of the final routed
-netlist.
+earlier. MBIST passes on all 32 macros in simulation of the routed netlist
+of run T9 (own check), without cell delays.
 
 
 Power
@@ -1181,7 +1187,7 @@ sustained workload, with the pass-through bus toggling every cycle. Drop scales
 with current, so at the workload power the budget is 3% / 1.25 = 2.4%. The drops
 of the two levels add, so we split it as 2.0% at the top and 0.4% inside a
 partition. Each macro counts 2.5 mW, so the 32 macros alone are 80 mW on a
-0.104 mm2 die, about 0.8 W/mm2. Scan-shift drop is held to the same split and
+0.106 mm2 die (run T9), about 0.8 W/mm2. Scan-shift drop is held to the same split and
 is measured by the project's own check, since sign-off judges only the
 workload.
 
@@ -1271,9 +1277,9 @@ east gap dropped 18% at the ``tm_out`` buffers. Each gap therefore has a VSS
 and VDD pair of M5 straps over the middle of its rows, which taps the rails and
 reaches the top's M6 straps, and a pair of M7 straps on the same line, which
 the M8 mesh feeds. The flow finds the gaps from the partitions' placement and
-the rows, so the pairs follow the floorplan. In sign-off's IR check the worst
-``tm_out`` buffer drops 1.54 mV (0.22%) on VDD and 1.50 mV on VSS, and the
-worst ``tm_in`` buffer 0.86 mV and 0.74 mV.
+the rows, so the pairs follow the floorplan. In sign-off's IR check of run T9
+the worst ``tm_out`` buffer drops 3.0 mV (0.43%) on VDD and 1.7 mV (0.25%) on
+VSS, and the worst ``tm_in`` buffer 1.1 mV (0.16%) and 1.3 mV (0.18%).
 
 
 Sizes and margins
@@ -1283,8 +1289,8 @@ Cell budget
 -----------
 
 The plan estimated the partition at 24,000 cells and the top at 16,000 cells
-of its own. Its budget per unit, in placed cells at 128 contexts, was the
-original estimate below.
+of its own, 4 x 24,000 + 16,000 = 112,000 for the block. Its budget per unit,
+in placed cells at 128 contexts, already came to more.
 
 .. list-table::
    :header-rows: 1
@@ -1314,76 +1320,256 @@ original estimate below.
 The first synthesis (run S1) counted 26,541 cells at 128 contexts before scan
 and layout, with the count per unit in its run record. The plan's rule would
 then set ``NUM_CONTEXTS`` between 64 and 128 to come nearest the planned
-partition size, which would mean about 80 contexts. We keep 128, because the rate
-of one bucket every two cycles at a 1,000-cycle latency needs 512 traversals in
-flight, and at 80 contexts the workload would fall to about 310 buckets per
-1,000 cycles. The planned size is corrected instead, as below. The placed
-counts come from runs P2 and T2 and include repair buffers chosen against the
-macros' typical-only timing views, so they are estimates.
+partition size, which would mean about 80 contexts. We keep 128, because the
+rate of one bucket every two cycles at a 1,000-cycle latency needs 512
+traversals in flight, and at 80 contexts the workload would fall to about 310
+buckets per 1,000 cycles. The planned size is corrected instead.
+
+Two counts are kept. Sign-off counts the cells of each synthesized netlist,
+buffers and ties aside, and adds the partition four times at the top. Placed
+cells are counted on the routed database without taps, fill and macros, and
+include the repair buffers, the clock tree, the tie cells and the spares.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 34 16 16 17 17
 
-   * - Level
-     - Original estimate
-     - Planned, from runs S1 and T2
-   * - partition, placed cells without taps
+   * - Count
+     - Partition
+     - Top's own
+     - Whole block
+     - Run
+   * - original estimate
      - 24,000
-     - 29,129
-   * - top's own, placed cells without taps
      - 16,000
-     - 26,944
-   * - whole block
      - 112,000
+     - plan
+   * - placed, first layout
+     - 29,129
+     - 26,944
      - 143,460
+     - P2, T2
+   * - sign-off's count
+     - 26,335
+     - 17,729
+     - 123,069
+     - P9, T9
+   * - placed, spares included
+     - 33,168
+     - 32,487
+     - 165,159
+     - P9, T9
 
-The partition's placed count holds 2,948 repair buffers and inverters and 450
-tie cells. The clock tree adds about 1,960 hold buffers (run P3), close to the
-2,000 budgeted. Of the top's count, 8,917 are repair buffers on the long wires
-of the die. The context store fits up to 128 contexts, and more would need
-twice the macros.
+Sign-off's count is 123,069 / 112,000 = 1.10 times the estimate, the
+partition 26,335 / 24,000 = 1.10 and the top 17,729 / 16,000 = 1.11. Its size
+check allows 1.5 times the limit of twice the estimate (72,000 and 48,000),
+so both levels use 37% of the bound. The placed count is 165,159 / 112,000 =
+1.47 times the estimate, and the difference to sign-off's count lies mostly
+in repair and clock buffers. A partition carries 5,643 repair buffers and
+inverters, 815 clock buffers and 455 tie cells. The top carries 13,656 repair
+buffers on the long wires of its 609 um die. The corrected plan is therefore
+33,200 placed cells a partition and 32,500 at the top, 165,000 for the block.
+These counts rest on repair against the macros' typical-only timing views, so
+they are estimates. The context store fits up to 128 contexts, and more would
+need twice the macros.
 
 Partition outline
 -----------------
 
-The plan's first estimate took 0.36 um2 per scan flop and 0.095 um2 per logic
-cell, about 5,200 um2 of cells, and gave a partition of about 129 x 100 um. From
-the synthesized netlist of run S1 the cells come to 5,669 um2 with every flop
-counted as a scan flop, and the seven macros add 3 x 281 + 4 x 234 = 1,779 um2.
-At 54% utilization (cells and macros over the core, at floorplan, with scan
-flops in) the core is 7,448 / 0.54 = 13,792 um2. Keeping the height that the
-die gives the partitions, the core is 370 rows by 2,557 sites, 138.1 x 99.9 um,
-and the partition with its margins is 140.6 x 102.1 um. The height takes the
-macro row (33.6 um), the pass-through band (about 12 um) and the logic below.
+The partition's core is sized from the synthesized netlist, at 54%
+utilization (cells and macros over the core, at floorplan, with every flop
+counted as a scan flop). Its height is held at 100 um, the plan's figure,
+which fits four partitions, the 3.5:1 die and the south strip together (see
+Strip and die). In run P9 the arithmetic is:
 
-The macro pin channel follows from the pin count. Two facing macros have about
-290 signal pins (64 read data, 64 write data, two 7-bit addresses and four
-controls each, with the write mask tied off). They leave the channel southward
-on M3 (36 nm pitch) and M5 (48 nm pitch), 47 tracks per um together, so about
-6 um carries them. The pass-through band carries 272 wires on M4 (48 nm) and M6
-(64 nm), 36.5 tracks per um, and at 60% use that is 272 / 21.9 = about 12 um.
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Run S1
+     - Run P9
+   * - cells with scan flops
+     - 5,669 um2
+     - 5,774 um2
+   * - seven macros, 3 x 281 + 4 x 234
+     - 1,779 um2
+     - 1,779 um2
+   * - core at 54%
+     - 7,448 / 0.54 = 13,792 um2
+     - 7,553 / 0.54 = 13,987 um2
+   * - core, 370 rows of 0.27 um
+     - 2,557 sites, 138.1 x 99.9 um
+     - 2,593 sites, 140.0 x 99.9 um
+   * - partition, four rows of margin on each side
+     - 140.6 x 102.1 um
+     - 142.2 x 102.1 um
+
+The plan's first estimate, from 0.36 um2 per scan flop and 0.095 um2 per logic
+cell, was about 129 x 100 um. The height holds the macro row (33.6 um at the
+north edge), the pass-through band under it and the logic below. In P9 the
+macro row's bottom lies at y = 67.3 um, the band runs from 48.5 to 65.8 um,
+and the logic has the 47 um below.
+
+The channels in the macro row hold two 1 um halos, about 0.5 um of pin
+escapes for each pin edge that faces the channel, and the hold buffers of the
+macros' inputs. The macros want about 50 ps of hold, some five ``BUFx2``
+(0.073 um2 each) an input at the fast corner, placed at 70% in the channel's
+rows. For the two facing context-store macros, with 2 x 80 inputs and
+33.6 um of height, the buffers take 160 x 5 x 0.073 / (0.7 x 33.6) = 2.5 um,
+and the channel is 2.0 + 1.0 + 2.5 = 5.5 um. In P9 the channels are 5.51 um
+(context store), 3.78 um (the third context-store macro, one edge) and
+5.94 um (each response-buffer pair, 28 um tall). The escapes leave southward
+on M3 and M5, and M5 also runs over the macros, which block only M1 to M4.
+
+The pass-through pins take every other track of M6 and M4 under the macro
+row, 136 bits on each layer. On M6 (64 nm pitch) that is
+136 x 2 x 0.064 = 17.4 um, so the band is about 17 um high (P9: 17.3 um).
+The response buffer's write path crosses it vertically on M3 and M5.
 
 Strip and die
 -------------
 
-The worst vertical cut through the strip lies between ``u_part2`` and
-``u_part3``. It carries the response bus (266 signals), the key broadcast (173),
-the request ports of three partitions (46 each), the result port of ``u_part3``
-(107), the table configuration broadcast (78) and about 60 scan and control
-wires, about 820 signals. We size the strip for 930, which leaves room for
-repeater and closure changes. At 60% of the M4 and M6 tracks (21.9 per um) that
-needs 930 / 21.9 = 42.5 um free of macros along the whole strip. At the west
-end the reorder macros stand upright, 33.6 um tall, and block M4 up to 38.7 um
-from the south edge. Across them the cut has M6 over the whole strip and M4
-above the macros, which on the routed die (run T5, strip 69.7 um) is
-0.6 x (66.6 / 0.064 + 29.0 / 0.048) = 987 tracks for the 930 signals.
+The south strip must carry the wiring of its worst vertical cut, which lies
+between ``u_part2`` and ``u_part3``. The cut carries the response bus (266
+signals), the key broadcast (173), the request ports of three partitions (46
+each), the result port of ``u_part3`` (107), the table configuration broadcast
+(78) and about 60 scan and control wires, about 820 signals. We size the strip
+for 930, which leaves about 13% for repeaters and closure changes. Long runs
+use M4 (48 nm pitch) and M6 (64 nm) at 60% of their tracks, which is
+0.6 x (1 / 0.048 + 1 / 0.064) = 21.9 signals a micron, so 930 / 21.9 =
+42.5 um of the strip must be free of macros. At the west end the reorder
+macros stand upright and block M4 up to 38.7 um from the south edge, so across
+them the cut has M6 over the whole strip and M4 only above the macros.
 
-Four partitions with three 9.7 um channels and 5.2 um at each end make
-4 x 140.6 + 3 x 9.7 + 2 x 5.2 = 601.9 um, which the track steps bring to
-602.0 um. A 3.5:1 die is then 602.0 / 3.5 = 172.0 um high. Under the
-partitions and their 2 um margin that leaves a strip of 67.8 um on the
-placement grid, 25.3 um more than the 42.5 um that its wiring needs.
+The die follows from the strip. The partitions stand 2 um below the north
+edge. A strip of height ``y`` under them keeps ``y`` - 3.08 um for wiring (the
+2 um halo under the partitions and the 1.08 um core margin), and gives the cut
+at the reorder macros
+0.6 x ((``y`` - 3.08) / 0.064 + (``y`` - 40.7) / 0.048) tracks. For 930
+tracks ``y`` must be at least 67.1 um, so the die must be at least
+67.1 + 102.1 + 2 = 171.2 um high, and at 3.5:1 at least 599 um wide.
+
+Four partitions take 4 x 142.2 = 568.7 um, and the gaps to the west and east
+edges 2 x 5.2 = 10.4 um, so the three channels need at least
+(599 - 568.7 - 10.4) / 3 = 6.7 um each. The requirements allow at most 12 um.
+We set 10 um, and the 0.576 um step that keeps the four partitions alike on
+the M3 to M7 tracks makes it 9.88 um. In run T9 the die is then:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Arithmetic
+     - Run T9
+   * - die width
+     - 2 x 5.18 + 4 x 142.18 + 3 x 9.88
+     - 608.7 um
+   * - die height
+     - 608.7 / 3.5, on the 0.27 um rows
+     - 173.9 um (3.50:1)
+   * - strip under the partitions
+     - 173.9 - 2 - 102.1, on the 0.192 um step
+     - 69.7 um
+   * - tracks across the reorder macros
+     - 0.6 x (66.6 / 0.064 + 29.0 / 0.048)
+     - 987 for 930 signals
+
+The margins are 2.1 um on the channel limit (9.9 against 12 um), 57 tracks
+(6%) across the reorder macros above the 930 sized, and 24 um of strip
+above the 42.5 um that must be free of macros. The die's 105,848 um2 is under
+the 106,000 um2 goal of the top's limits. In run S1, with the smaller
+partition, the same steps gave 9.7 um channels, a die of 602.0 x 172.0 um
+and a 67.8 um strip.
+
+Strap pitches
+-------------
+
+The grids are described under Power, and their pitches come from the IR
+budget of 2.0% at the top and 0.4% in a partition at the workload power. In
+each case an IR run on the layout set the pitch, because much of the drop lies
+where the current enters the grid (vias, pins and the macros' own bars), which
+a hand estimate of the straps alone does not capture.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 36 26
+
+   * - Straps
+     - Pitch
+     - Set by
+     - Result and margin
+   * - top M8 and M9, a VDD and a VSS strap each
+     - 5.4 um
+     - Floorplan IR run, on an assumed partition power: 2.71% at 10.8 um,
+       over the 2.0% share, and 1.26% (VDD) at 5.4 um. Halving the pitch
+       halves a strap's resistance per micron of die, 2.71 / 2 = 1.36%,
+       close to what was measured. A 16 um bump pad then covers
+       16 / 5.4 = 3 pitches, two or three straps of its net.
+     - T9: 1.707% VDD and 1.798% VSS, 0.29 and 0.20 points under 2.0%
+   * - top M7 over the partitions
+     - 5.4 um, with a second pair between (2.7 um)
+     - A trial on T8's layout with P9's partition pins, fed from the bumps:
+       2.27% on VDD at the partitions with one pair every 5.4 um (669 V6
+       arrays a net on a partition). The second pair doubles the landings to
+       1,319.
+     - as above, the partitions no longer the worst on VSS
+   * - partition M5
+     - 1.8 um
+     - Trials P6 and P7 on the 18 nm rails: 0.51% at 5.4 um, 0.44% at
+       2.7 um, against 0.4%.
+     - P8 passed at 0.389%, limited by the macros
+   * - partition M6 pins
+     - 5.4 um, 2.7 um over the macro row
+     - The response-buffer files' current runs along their M5 straps to the
+       nearest pin, up to 5.4 / 2 = 2.7 um, and P8 dropped 0.389%. Halving
+       the pitch over the row halves that run to 1.35 um.
+     - P9: 0.306% VDD and 0.290% VSS, 0.094 and 0.110 points under 0.4%
+
+The straps' share of their layers stays small. The partition's M6 pins take
+2 x 0.288 / 5.4 = 11% of M6, 21% over the macro row, and the top's M7 pairs
+2 x 0.544 / 5.4 = 20% of M7 over the strip and twice that over the
+partitions.
+
+Clock targets
+-------------
+
+The targets under Clock trees hold over both levels at every corner, with the
+5% derates in. The derates alone add 0.05 x (latest + earliest arrival) to
+the spread. With the latest ``clk`` register at the 700 ps target and the
+earliest near 500 ps, that is 0.05 x (700 + 500) = 60 ps. The 180 ps spread
+then leaves 120 ps for the built trees, about 50 ps inside the partition and
+70 ps across the strip (30 ps as built and about 40 ps more after routing).
+The insertion target keeps the derate on a path small, since each 100 ps of
+tree below the shared trunk costs 10 ps of it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 26 26 28
+
+   * - Clock
+     - Target, insertion and spread
+     - T9 at SS
+     - Margin
+   * - ``clk``
+     - 700 and 180 ps
+     - 473 to 640 ps, 167 ps
+     - 60 ps and 13 ps
+   * - ``cfg_clk``
+     - 250 and 60 ps
+     - 153 to 194 ps, 33 ps
+     - 56 ps and 27 ps
+   * - ``tck`` in ``shift``
+     - 700 and 250 ps
+     - 382 to 633 ps, 245 ps
+     - 67 ps and 5 ps
+
+In T9 the ``clk`` spread of 167 ps holds 0.05 x (640 + 473) = 56 ps of
+derate and 111 ps of built skew. The ``tck`` spread in ``shift`` has the least
+margin, because ``tck`` then reaches the ``cfg_clk`` and TAP trees as well,
+which arrive well ahead of the earliest ``clk`` register. The figures come
+from the project's own clock report on P9 and T9.
 
 Spare cells
 -----------
@@ -1478,11 +1664,12 @@ and gives what the RTL takes for a key alone.
 
 The last part is eight cycles to the reorder write and two more to the output
 register, since a result written to the head slot is released in the cycle it
-is written. The testbench reads 34 as ``engine_cycles_per_key``. The sustained
+is written. The testbench reads 34 as ``engine_cycles_per_key`` in runs P9
+and T9. The sustained
 workload for throughput and power is two-read traversals at a 1,000-cycle
 latency, and there the response port is busy in every cycle, so 500 buckets
 per 1,000 cycles is the ceiling, and the workload reaches it
-(``buckets_per_kcycle`` = 500). The spare cycles are mostly taken by waits in
+(``buckets_per_kcycle`` = 500 in runs P9 and T9). The spare cycles are mostly taken by waits in
 the controller's queue, and a slot lives 2,047 cycles on average in the
 sustained part of the run (run record B2). With the controller's latency
 raised, the figure stays at 500 up to a latency of 1,003 cycles and reads 499 at
@@ -1520,5 +1707,7 @@ Latency
 
 At most 14 cycles are allowed from a response beat at the port to the
 dependent request leaving it, without contention. The table under Pipeline and
-latency counts 10, on the bucket path and on the restart path, so four cycles
-are left for stages that closure adds.
+latency counts 10, on the bucket path and on the restart path, and the
+testbench measured 10 on both in runs P9 and T9 (``rsp_to_req_cycles`` and
+``restart_to_req_cycles``). Four cycles are left for stages that closure
+adds.

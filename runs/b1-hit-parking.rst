@@ -16,7 +16,7 @@ credits.
 
 The compare engine now writes {outcome, result, counter index} over the key
 in the context store and frees the slots at once. Key intake has priority on
-the store's write port; a hit's word waits in a two-entry hold register, and
+the store's write port. A hit's word waits in a two-entry hold register, and
 while the hold could overflow the compare engine starts no job, so beats then
 wait in the buffer. That wait ends when dispatch pauses, and dispatch never
 waits on the memory, request, result or counter channels.
@@ -25,5 +25,5 @@ On the same harness run the partition took 622 beats and freed 622 slots with
 no result credit for 1,460 cycles, parked 124 contexts with the right result
 in the store, and left all 64 slots free at the end. The last-beat-to-request
 latency stayed at 7 cycles inside the partition, and the rate at one bucket
-every two cycles. The harness ran outside the repository; the top-level
+every two cycles. The harness ran outside the repository, and the top-level
 testbench's back-pressure run covers the same case on the whole block.

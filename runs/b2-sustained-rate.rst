@@ -143,10 +143,10 @@ close to binding as well, since a context is free only one cycle before its
 slot.
 
 After the clock tree the partition's worst setup slack is +36.1 ps (+33.2 ps
-before), still in the unchanged Barrett multipliers; the worst path through a
+before), still in the unchanged Barrett multipliers. The worst path through a
 changed unit is the access engine's pick at +51.0 ps. At the top, the counter
 unit's path through the age comparison (+74 ps before) is gone and the
-paths of the counter unit that we timed are at +161 ps or more; the dispatch bus to ``u_part3`` is at
+paths of the counter unit that we timed are at +161 ps or more, and the dispatch bus to ``u_part3`` is at
 +94 ps. Synthesis counts 26,358 cells in the partition (25,868 before) and
 17,880 at the top (17,779), most of it the pair flags and the second flag
 lookup of the reorder window.

@@ -92,7 +92,7 @@ Top (M2)
      - caught
    * - 14
      - bit 2 of the dispatch count inverted in a compare with 511
-     - none. The count is 10 bits, so the compare is bit 9 alone; a SAT proof
+     - none. The count is 10 bits, so the compare is bit 9 alone. A SAT proof
        of the two compares over every count found them equal (review row C8)
      - survives
    * - 23

@@ -49,13 +49,13 @@ Failing checks, as the report gives them::
     ERROR record   runs/signoff.csv has no row for lse_partition
 
 Diagnosis. The drop sits at the response-buffer macros, which draw 2.5 mW
-each and are fed only from the partition's 19 M6 supply pins; the 0.4% share
+each and are fed only from the partition's 19 M6 supply pins, and the 0.4% share
 needs feed points over the macro row. The gatesim and mutant failures came
 from the bench judging the memory port at the first clock edge, before reset
-had ever been applied, and from assertions that judged power-up state; both
+had ever been applied, and from assertions that judged power-up state. Both
 are fixed in commits ffa5f6d and 0c6bc90. The constant and unread partition
 pins follow from 128 contexts (7 context bits of 8), from slot release in
-pairs, and from the tag's partition field being added by the top; they go
+pairs, and from the tag's partition field being added by the top. They go
 under ``[[allow]]`` with those reasons.
 
 Top, T3
@@ -102,11 +102,11 @@ Diagnosis. The routing, DRC and LVS markers cluster where the M6 supply
 straps end 0.4 um below the pin row of the four reorder macros, which lie
 rotated with their pins facing north: the router squeezes the pin escapes
 between the strap ends. The capture miss is one flop driving all four
-partitions across 450 um; a register copy per partition pair, or the mode
+partitions across 450 um. A register copy per partition pair, or the mode
 register placed by the partitions, should close it. The shift hold miss is the
 raw ``rst_n`` reaching the first synchronizer stage with no delay. The flow's
-hold repair did not pad it; the cause is probably the maximum-delay exception
-on that input, which has not been confirmed yet. These are the next work; each stands in ``signoff/pending`` with
+hold repair did not pad it. The cause is probably the maximum-delay exception
+on that input, which has not been confirmed yet. These are the next work, and each stands in ``signoff/pending`` with
 its figure.
 
 Second runs, P5 and T4
@@ -119,7 +119,7 @@ synthesis: the scan re-stitch at the clock-tree stage walked back from a
 loads to the new last flop (for example ``east_data[88]`` fed from
 ``port_data[81]``). The walk now stops at a shared net, and equiv, rtl and
 gatesim pass at the top. The capture setup and shift hold misses came from
-repairing the top in ``func`` alone; repair after the tree now times every
+repairing the top in ``func`` alone. Repair after the tree now times every
 mode.
 
 .. list-table::

@@ -8,11 +8,11 @@ had 1,082 router markers, 35 DRC errors and 39 LVS shorts at the four reorder
 macros. These runs changed the partition's power grid and the reorder macros'
 placement, each judged by sign-off's IR check or by the router's own check
 before the next. P6, P7, T5 and T6 were built from commit 998fd7a with the
-changes below in a separate build folder; P6 and T5 ran the router on four
+changes below in a separate build folder. P6 and T5 ran the router on four
 threads, the rest on eight. P8 and T7 are the committed flow (commit 0abbd57
 and later), and P8 came out bit for bit equal to the trial of the same grid.
 T8 is T7 with the scan chains stitched again (commit 938d10b), after T7's
-sign-off found a crossing fault; P8 came out unchanged from that commit.
+sign-off found a crossing fault. P8 came out unchanged from that commit.
 
 Partition grid
 ==============
@@ -71,7 +71,7 @@ one clock buffer in a macro channel over the limit, and 1.8 um (P8) passed::
 
 The straps take about 17% of M5 in the core, against 6% before. Setup at the
 flow's SS report moved between +21.6 and +41.5 ps with no trend that the
-grid explains; P6 ran on four threads. The margin to the 0.4% limit is small
+grid explains, and P6 ran on four threads. The margin to the 0.4% limit is small
 (0.011 points), and the worst point is a response-buffer macro again.
 
 Reorder macros
@@ -94,7 +94,7 @@ track at 100.812 um), so the access via's M4 end reached 11 nm past the pin
 into the bar ends. On the east-facing macros the nearest track lay 4 nm
 outside the pin. T6 moves each macro so that an M5 track lies 4 nm outside
 its pin edge, and the top routed with no marker. Upright, the macros block M4
-up to 38.7 um from the south edge over 46 um of the strip; the strip's worst
+up to 38.7 um from the south edge over 46 um of the strip, and the strip's worst
 cut keeps 0.6 x (66.6 / 0.064 + 29.0 / 0.048) = 987 tracks on M4 and M6 for
 its 930 signals. Global route left 251 gcell edges over the adjusted capacity
 by 253 tracks, all with free tracks, around the counter unit and the MBIST
@@ -137,7 +137,7 @@ P8 (``make signoff-lse_partition SIGNOFF_FLAGS=--record`` at commit ec2ecc7)::
     N/A   record       17 figures were written to runs/signoff.csv, not compared
     SIGNOFF OPEN lse_partition (not signed off): 26 passed; open: mutants
 
-Setup slack is +36.8 ps at SS and hold +9.3 ps at FF, in every mode; the
+Setup slack is +36.8 ps at SS and hold +9.3 ps at FF, in every mode. The
 routed partition fills 60.1% of its core, draws 63.9 mW on the workload and
 has no router marker, DRC error or LVS mismatch.
 
@@ -225,7 +225,7 @@ and with bit 37 of row 100 stuck at 1 in a copy of one macro's model::
     stuck u_part2.u_store.u_line_ram.u_macro:100:37:1: MBIST_STATUS 000100003 after 3 scans,
       32 macros reported, failing: 16 (u_part2 store line), 5 s
 
-The simulation has no cell delays, so it shows function alone; the mbist
+The simulation has no cell delays, so it shows function alone, and the mbist
 mode's timing is sign-off's. The drain under traffic and the aborts were run
 on the RTL bench only.
 
@@ -237,8 +237,8 @@ power for a macro that only the partition holds. The own check
 ``make own-check-ir-chibaite_lse`` stands in: the sustained workload on the
 routed top, each partition copy at its own workload power and each macro at
 2.5 mW, reads 0.82% on VDD and 0.95% on VSS on T8 against the top's 2.0%
-share, at 142 mW (0.88% and 0.93% on T7; an estimate, since the macros'
-views are typical only). On the database of commit 998fd7a
+share, at 142 mW (0.88% and 0.93% on T7). These are estimates, since the
+macros' views are typical only. On the database of commit 998fd7a
 the same check read 18% on VDD at the ``tm_out`` buffers in the east edge gap,
-which then had no VDD M7 strap; the grids of T7 and T8 have one (x 605.4 um), but
+which then had no VDD M7 strap. The grids of T7 and T8 have one (x 605.4 um), but
 ``pdn.tcl`` does not place it on purpose, and that is open.

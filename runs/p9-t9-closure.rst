@@ -8,7 +8,7 @@ changes since P8 and T8 were first judged in trial builds, most on four
 threads; the figures marked "trial" come from those. A first whole run at
 bb62f2c (the same layout, bit for bit) stopped on two faults of the new
 partition port assertions, which judged the pass-through registers in scan
-shift and on unknown data (gatesim and the control-X check); commit 1f74ad1
+shift and on unknown data (gatesim and the control-X check), and commit 1f74ad1
 rests them there.
 
 Power and IR
@@ -109,7 +109,7 @@ their own, placed from the partitions and rows by query.
      - ``u_part1``; ``u_reorder_window.g_bank[2]`` on VSS
 
 At the edge gaps, T8 (bumps) dropped 0.443% on VDD at the ``tm_out``
-buffers (``output9037``) and 0.168% at the ``tm_in`` buffers; T9's layout
+buffers (``output9037``) and 0.168% at the ``tm_in`` buffers. T9's layout
 drops 0.432% and 0.156% (VSS 0.249% and 0.181%), now fed by the pairs that
 ``pdn.tcl`` places by query rather than by the strap the grid generator
 happened to add. The partition's scan-shift drop is 0.16% and 0.14%, the
@@ -296,11 +296,15 @@ passed all 13::
 What failed or went unchecked
 =============================
 
-Nothing failed in P9 and T9. Left as weaknesses: the top's VSS drop sits at
-the 1.8% aim (1.798%, at a reorder macro in the strip); flat hold on the top's
-port paths is +3.3 ps at FF, under the +5 ps aim, where the top's own sign-off
-reads +10.2 ps; the ``tck`` spread in shift is 245 ps against 250 ps; the hold
-exceptions in shift rest on a structural argument rather than an assertion;
-the ECO stage had nothing to repair here, so its repair path was seen only in
-trials, and it does not retry after DRT-1231. CI's time on the landing
-machine is not measured here.
+Nothing failed in P9 and T9. These weaknesses are left:
+
+- The top's VSS drop sits at the 1.8% aim (1.798%, at a reorder macro in the
+  strip).
+- Flat hold on the top's port paths is +3.3 ps at FF, under the +5 ps aim,
+  where the top's own sign-off reads +10.2 ps.
+- The ``tck`` spread in shift is 245 ps against 250 ps.
+- The hold exceptions in shift rest on a structural argument rather than an
+  assertion.
+- The ECO stage had nothing to repair here, so its repair path was seen only
+  in trials, and it does not retry after DRT-1231.
+- CI's time on the landing machine is not measured here.
