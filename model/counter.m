@@ -1,4 +1,4 @@
--- Cycle model of the counter unit: merge table, lookup stage, add stage with bypass, ADD queue
+-- Cycle model of the counter unit
 
 const
   -- smallest table at which a third index forces an eviction

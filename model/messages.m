@@ -1,4 +1,4 @@
--- Message model of key dispatch, memory requests, response beats, results and in-order release
+-- Message model of the engine's traffic, from key dispatch to in-order release
 
 const
   -- smallest sizes at which requests collide

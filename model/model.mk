@@ -58,7 +58,8 @@ $(MODEL_OUT)/%.deadlock: $(MODEL_OUT)/%.checker
 	echo "$*: deadlocks as expected"
 	touch $@
 
-# planted bugs: each sed script names its model, extra rumur options and the report it must cause.
+# mutants
+# Each sed script names its model, extra rumur options and the report it must cause.
 # One thread keeps the search order, and so the first error found, the same from run to run.
 
 $(MODEL_OUT)/mutants/%.m: model/mutants/%.sed model/messages.m model/counter.m

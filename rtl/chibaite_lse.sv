@@ -1,5 +1,9 @@
-// Chibaite-LSE top level: four lookup partitions, request arbiter, response
-// crossbar, reorder window, counter unit, register port, TAP and MBIST controller.
+// Chibaite-LSE takes keys from the packet pipeline, spreads their traversals
+// over four lookup partitions and returns the results in key order. The top
+// arbitrates the partitions' memory requests, delivers response beats by tag,
+// merges hit counts into ADD requests and releases results through the reorder
+// window. Software reaches the registers from cfg_clk, and the TAP starts the
+// memory test.
 module chibaite_lse
   import lse_pkg::*;
 (

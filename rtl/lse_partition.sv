@@ -1,5 +1,9 @@
-// Lookup partition: key intake, address engine, context state, access engine,
-// response buffer, compare engine, result sender, pass-through stage and MBIST.
+// A lookup partition walks the chains of the keys dispatched to it, one context
+// per key. Key intake and the address engine turn a key into its first-bucket
+// line, the access engine issues the reads of ready contexts round-robin, and
+// the compare engine checks the returned beats and picks the next read or the
+// result. The partition also holds one stage of the pass-through bus and the
+// memory test of its seven macros.
 module lse_partition
   import lse_pkg::*;
 (

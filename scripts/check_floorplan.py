@@ -395,8 +395,8 @@ def check_top(design, macros, settings, stage, report):
     report.add("FAIL" if problems else "PASS", "reorder macros",
                "; ".join(problems) or "four upright on the south edge, pins facing each other in pairs")
 
-    # the partitions and the channels between them hold no standard cells; the
-    # gaps at the west and east edges may hold the pass-through ports' buffers
+    # no standard cells in the partitions and the channels between them, but
+    # the pass-through ports' buffers may stand in the west and east gaps
     zones = []
     if partition_boxes:
         band_bottom = min(box[1] for box in partition_boxes)
@@ -423,7 +423,7 @@ def check_top(design, macros, settings, stage, report):
 
 
 def check_partition(design, macros, settings, stage, report):
-    # utilization over the core: rows and macros
+    # utilization of rows and macros over the core
     macro_list = blocks(design, macros)
     boxes = [placed_box(component, lef) for _, component, lef in macro_list if component["x"] is not None]
     for site, x, y, count_x, count_y, step in design["rows"]:

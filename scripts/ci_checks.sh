@@ -1,7 +1,5 @@
 #!/usr/bin/env bash
-# Landing checks, side by side within a budget of cores. A step starts once
-# the steps it needs have passed; one whose needs failed fails unrun. The
-# last line counts them.
+# Landing checks, side by side within a budget of cores
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -140,7 +138,7 @@ held() {
 
 # Start steps in the order of the list while their cores are free. A ready
 # step that does not fit holds back those after it, so that a wide step is
-# not starved; a step wider than the budget runs alone.
+# not starved. A step wider than the budget runs alone.
 launch() {
   local name room
   for name in "${order[@]}"; do

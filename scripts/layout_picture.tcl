@@ -1,6 +1,4 @@
-# Layout picture of a placed or routed level, for the README and run records.
-# Run by OpenROAD with QT_QPA_PLATFORM=offscreen:
-#   openroad -exit scripts/layout_picture.tcl  (with DEF, LEFS and PNG in the environment)
+# Layout picture of a placed or routed level (DEF, LEFS, PNG and WIDTH)
 
 foreach lef $::env(LEFS) {
   read_lef $lef

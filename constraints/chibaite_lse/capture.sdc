@@ -3,7 +3,7 @@ set lse_mode capture
 source [file join [file dirname [info script]] clocks.sdc]
 
 # Mode
-# Capture pulses run on the functional clocks with the clock gates held open;
+# Capture pulses run on the functional clocks with the clock gates held open.
 # mbist_mode comes from a scanned register, so both of its values are timed.
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]

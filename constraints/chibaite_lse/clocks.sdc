@@ -24,8 +24,8 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeregfile_*]
 # Crossings
 # The three clocks are unrelated. Their groups keep the paths between them
 # (-allow_paths), so that each crossing is bounded below, by one clk period
-# into the synchronizer or the register that a synchronized flag qualifies;
-# hold is not checked across.
+# into the synchronizer or the register that a synchronized flag qualifies.
+# Hold is not checked across.
 if {$lse_mode ne "shift"} {
   set_clock_groups -asynchronous -allow_paths -group clk -group cfg_clk -group tck
 

@@ -3,8 +3,8 @@ set lse_mode mbist
 source [file join [file dirname [info script]] clocks.sdc]
 
 # Mode
-# March C- runs on clk with every macro mux on its sequencer; the TAP's start
-# level has set the controller's mode register.
+# March C- runs on clk with every macro mux on its sequencer, once the TAP's
+# start level has set the controller's mode register.
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 1 [get_pins u_part*/mbist_mode]

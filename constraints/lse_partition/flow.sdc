@@ -13,5 +13,5 @@ source [file join [file dirname [info script]] ports.sdc]
 
 # Test pins
 # The tester changes test_mode and scan_en only while the clocks are stopped,
-# so at speed they have the whole period; shift times scan_en against tck.
+# so at speed they have the whole period. Shift times scan_en against tck.
 set_input_delay {*}$outside 0 [get_ports {test_mode scan_en}]

@@ -1,4 +1,4 @@
-# Top clock trees: clk to the partitions, reorder macros and the strip's flops; cfg_clk; tck
+# Top clock trees
 set block [ord::get_db_block]
 
 # Clock wires are estimated as M5, the middle of the tree's layers, instead of the platform's

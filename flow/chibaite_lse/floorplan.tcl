@@ -1,4 +1,4 @@
-# Top floorplan: partitions along the north edge, reorder window and ports in the south strip
+# Top floorplan
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$tech getDbUnitsPerMicron]
@@ -144,7 +144,7 @@ foreach name $partitions {
 # Reorder window on the south edge
 # The macros stand upright in two pairs whose pin edges face each other across a channel, as in
 # the partitions: MY puts the pins of the west one on its east edge. Their 24 nm M4 pins sit
-# 24 nm from the ends of the macros' own M4 supply bars and are reached only along M4; turned
+# 24 nm from the ends of the macros' own M4 supply bars and are reached only along M4. Turned
 # on their side with the pins north, the router reached them from M5 between the bar ends and
 # left over a thousand markers and shorts at the pins. A channel holds two halos, the pin
 # escapes and about five BUFx2 of hold delay an input at 70% of its rows, as in the partitions.

@@ -1,4 +1,4 @@
-# Top power grid: M8/M9 mesh from the bumps, M7 down into the partitions' M6 straps and the strip's rails
+# Top power grid
 
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
@@ -31,8 +31,8 @@ set m7_offset [expr {0.9 + 5.4 * $m7_first}]
 set m7_count [expr {$m7_last - $m7_first + 1}]
 
 # Core grid
-# M8 and M9 are thin (about 0.35 ohm a square), so both run a VDD and a VSS strap every 5.4 um;
-# at 10.8 um the partitions' centres dropped 2.7%, over the top's 2.0% share, in the floorplan's
+# M8 and M9 are thin (about 0.35 ohm a square), so both run a VDD and a VSS strap every 5.4 um.
+# At 10.8 um the partitions' centres dropped 2.7%, over the top's 2.0% share, in the floorplan's
 # IR run. Each 16 um bump pad then lies over two or three straps of its net. M7 crosses the
 # partitions' M6 supply pins, and M5 and M6 serve the strip's rails.
 define_pdn_grid -name top -voltage_domains CORE -pins M9
@@ -45,7 +45,7 @@ add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 5.4 -offse
 
 # Second M7 pairs over the partitions
 # Each partition draws about 95 mA, which reaches its M6 pins through the M7
-# straps over it; with one pair every 5.4 um the drop at the partitions was
+# straps over it. With one pair every 5.4 um the drop at the partitions was
 # 2.3% (specification, Top grid). A second pair halfway between doubles the
 # landings. It is cut back to the partitions after pdngen, so that the strip
 # keeps its M7 tracks.
@@ -96,7 +96,7 @@ add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
-# Partitions: top M7 straps onto their M6 supply pins
+# Top M7 straps onto the partitions' M6 supply pins
 define_pdn_grid -name partition -macro -cells lse_partition -voltage_domains CORE -halo 0
 add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch 0.078
 
@@ -142,7 +142,7 @@ foreach net [list [$block findNet VDD] [$block findNet VSS]] {
 }
 puts "Power grid: $removed M5 and M6 shapes and their vias taken out of the channels between partitions"
 
-# Second M7 pairs: cut back to the partitions
+# Second M7 pairs cut back to the partitions
 # The second pairs are the only M7 straps that stop at the core's edge, the
 # others reaching the die's. Their shapes below the partitions' bottom edge
 # go, with their V6 and V7 vias, and each strap keeps its part over the

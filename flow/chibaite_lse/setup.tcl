@@ -11,7 +11,7 @@ foreach each {SS TT FF} {
   dict set block_libs lse_partition $each $partition_views/lse_partition_$each.lib
 }
 
-# Signals on M2 to M7 (M1 holds cell pins and rails); M8 and M9 carry only power
+# Signals on M2 to M7, with M1 for cell pins and rails and M8 and M9 for power
 set signal_layers M2-M7
 set clock_layers M4-M7
 

@@ -1,9 +1,9 @@
-# Checks that stop a stage: constraints, endpoints, macros and supplies
+# Checks that stop a stage
 
 # Reads the constraints and stops if any line matched nothing or was dropped.
 # Behind the tree the port delays time the design as they are read, and the
 # timer then warns of arcs that the kit's fast libraries lack (STA-1122) and
-# of what a block's timing model cannot tell (STA-3792, STA-3793); those are
+# of what a block's timing model cannot tell (STA-3792, STA-3793). Those are
 # no faults of the constraints.
 proc read_constraints_strictly {} {
   global sdc_file
@@ -41,7 +41,7 @@ proc check_endpoints {} {
 }
 
 # Orientations that a master's LEF symmetry allows. X and Y allow the mirrors
-# and, together, R180; R90 allows the quarter turns, and with a mirror every
+# and, together, R180. R90 allows the quarter turns, and with a mirror every
 # orientation.
 proc allowed_orientations {master} {
   set x [$master getSymmetryX]

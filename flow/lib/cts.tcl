@@ -1,4 +1,4 @@
-# Clock tree stage: tree, port budgets against it, setup and hold repair
+# Clock tree stage
 source flow/lib/setup.tcl
 source flow/lib/checks.tcl
 source flow/lib/scan.tcl
@@ -21,9 +21,9 @@ read_repair_modes
 estimate_parasitics -placement
 
 # Repair
-# Setup at the slow corner and hold at both; the register files want 50 ps of
-# hold on their inputs at every corner. The margin leaves room for what
-# routing and flat timing at the top take.
+# Setup is repaired at the slow corner and hold at both, because the register
+# files want 50 ps of hold on their inputs at every corner. The margin leaves
+# room for what routing and flat timing at the top take.
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -1,14 +1,13 @@
-# ECO round on a routed database: parasitics, counts of what misses, the
-# changes and the reroute of what they touched
+# ECO round on a routed database
 
-# Margins that count as missed, in ps; ECO_SETUP_MARGIN and ECO_HOLD_MARGIN
-# raise them for a trial round
+# Margins that count as missed (ps), raised for a trial round by
+# ECO_SETUP_MARGIN and ECO_HOLD_MARGIN
 set eco_setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.0}]
 set eco_hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0.0}]
 
 # Extracts the routed wires and reads them for every corner, and by name for
 # the other modes' scenes, as the final stage does. The first call defines
-# those scenes; a later one reads the new wires under the same name.
+# those scenes, and a later one reads the new wires under the same name.
 proc eco_read_parasitics {spef first} {
   global platform_dir corners
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -allow_connection_faults

@@ -1,4 +1,4 @@
-# Final stage: filled rows, the final database, extraction and timing on it
+# Final stage
 source flow/lib/setup.tcl
 source flow/lib/checks.tcl
 source flow/lib/spares.tcl
@@ -8,8 +8,8 @@ set ::clock_tree_built 1
 read_constraints_strictly
 
 # Fill
-# Fillers alone, without decap: they hold no metal but the rails, so they
-# cannot come too near the routed wires.
+# Fillers are placed without decap cells, because they hold no metal but the
+# rails and so cannot come too near the routed wires.
 filler_placement $filler_cells
 global_connect
 check_placement
@@ -23,8 +23,8 @@ save_stage final
 # The kit has one set of extraction rules, which serves every corner, so the
 # file is read once for all of them, and by name for the other modes' scenes,
 # whose constraints are read on these wires. A layout that the router left
-# with shorts or opens is still extracted, so that its timing can be read;
-# the faults stand in the router's report.
+# with shorts or opens is still extracted, so that its timing can be read.
+# The faults stand in the router's report.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -allow_connection_faults
 write_spef $build_dir/final.spef
 read_spef $build_dir/final.spef

@@ -1,4 +1,4 @@
-# Floorplan stage: outline, macros, pins, taps, power grid and scan flops
+# Floorplan stage
 source flow/lib/setup.tcl
 source flow/lib/checks.tcl
 source flow/lib/scan.tcl
@@ -12,8 +12,8 @@ swap_scan_flops scan_en $scan_excluded
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Checks
-# Endpoints are checked once the scan chains are stitched: until then every
-# scan input is open.
+# Endpoints are checked only after the scan chains are stitched, because
+# until then every scan input is open.
 check_macros
 check_supplies
 report_design_area

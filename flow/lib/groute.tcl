@@ -1,4 +1,4 @@
-# Global routing stage: routes on gcells, repair on their parasitics
+# Global routing stage
 source flow/lib/setup.tcl
 source flow/lib/checks.tcl
 
@@ -20,7 +20,7 @@ estimate_parasitics -global_routing
 puts "groute before repair: setup WNS [format %.1f [worst_slack -max]] ps, TNS [format %.1f [total_negative_slack -max]] ps, hold WNS [format %.1f [worst_slack -min]] ps"
 
 # Repair
-# Setup at the slow corner and hold at both, on the routes' parasitics; the
+# Setup at the slow corner and hold at both, on the routes' parasitics. The
 # cells that move are routed again before the guides are saved.
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin
@@ -28,7 +28,7 @@ repair_timing -hold -hold_margin $hold_margin
 
 # Slew, load and fanout limits
 # The repair of limits also buffers every net into or over a hardened block
-# against crosstalk, which no limit asks for; at the top that took 9,800
+# against crosstalk, which no limit asks for. At the top that took 9,800
 # buffers and overflowed the strip. It is held to the nets that break a
 # limit, the rest being dont_touch while it runs.
 with_output_to_variable said {report_check_types -max_slew -max_capacitance -max_fanout -violators}

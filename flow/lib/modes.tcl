@@ -11,8 +11,9 @@ if {$stage ne "floorplan" && $stage ne "place"} {
 set sdc_file constraints/$design/$::env(MODE).sdc
 read_constraints_strictly
 
-# Parasitics: extracted for the final layout, one file for every corner;
-# estimated from the global routes or the placement before that
+# Parasitics
+# The final layout has one extracted file for every corner, and earlier
+# stages estimate them from the global routes or the placement.
 if {$stage eq "final"} {
   read_spef $build_dir/final.spef
 } elseif {$stage eq "groute"} {

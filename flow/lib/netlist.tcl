@@ -4,7 +4,7 @@ source flow/lib/setup.tcl
 read_design $::env(NETLIST_STAGE)
 
 # The RTL ties the scan outputs low and the chains drive them, so they are
-# compared in neither design; their nets stay as inner wires.
+# compared in neither design, and their nets stay as inner wires.
 set block [ord::get_db_block]
 foreach port [$block getBTerms] {
   if {[string match scan_out* [$port getName]]} {

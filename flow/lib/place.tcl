@@ -1,4 +1,4 @@
-# Placement stage: global placement, scan chains, electrical repair, legal rows
+# Placement stage
 source flow/lib/setup.tcl
 source flow/lib/checks.tcl
 source flow/lib/scan.tcl
@@ -43,7 +43,7 @@ place_spares $spare_cells $spare_tie_cell $spare_pitch 1.0
 # Sign-off wants a buffer at every port that switches, and the repairs keep
 # them. buffer_ports passes inputs held by case analysis here, which still
 # switch in another mode, and clocks. Those get one by hand, as do clocks
-# that reach a gate (a clock mux) ahead of their tree; a clock that only
+# that reach a gate (a clock mux) ahead of their tree. A clock that only
 # reaches clock pins gets its root buffer from the tree builder.
 set_opt_config -keep_port_buffers 1
 buffer_ports

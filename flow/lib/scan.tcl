@@ -1,5 +1,4 @@
-# Scan: flop swap after the floorplan, chains stitched by place after global
-# placement and again by leaf of the clock tree once it is built
+# Scan flops and chains
 #
 # ASAP7's scan flop SDFHx1..4 is the twin of DFFHQNx1..3 with SE and SI added,
 # and has only QN, so a chain inverts at every stage. The flops keep their
@@ -319,7 +318,7 @@ proc stitch_chains {chains band lockup_cell tail_excluded {by_leaf 0}} {
       set launch $inst
     }
 
-    # The RTL ties scan_out low; the port moves onto the last flop's output,
+    # The RTL ties scan_out low, so the port moves onto the last flop's output
     # and the tie goes if it drove nothing else.
     set tied [$tail getNet]
     $tail connect $previous

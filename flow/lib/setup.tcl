@@ -1,5 +1,4 @@
-# Kit, libraries and design settings, read at the start of every stage
-# DESIGN names the level; its own settings are in flow/$DESIGN/setup.tcl.
+# Kit, libraries and settings of the level that DESIGN names
 set design $::env(DESIGN)
 set platform_dir $::env(PLATFORM_DIR)
 set flow_dir flow/$design
@@ -16,41 +15,40 @@ set clock_layers M4-M6
 set place_density 0.6
 set input_register_padding 0
 
-# Repair and routing: hold and setup margins over the SDC's uncertainty,
-# share of each routing layer kept back from global routing, and the cells
-# that fill rows (one set a flavour, since each threshold has its own implant
-# layer). Setup repair aims 15 ps above zero, because repairs that aimed at
-# zero left the partition's Barrett paths at +21 to +29 ps after routing by
-# the flow's extraction, which reads some 8 ps below sign-off's there.
+# Repair and routing
+# The margins come on top of the SDC's uncertainty. Setup repair aims 15 ps
+# above zero, because repairs that aimed at zero left the partition's Barrett
+# paths at +21 to +29 ps after routing by the flow's extraction, which reads
+# some 8 ps below sign-off's there. Rows are filled with one set of fillers a
+# flavour, since each threshold has its own implant layer.
 set hold_margin 10
 set setup_margin 15
 set routing_adjustment 0.25
 set filler_cells [concat {*}[lmap vt $flavours {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]
 
-# Spare cells: a group on each tile of about spare_pitch um, in both
-# flavours, tied low (specification, Sizes and margins)
+# Spare cells, a group in both flavours on each tile of about spare_pitch um
 set spare_cells [concat {*}[lmap vt $flavours {list INVx2_ASAP7_75t_$vt BUFx2_ASAP7_75t_$vt NAND2x1_ASAP7_75t_$vt NOR2x1_ASAP7_75t_$vt}]]
 set spare_tie_cell TIELOx1_ASAP7_75t_R
 set spare_pitch 50.0
 
-# Scan: the scan_in and scan_out bits that the level's own chains use,
-# registers kept off them, the lockup latch, and the synchronizer stages that
-# may not end a chain
+# Scan
+# A level names the scan_in and scan_out bits of its own chains, the registers
+# kept off them, the lockup latch and the synchronizer stages that may not end
+# a chain.
 set scan_chains {}
 set scan_band 10.0
 set scan_excluded {}
 set scan_lockup_cell {}
 set synchronizer_first_stages {}
 
-# Hardened blocks below the level: abstract LEFs, and for each block its
-# Liberty views by corner
+# Hardened blocks below the level, as abstracts and Liberty views by corner
 set block_lefs {}
 set block_libs {}
 
-# The flow's own constraints where a level has them, else its func mode.
-# Repairs behind the tree also time the sign-off modes that those leave out:
-# a level's flow constraints leave its test pins free and so cover func,
-# capture and mbist, but not shift on tck.
+# Constraints
+# A level's flow constraints leave its test pins free and so cover func,
+# capture and mbist, but not shift on tck, which repairs behind the tree time
+# as a mode of its own. A level without flow constraints uses its func mode.
 set sdc_file constraints/$design/flow.sdc
 set repair_modes {shift}
 if {![file exists $sdc_file]} {
@@ -72,10 +70,11 @@ foreach lef $block_lefs {
   read_lef $lef
 }
 
-# Corners: SS unless CORNERS names others (SS, TT, FF). A stage that repairs
-# hold loads SS and FF together; a session that writes views loads one. The
-# cells come first, so that the session's units are ps and fF; the register
-# files have a typical view alone, which serves every corner.
+# Corners
+# CORNERS names them (SS, TT, FF), and SS is the default. A stage that repairs
+# hold loads SS and FF together, and a session that writes views loads one.
+# The cells come first, so that the session's units are ps and fF. The
+# register files have a typical view alone, which serves every corner.
 set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : "SS"}]
 set corner [lindex $corners 0]
 set lib_dir $platform_dir/lib/NLDM
@@ -106,8 +105,7 @@ foreach each $corners {
   dict set corner_libraries $each $files
 }
 
-# Reads the design and its constraints: the synthesized netlist, or the
-# database that the stage before saved.
+# Synthesized netlist, or the database that an earlier stage saved
 proc read_design {from} {
   global design synth_dir build_dir
   if {$from eq "netlist"} {

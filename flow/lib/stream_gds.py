@@ -1,9 +1,4 @@
-# GDS of a level: its DEF drawn with the platform's layer map, every cell
-# filled in from the cells' own GDS files, and hardened blocks from theirs
-#
-#   klayout -zz -r flow/lib/stream_gds.py -rd design=TOP -rd def_file=FINAL.def
-#     -rd lyt=TECH.lyt -rd lefs="A.lef B.lef" -rd gds_files="C.gds D.gds"
-#     -rd blocks="BLOCK.gds" -rd allow_empty=REGEX -rd out=FINAL.gds
+# GDS of a level from its DEF, with the cells and hardened blocks filled in
 import os
 import re
 import sys
@@ -16,6 +11,8 @@ def fail(message):
     sys.exit(1)
 
 
+# KLayout's -rd options set design, def_file, lyt, lefs, gds_files, blocks,
+# allow_empty and out as globals.
 technology = pya.Technology()
 technology.load(lyt)
 options = technology.load_layout_options
@@ -29,7 +26,7 @@ top = layout.cell(design)
 if top is None:
     fail(f"the DEF has no cell {design}")
 
-# The DEF gives each cell its LEF abstract; those are emptied, and the cells'
+# The DEF gives each cell its LEF abstract. Those are emptied, and the cells'
 # GDS files fill them again. Via cells are renamed after the design, since a
 # block brings its own, whose names can be the same as this level's.
 for cell in layout.each_cell():

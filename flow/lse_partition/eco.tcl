@@ -1,5 +1,4 @@
-# ECO stage of the partition: repairs what the routed layout still misses, and
-# reroutes what they touched
+# ECO stage of the partition
 source flow/lib/setup.tcl
 source flow/lib/checks.tcl
 source flow/lib/eco.tcl

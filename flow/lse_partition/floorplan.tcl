@@ -1,4 +1,4 @@
-# Partition floorplan: outline, macro row, taps, pins and the pass-through band
+# Partition floorplan
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$tech getDbUnitsPerMicron]
@@ -30,9 +30,9 @@ proc macros_of {cell} {
 # Outline
 # Cells are counted with every flop as its scan twin, since the flops are
 # swapped right after this step, and the macros with them, at 54%
-# utilization. The core is the plan's 100 um high, which with four rows of
-# margin, the 3.5:1 die and a south strip of some 57 um fits the top; the
-# width follows from the area, and the top's die from the width.
+# utilization. The core is 100 um high, which with four rows of margin, the
+# 3.5:1 die and a south strip of some 57 um fits the top. The width follows
+# from the area, and the top's die from the width.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -220,9 +220,10 @@ foreach cell $stage_flops {
 puts [format "Pass-through register: %d flops in %.1f x %.1f um at mid-width" [llength $stage_flops] $region_width [expr {$band_top - $band_bottom}]]
 
 # Pins toward the top
-# Every other port is on the south edge, in three stretches west to east:
-# dispatch, table and results under the context store; control, test and the
-# clock in the middle; requests and responses under the response buffer.
+# Every other port is on the south edge, in three stretches. From west to
+# east these are dispatch, table and results under the context store, then
+# control, test and the clock in the middle, and then requests and responses
+# under the response buffer.
 set south_groups [list \
   [get_ports {disp_* ctx_free tbl_* bank_* hop_limit* addr_idle pres_* restart_pulse}] \
   [get_ports {clk rst_n eng_clear part_id* test_mode scan_* mbist_*}] \

@@ -1,4 +1,4 @@
-# Partition power grid: M1/M2 rails, M5/M6 straps, supply pins on M6
+# Partition power grid
 
 # Supplies
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
@@ -9,7 +9,7 @@ set_voltage_domain -name Core -power VDD -ground VSS
 # Core grid
 # The rails follow the rows. M5 straps run north-south, and M6 straps cross
 # them east-west and become the pins that the top's M7 grid lands on. The
-# rails are 18 nm wide, so the M5 straps stand 1.8 um apart: at 5.4 um the
+# rails are 18 nm wide, so the M5 straps stand 1.8 um apart. At 5.4 um the
 # cells between them dropped 0.51%, and at 2.7 um a clock buffer in a macro
 # channel 0.44%, against the partition's 0.4%.
 define_pdn_grid -name core -voltage_domains Core -pins M6

@@ -1,4 +1,4 @@
-// Reset synchronizer; assertion and release both take two clock edges
+// Reset synchronizer, two clock edges on assertion and on release
 module lse_reset_sync (
   input  logic clk,
   input  logic rst_n_raw,

@@ -1,11 +1,9 @@
-// Counter unit with a 16-entry merge table in flops, which turns hits into ADD requests.
+// The counter unit merges hits into ADD requests in a 16-entry table of flops.
 // A hit's counter index waits in a two-entry queue, is looked up in one cycle
 // and added in the next. The lookup sees the table as the add in progress will
 // leave it, so back-to-back hits on one index both count. Entries that saturate,
 // age out or are flushed leave as evictions of their own through the add stage,
-// and a new index that finds the table full replaces the oldest entry. The
-// victim order is kept as a flag per pair of entries, updated with the ages, so
-// a miss needs no age comparison and can follow another miss directly.
+// and a new index that finds the table full replaces the oldest entry.
 module lse_counter_unit
   import lse_pkg::*;
 (
@@ -326,10 +324,12 @@ module lse_counter_unit
     assign age[i] = age_value;
   end
 
-  // Victim order. ahead[i][j] is set while entry i goes before entry j, that
-  // is while its age is greater, or equal with the lower slot, and one flop
-  // per pair holds it. An allocation zeroes one age and a tick raises all the
-  // others, which keeps their order unless two of them reach 255 and tie.
+  // victim order
+  // ahead[i][j] is set while entry i goes before entry j, that is while its
+  // age is greater, or equal with the lower slot, and one flop per pair holds
+  // it. An allocation zeroes one age and a tick raises all the others, which
+  // keeps their order unless two of them reach 255 and tie. A miss therefore
+  // needs no age comparison and can follow another miss directly.
   for (genvar i = 0; i < ENTRIES; i++) begin : g_order
     assign zero_age[i] = age[i] == '0;
     assign high_age[i] = &age[i][7:1];

@@ -1,4 +1,3 @@
-// Key ingress and dispatch.
 // Keys are taken into a two-entry buffer at the port, so key_valid only enables
 // the load of one entry and a few flops of buffer state, and key_ready comes
 // straight from a register. key_ready also reserves a reorder slot and a
@@ -133,7 +132,7 @@ module lse_key_dispatch
   assign port_ready_after_push = accepting && room_after_push && slots_for_two && contexts_next <= CONTEXTS_BUT_TWO;
   assign port_ready_after_idle = accepting && room_after_idle && slots_for_one && contexts_next <= CONTEXTS_BUT_ONE;
 
-  // buffer state; key_valid reaches only these flops and the entry gates
+  // buffer state, which key_valid reaches besides the entry gates
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       port_ready <= 1'b0;

@@ -1,4 +1,3 @@
-// MBIST controller.
 // When the start level from the TAP rises we first drain the engine, holding
 // dispatch and flushing the merge table until every context, slot and credit
 // is back. Only then do the macro muxes switch and the sequencers of the

@@ -1,4 +1,4 @@
-// Register queue with one clock gate per entry; the writer never pushes when it is full
+// Register queue with one clock gate per entry
 module lse_queue #(
   parameter int WIDTH = 8,
   parameter int DEPTH = 4

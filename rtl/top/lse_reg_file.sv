@@ -1,10 +1,11 @@
-// Register file in clk, with the table update sequence and the status counters.
-// An access from the register port is done once its synchronized request level
-// is seen, and its acknowledgement stays up until the request drops. While the
-// engine is in reset or being cleared the access waits. A write to TABLE_BASE,
-// TABLE_SIZE or BANK, and every reset, holds dispatch until every partition's
-// address pipeline is empty, loads the table into all partitions and lets
-// dispatch resume once each partition has its reciprocal.
+// The register file sits in clk and also runs the table update sequence and
+// the status counters. An access from the register port is done once its
+// synchronized request level is seen, and its acknowledgement stays up until
+// the request drops. While the engine is in reset or being cleared the access
+// waits. A write to TABLE_BASE, TABLE_SIZE or BANK, and every reset, holds
+// dispatch until every partition's address pipeline is empty, loads the table
+// into all partitions and lets dispatch resume once each partition has its
+// reciprocal.
 module lse_reg_file
   import lse_pkg::*;
 (

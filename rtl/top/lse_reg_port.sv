@@ -1,9 +1,8 @@
-// Register port, cfg_clk side.
-// cfg_req and the access are registered at the port. A request is then handed
-// to clk as a level, which drops as soon as clk acknowledges it, so that an
-// access is never repeated. cfg_ack then follows the four-phase handshake with
-// the requester, and a new request is taken only once clk has dropped its own
-// acknowledgement.
+// On the cfg_clk side of the register port, cfg_req and the access are
+// registered at the port. A request is then handed to clk as a level, which
+// drops as soon as clk acknowledges it, so that an access is never repeated.
+// cfg_ack then follows the four-phase handshake with the requester, and a new
+// request is taken only once clk has dropped its own acknowledgement.
 module lse_reg_port (
   input  logic        clk,
   input  logic        rst_n,

@@ -1,8 +1,8 @@
-// March C- sequencer for the four reorder-window macros.
-// The four macros get the same operations and each read is compared one cycle
-// later against all zeros or all ones, with a sticky fail bit per macro. The
-// elements are up(w0), up(r0,w1), up(r1,w0), down(r0,w1), down(r1,w0), up(r0),
-// one operation a cycle, so a read and the write after it never share a cycle.
+// The four reorder-window macros run March C- together, and each read is
+// compared one cycle later against all zeros or all ones, with a sticky fail
+// bit per macro. The elements are up(w0), up(r0,w1), up(r1,w0), down(r0,w1),
+// down(r1,w0), up(r0), one operation a cycle, so a read and the write after it
+// never share a cycle.
 module lse_reorder_bist (
   input  logic              clk,
   input  logic              rst_n,

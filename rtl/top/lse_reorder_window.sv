@@ -1,4 +1,3 @@
-// Reorder window.
 // Results are written into four 128x64 macros banked by sequence[1:0] and
 // flagged in 512 valid flops. The oldest sequence is read as soon as its flag
 // is set, or in the cycle its result is written, and there is room behind it,
@@ -85,13 +84,14 @@ module lse_reorder_window
     );
   end
 
-  // In-order release. A word read from a bank stays on the bank's read data,
-  // which holds while the bank is not read, until an output entry is free, so
-  // the two entries and that word make three places. We read only when one of
-  // them will be free without counting a transfer at the port in this cycle.
-  // A slot's flag is cleared a cycle after its read to keep the clear off the
-  // lookup path. By then the head has moved on, and the slot cannot be written
-  // again before dispatch has seen it released.
+  // in-order release
+  // A word read from a bank stays on the bank's read data, which holds while
+  // the bank is not read, until an output entry is free, so the two entries
+  // and that word make three places. We read only when one of them will be
+  // free without counting a transfer at the port in this cycle. A slot's flag
+  // is cleared a cycle after its read to keep the clear off the lookup path.
+  // By then the head has moved on, and the slot cannot be written again before
+  // dispatch has seen it released.
   //
   // The flags of the head and of the slot after it are looked up a cycle
   // ahead, with the write of this cycle, so the release decision starts from

@@ -1,4 +1,3 @@
-// Request arbiter.
 // Each partition writes its read requests into a queue of PREQ_CREDITS
 // entries and gets a credit back when one leaves. The queue heads and the
 // counter unit's ADD are granted round-robin while memory request credits

@@ -1,4 +1,3 @@
-// Result collection from the partitions.
 // Each partition writes its results into a queue of PRES_CREDITS entries and
 // gets a credit back when one leaves. One head a cycle is picked round-robin
 // into the result register, which writes the reorder window. A hit is picked

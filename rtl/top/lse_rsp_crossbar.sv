@@ -1,4 +1,3 @@
-// Response ingress and crossbar.
 // Beats are registered at the port at the east end, then in one of two mid
 // registers, one under each pair of partitions, whose outputs are shared by
 // the pair and qualified by a per-partition valid from the tag. A response
@@ -59,7 +58,7 @@ module lse_rsp_crossbar
   logic                                  grant;
   logic                                  credit_q;
 
-  // port register; beats that arrive in reset are dropped
+  // port register, which drops beats that arrive in reset
   always_ff @(posedge clk) begin
     if (!rst_n)
       port_valid <= 1'b0;

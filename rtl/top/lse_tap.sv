@@ -1,6 +1,6 @@
-// IEEE 1149.1 TAP with BYPASS, IDCODE, MBIST_CTRL and MBIST_STATUS.
-// Every flop of the controller, the instruction register and the data
-// registers is cleared asynchronously by trst_n, so the TAP is in
+// The IEEE 1149.1 TAP has the instructions BYPASS, IDCODE, MBIST_CTRL and
+// MBIST_STATUS. Every flop of the controller, the instruction register and the
+// data registers is cleared asynchronously by trst_n, so the TAP is in
 // Test-Logic-Reset with IDCODE selected even while tck is stopped. The data
 // registers share one 36-bit shift register, entered at the selected length.
 module lse_tap
@@ -124,7 +124,7 @@ module lse_tap
   assign select_status = ir == IR_MBIST_STATUS;
   assign select_one_bit = !select_idcode && !select_status;
 
-  // status from clk; the fail map is held while done is up
+  // status from clk, with the fail map held while done is up
   lse_sync #(
     .WIDTH (3)
   ) u_status_sync (

@@ -10,7 +10,7 @@ read_design $stage
 read_constraints
 set_propagated_clock [all_clocks]
 
-# Parasitics: extracted for the final layout, estimated before that
+# Parasitics, extracted for the final layout and estimated before that
 if {$stage eq "final"} {
   read_spef $build_dir/final.spef
 } elseif {$stage in {groute route}} {

@@ -1,4 +1,4 @@
-// Idle and reset run from an unknown start: control outputs must be 0 or 1
+// Idle and reset run from an unknown start
 `timescale 1ns/1ps
 module control_x_tb;
 

@@ -1,5 +1,4 @@
-# Timing of the whole block in one mode (MODE) at one corner (CORNERS), flat:
-# the top's routed netlist with the partition's in each of its copies
+# Flat timing of the whole block in one mode (MODE) at one corner (CORNERS)
 set top_netlist $::env(TOP_NETLIST)
 set top_spef $::env(TOP_SPEF)
 set partition_netlist $::env(PARTITION_NETLIST)
@@ -131,7 +130,7 @@ proc reference_gap {clock} {
 }
 
 # A path from an input starts later by the gap, one to an output is required
-# later by it; hold moves the other way.
+# later by it. Hold moves the other way.
 proc worst_port {delay gaps} {
   set sign [expr {$delay eq "max" ? 1 : -1}]
   set worst ""
@@ -140,7 +139,7 @@ proc worst_port {delay gaps} {
     set move [expr {$side eq "-from" ? -$sign : $sign}]
     foreach path [find_timing_paths $side $ports -path_delay $delay -sort_by_slack -group_path_count 5000 -endpoint_path_count 2] {
       set slack [get_property $path slack]
-      # A raw reset has no clock: its bound ignores latency.
+      # A raw reset has no clock, so its bound ignores latency.
       set clock [get_property $path $clock_end]
       if {$clock eq "" || [string match _0000000000000000_* $clock]} {
         set gap 0.0

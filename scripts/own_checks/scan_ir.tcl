@@ -37,7 +37,7 @@ if {$design eq "chibaite_lse"} {
   dict set block_power lse_partition $partition_power
 }
 
-# Layout and the shift mode's constraints: tck alone, on every flop
+# Layout and the shift mode's constraints, with tck alone on every flop
 read_design final
 set ::clock_tree_built 1
 set sdc_file constraints/$design/shift.sdc
