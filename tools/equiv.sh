@@ -1,9 +1,6 @@
 #!/usr/bin/env bash
-# Equivalence of a level's netlist with its RTL, by gatesyn's reference and eqcheck
-#   tools/equiv.sh TOP WORK_DIR NETLIST HINTS_DIR "CLOCKS" RTL_FILES..
-# PLATFORM_DIR and VT_FLAVOURS name the cells, as for synthesis. NETLIST has
-# no scan outputs; the reference loses them here. Exits as eqcheck does:
-# only 0 is a proof.
+# Equivalence of a level's netlist with its RTL (TOP WORK_DIR NETLIST HINTS_DIR "CLOCKS" RTL_FILES...)
+# The script exits as eqcheck does, so only 0 is a proof.
 set -euo pipefail
 top=$1
 work=$2
@@ -45,8 +42,9 @@ cd "$work"
 gatesyn ref --top "$top" $(printf -- '--lib %s ' "${libs[@]}") --remove-port scan_out \
   --findings in/ref.findings -o in/ref.v "${sources[@]}" > ref.log 2>&1 || { tail -20 ref.log; exit 4; }
 
-# Job: registers paired by name, every clock listed; with several clocks the
-# glitch and crossing guards are off, and scan is held in functional mode.
+# Job
+# Registers are paired by name and every clock is listed. With several clocks
+# the glitch and crossing guards are off, and scan is held in functional mode.
 control_rule=on
 if (( $(wc -w <<< "$clocks") > 1 )); then
   control_rule=off

@@ -1,9 +1,4 @@
-# Synthesis of one level with gatesyn
-#   gatesyn tools/synth.tcl TOP OUT_DIR SDC RTL_FILES..
-# PLATFORM_DIR names the ASAP7 platform, VT_FLAVOURS the threshold flavours
-# (R, L, SL) that may be mixed, the first of them giving the tie cells,
-# BLOCK_VIEWS the hardened blocks below this level and SYNTH_THREADS the
-# threads (8 if unset).
+# Synthesis of one level with gatesyn (TOP OUT_DIR SDC RTL_FILES...)
 lassign $argv top out_dir sdc
 set rtl_files [lrange $argv 3 end]
 set lib_dir [file join $env(PLATFORM_DIR) lib NLDM]
@@ -35,7 +30,8 @@ if {[info exists env(BLOCK_VIEWS)]} {
 
 # Cells left out
 # DFFHQx4 has no scan twin and the layout swaps plain flops for SDFH after the
-# floorplan; the weakest sizes are barred as in the platform, to ease routing.
+# floorplan. The weakest sizes are barred as in the platform, to ease routing.
+# Tie cells come from the first flavour in VT_FLAVOURS.
 set_dont_use {DFFHQx4_* DFFLQ* SDF* *x1p*_ASAP7* *xp*_ASAP7*}
 set tie_vt [lindex $flavours 0]
 set_tie_cells -high [list TIEHIx1_ASAP7_75t_$tie_vt H] -low [list TIELOx1_ASAP7_75t_$tie_vt L] -per_port

@@ -1,11 +1,6 @@
 # Tools of the flow and how each is called
-#
-# The rest of the build names only these variables: SYNTHESIZE runs the
-# synthesis script, ROUTER runs a layout script, SIMULATE and PROVE stand for
-# the simulator and the equivalence checker, and EQUIVALENCE proves a
-# netlist equal to its RTL.
 
-# Synthesis; the netlist is the same at any thread count
+# Synthesis, with the same netlist at any thread count
 SYNTH_TOOL := gatesyn
 SYNTH_THREADS ?= 8
 SYNTHESIZE = SYNTH_THREADS=$(SYNTH_THREADS) $(SYNTH_TOOL) tools/synth.tcl
