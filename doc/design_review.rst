@@ -13,7 +13,8 @@ each with the counterexample the model gave. L1 was found by reading the TAP
 against IEEE 1149.1 after the RTL was written, and L2 by the first routed top
 (run T4), where it changed the plan's floorplan. C1 to C10 were found in the
 closing runs P8 and T8 and their mutant, power, IR and flat timing reports,
-and are covered by runs P9 and T9.
+and are covered by runs P9 and T9. C11 was found by the testbench on the
+routed netlists of the hand-off set.
 
 Testbench runs are named by their ``test`` plusarg. Their results and
 figures come from the bench check of the whole sign-off runs P9 and T9
@@ -423,3 +424,15 @@ the run table.
        spares placed.
      - pass. The stage found nothing to repair in P9 and T9 and repaired
        setup and hold misses in trials; every spare passes P9 and T9.
+   * - C11
+     - On the routed partition netlist the ``resets`` run failed the
+       pass-through rules in all four partitions at the first ``clk`` edge
+       after scan shift. The netlist's pass-through registers shift chain
+       data, and the rules' guard ended one edge too early, because
+       ``disable iff`` reads it after that edge has updated it.
+     - low (testbench only)
+     - The guard holds for two edges after the shift. The assertion is
+       outside synthesis, and the netlists do not change.
+     - The testbench on the routed netlists (hand-off), and sign-off's bench
+       and mutant runs on the RTL.
+     - pass. All 11 runs pass on the routed partition netlist.

@@ -682,6 +682,7 @@ module chibaite_lse
     logic                      bist_running;
     logic                      done_q;
     logic                      shift_q;
+    logic                      shift_qq;
     logic                      off;
 
     assign beat = p < 2 ? west_beat : east_beat;
@@ -692,8 +693,9 @@ module chibaite_lse
     assign quiet = !part_rst_n[p] || part_clear[p] || clear_q;
 
     // In scan shift a netlist's registers take chain data, so nothing is
-    // judged then or in the cycle after it.
-    assign off = reset_seen !== 1'b1 || scan_shift !== 1'b0 || shift_q !== 1'b0;
+    // judged then or in the two cycles after it. One delayed copy is not
+    // enough, because disable iff reads the guard after the edge has updated it.
+    assign off = reset_seen !== 1'b1 || scan_shift !== 1'b0 || shift_q !== 1'b0 || shift_qq !== 1'b0;
 
     always_ff @(posedge clk_core) begin
       if (!part_rst_n[p])
@@ -702,6 +704,7 @@ module chibaite_lse
       quiet_q <= quiet;
       done_q <= part_mbist_done[p];
       shift_q <= scan_shift;
+      shift_qq <= shift_q;
     end
 
     // credit and slot counts at the pins
