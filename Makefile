@@ -1,7 +1,7 @@
-# Chibaite-LSE build: synthesis, layout, checks and the sign-off runs
+# Chibaite-LSE build
 #
 # The tools are named only in tools/tools.mk. Results go under build/, which
-# may be a link to a cache folder; every result can be rebuilt from the
+# may be a link to a cache folder, and every result can be rebuilt from the
 # committed files.
 
 SHELL := /bin/bash
@@ -12,10 +12,11 @@ include flow/flow.mk
 include flow/top.mk
 include model/model.mk
 include scripts/own_checks/own_checks.mk
+include flow/handoff.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_OUT = $(BUILD_ROOT)/signoff
-# Cores of one run (its -j); empty gives it every core of the machine
+# Cores of one run (its -j), every core of the machine when empty
 SIGNOFF_CORES ?=
 SIGNOFF_RUN = $(SIGNOFF) run $(if $(SIGNOFF_CORES),-j $(SIGNOFF_CORES))
 # --record for a run whose figures renew runs/signoff.csv
@@ -36,12 +37,16 @@ help:
 	@echo "make cts-, groute-, route-, eco-, final-, gds-LEVEL   layout stages of lse_partition or chibaite_lse"
 	@echo "make handoff-lse_partition   routed partition's GDS, LEF, Liberty (SS, TT, FF), netlist, SPEF, SDC, scan chains"
 	@echo "make handoff-chibaite_lse    the same for the routed top, its GDS merged with the partitions'"
+	@echo "make handoff         hand-off set of both levels in build/handoff, with the netlist simulations,"
+	@echo "                     the MBIST description, the views read back and manifest.tsv"
+	@echo "make handoff-views   the views and scan descriptions of both levels alone, into build/handoff"
 	@echo "make modes-LEVEL STAGE=final   timing of a stage in every mode"
 	@echo "make layout          both levels to GDS"
 	@echo "make pictures        doc/layout.png and doc/layout_partition.png from the routed levels"
 	@echo "make signoff-LEVEL   the sign-off command's whole run on one level (20 minutes or more)"
 	@echo "make slack-LEVEL     its slack and electrical checks alone, between layouts"
 	@echo "make signoff         both levels to GDS, the whole run on each (partition beside the top layout), own checks"
+	@echo "make release         make signoff with its figures recorded, sign-off's release run of each level, make handoff"
 
 # Testbench, mutants and coverage through the sign-off command
 .PHONY: bench bench-lse_partition mutants coverage coverage-lse_partition
@@ -114,7 +119,7 @@ slack-chibaite_lse: gds-chibaite_lse
 	$(SIGNOFF_RUN) signoff/chibaite_lse.toml --only slack,electrical --out $(SIGNOFF_OUT)/chibaite_lse.slack
 
 # The partition's whole run goes beside the top's layout, the testbench run
-# and the own checks; the top's whole run needs the partition's finished.
+# and the own checks. The top's whole run needs the partition's finished.
 signoff: handoff-lse_partition
 	status=0; \
 	$(MAKE) signoff-lse_partition & partition=$$!; \
@@ -123,4 +128,28 @@ signoff: handoff-lse_partition
 	$(MAKE) own-checks || status=1; \
 	wait $$partition || status=1; \
 	$(MAKE) signoff-chibaite_lse || status=1; \
+	exit $$status
+
+# Release run
+# The whole sign-off with its figures recorded, then sign-off's release run of
+# each level, which compares them with that record, beside the hand-off set.
+# The top's release run is left alone on the machine for its memory.
+.PHONY: release release-lse_partition release-chibaite_lse
+release-lse_partition:
+	$(SIGNOFF_RUN) signoff/lse_partition.toml --release --out $(SIGNOFF_OUT)/lse_partition.release
+
+release-chibaite_lse:
+	$(SIGNOFF_RUN) signoff/chibaite_lse.toml --release --out $(SIGNOFF_OUT)/chibaite_lse.release
+
+release:
+	@echo "release: make signoff from $$(date -u +%H:%M:%S)"
+	status=0; \
+	$(MAKE) signoff SIGNOFF_FLAGS=--record || status=1; \
+	echo "release: release run of lse_partition and make handoff from $$(date -u +%H:%M:%S)"; \
+	$(MAKE) release-lse_partition & partition=$$!; \
+	$(MAKE) handoff || status=1; \
+	wait $$partition || status=1; \
+	echo "release: release run of chibaite_lse from $$(date -u +%H:%M:%S)"; \
+	$(MAKE) release-chibaite_lse || status=1; \
+	echo "release: ended $$(date -u +%H:%M:%S) with status $$status"; \
 	exit $$status

@@ -1,10 +1,4 @@
-# Synthesis and the partition's layout, stage by stage
-#
-# Each stage restarts from the database that the stage before saved. A stage
-# is redone when the contents of its inputs change, not their dates: every
-# stage keeps the checksums of its inputs in a file that is rewritten only
-# when they differ. The checksums go to a file of the make process's own
-# first, so that makes side by side (CI) can check the same stage.
+# Synthesis and the partition's layout
 
 PLATFORM_DIR ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
 VT_FLAVOURS ?= R L
@@ -14,6 +8,11 @@ export PLATFORM_DIR VT_FLAVOURS BUILD_ROOT
 .PHONY: FORCE
 FORCE:
 
+# Stage inputs
+# A stage is redone when the contents of its inputs change, not their dates.
+# Every stage keeps the checksums of its inputs in a file that is rewritten
+# only when they differ. The checksums go to a file of the make process's own
+# first, so that makes side by side (CI) can check the same stage.
 define hash_inputs
 	@mkdir -p $(@D)
 	@{ sha256sum $(filter-out FORCE,$^); echo "VT_FLAVOURS=$(VT_FLAVOURS)"; } > $@.new$$PPID
@@ -151,8 +150,8 @@ $(LAYOUT_PARTITION)/final.odb: $(LAYOUT_PARTITION)/final.sha256
 $(LAYOUT_PARTITION)/final.def $(LAYOUT_PARTITION)/final.spef: $(LAYOUT_PARTITION)/final.odb
 	@test -f $@
 
-# GDS from the final DEF and the kit's cells; the register files ship
-# without a layout and stay empty cells.
+# GDS from the final DEF and the kit's cells
+# The register files ship without a layout and stay empty cells.
 KIT_LYT = $(PLATFORM_DIR)/KLayout/asap7.lyt
 KIT_TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 KIT_CELL_LEFS = $(foreach vt,$(VT_FLAVOURS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
@@ -170,9 +169,9 @@ $(LAYOUT_PARTITION)/final.gds: $(LAYOUT_PARTITION)/gds.sha256
 	  -rd gds_files="$(KIT_CELL_GDS)" -rd out=$@ > $(@D)/gds.log 2>&1 \
 	  || { tail -20 $(@D)/gds.log; exit 1; }
 
-# Hand-off of the routed partition: abstract, one timing view a corner, each
-# written in a session of its own from the views' constraints, and the
-# netlist, parasitics and functional constraints
+# Hand-off of the routed partition
+# Each timing view is written in a session of its own from the views'
+# constraints.
 PARTITION_HANDOFF = $(LAYOUT_PARTITION)/handoff
 handoff-lse_partition: $(foreach corner,SS TT FF,$(PARTITION_HANDOFF)/lse_partition_$(corner).lib) $(LAYOUT_PARTITION)/final.gds \
   $(PARTITION_HANDOFF)/lse_partition_scan_chains.txt
@@ -215,7 +214,7 @@ $(LAYOUT_PARTITION)/views/lse_partition.lef: $(LAYOUT_PARTITION)/views/lse_parti
 	@test -f $@
 
 # Equivalence of the placed partition with its RTL
-# The netlist loses its scan outputs and taps; the proof holds scan_en low and
+# The netlist loses its scan outputs and taps. The proof holds scan_en low and
 # takes the synthesis stages as hints.
 EQUIV_PARTITION = $(BUILD_ROOT)/equiv/lse_partition
 
@@ -232,8 +231,7 @@ $(EQUIV_PARTITION)/proved: $(EQUIV_PARTITION)/place.v $(SYNTH_PARTITION)/lse_par
 	$(EQUIVALENCE) lse_partition $(EQUIV_PARTITION)/proof $< $(SYNTH_PARTITION)/stages clk $(PARTITION_RTL)
 	touch $@
 
-# Timing of a saved stage of the partition in each sign-off mode; STAGE is
-# place, cts, groute or final (extracted, at both corners)
+# Timing of a saved stage of the partition (STAGE) in each sign-off mode
 MODES = func shift capture mbist
 STAGE ?= place
 MODES_CORNERS = $(if $(filter final,$(STAGE)),SS FF,SS)

@@ -1,7 +1,4 @@
-# Top level floorplan and placement, with the partitions as hard macros
-#
-# Stages restart from the database that the stage before saved, and are redone
-# when the checksums of their inputs change (hash_inputs, as for the partition).
+# Top level layout, with the partitions as hard macros
 
 TOP_SDC = $(wildcard constraints/chibaite_lse/*.sdc)
 TOP_FLOW = $(FLOW_LIB) $(filter-out %/eco.tcl,$(wildcard flow/chibaite_lse/*.tcl)) $(TOP_SDC)
@@ -98,9 +95,10 @@ $(LAYOUT_TOP)/final.gds: $(LAYOUT_TOP)/gds.sha256
 	  -rd gds_files="$(KIT_CELL_GDS)" -rd blocks=$(LAYOUT_PARTITION)/final.gds -rd out=$@ > $(@D)/gds.log 2>&1 \
 	  || { tail -20 $(@D)/gds.log; exit 1; }
 
-# Hand-off of the routed top: one timing view a corner, each written in a
-# session of its own, and from the slow corner's session the abstract, the
-# netlist, parasitics and functional constraints; the merged GDS beside them
+# Hand-off of the routed top
+# Each timing view is written in a session of its own, and the slow corner's
+# session also writes the abstract, netlist, parasitics and functional
+# constraints.
 TOP_HANDOFF = $(LAYOUT_TOP)/handoff
 .PHONY: handoff-chibaite_lse
 handoff-chibaite_lse: $(foreach corner,SS TT FF,$(TOP_HANDOFF)/chibaite_lse_$(corner).lib) $(TOP_HANDOFF)/chibaite_lse.gds \
@@ -137,8 +135,7 @@ check-floorplan-chibaite_lse: $(LAYOUT_TOP)/place.odb
 bumps-chibaite_lse: $(LAYOUT_TOP)/floorplan.odb
 	python3 scripts/power_bumps.py $(LAYOUT_TOP)/floorplan.def -o flow/chibaite_lse/bumps.toml
 
-# Timing of a saved stage of the top in each sign-off mode (STAGE as for the
-# partition)
+# Timing of a saved stage of the top (STAGE) in each sign-off mode
 .PHONY: modes-chibaite_lse
 modes-chibaite_lse: $(LAYOUT_TOP)/$(STAGE).odb
 	@for mode in $(MODES); do \

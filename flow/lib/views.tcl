@@ -28,11 +28,14 @@ write_timing_model -library_name ${design}_$corner -cell_name $design $views/${d
 
 # The slow corner's session writes the abstract, and for the routed level the
 # rest of the hand-off: the netlist without the cells that have no function,
-# the parasitics, and the functional constraints as they read on the layout.
+# once with supply pins and once without, the parasitics, and the functional
+# constraints as they read on the layout.
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $views/$design.lef
   if {$stage eq "final"} {
-    write_verilog -remove_cells [lsort -unique [concat TAPCELL_ASAP7_75t_R $filler_cells]] $views/$design.v
+    set no_function [lsort -unique [concat TAPCELL_ASAP7_75t_R $filler_cells]]
+    write_verilog -remove_cells $no_function $views/$design.v
+    write_verilog -include_pwr_gnd -remove_cells $no_function $views/${design}_pg.v
     file copy -force $build_dir/final.spef $views/$design.spef
     set ::clock_tree_built 1
     read_sdc constraints/$design/func.sdc

@@ -128,6 +128,23 @@ module mbist_netlist_tb;
   int          scans;
   realtime     started;
 
+  // Run length at partition 0's pins, which the netlist keeps: clk cycles
+  // with mbist_mode high, and from mbist_start to mbist_done.
+  int          clk_cycle;
+  int          mode_cycles;
+  int          start_cycle;
+  int          done_cycle;
+
+  always @(posedge clk) begin
+    clk_cycle++;
+    if (dut.u_part0.mbist_mode === 1'b1)
+      mode_cycles++;
+    if (dut.u_part0.mbist_start === 1'b1)
+      start_cycle = clk_cycle;
+    if (dut.u_part0.mbist_done === 1'b1 && start_cycle > 0 && done_cycle <= start_cycle)
+      done_cycle = clk_cycle;
+  end
+
   initial begin
     logic [35:0] out;
 
@@ -196,6 +213,8 @@ module mbist_netlist_tb;
     end while (status[0] !== 1'b1 && scans < STATUS_SCANS);
     $display("%0.1f ns: MBIST_STATUS %h after %0d scans (%0.0f clk cycles from the start)", $realtime, status, scans,
              ($realtime - started) / 1.111);
+    $display("MBIST mode for %0d clk cycles, partition 0 sequencer done %0d clk cycles after its start", mode_cycles,
+             done_cycle - start_cycle);
 
     // result, macro by macro
     if ($isunknown(status)) begin

@@ -26,7 +26,7 @@ OWN_CHECKS = own-check-scan-lse_partition own-check-scan-chibaite_lse own-check-
 own-checks:
 	@MAKE="$(MAKE) -f $(firstword $(MAKEFILE_LIST))" scripts/own_checks/run_checks.sh $(OWN_CHECKS_OUT) $(OWN_CHECKS)
 
-# Scan shift through every chain; the partition's clk carries tck in shift
+# Scan shift through every chain, with tck on the partition's clk
 own-check-scan-lse_partition:
 	python3 scripts/own_checks/scan_shift.py $(PARTITION_NETLIST) --top lse_partition --clock clk \
 	  --set test_mode=1 --set scan_en=1 --out $(OWN_CHECKS_OUT)/scan_lse_partition
@@ -68,10 +68,9 @@ mbist-netlist own-check-mbist-netlist:
 	python3 scripts/own_checks/mbist_netlist.py $(MBIST_TOP_NETLIST) $(MBIST_PARTITION_NETLIST) \
 	  --stuck $(MBIST_STUCK) --out $(MBIST_NETLIST_OUT)
 
-# Flat timing of the whole block: the top's routed netlist with the
-# partition's hand-off netlist in each copy, each on its own parasitics, one
-# session a mode and corner. A session that fails leaves a log without a
-# result, and the verdict fails on that.
+# Flat timing of the whole block, one session a mode and corner
+# A session that fails leaves a log without a result, and the verdict fails
+# on that.
 FLAT_MODES = func shift capture mbist
 FLAT_CORNERS = SS FF
 FLAT_TIMING_OUT = $(OWN_CHECKS_OUT)/flat_timing
@@ -122,10 +121,12 @@ own-check-scan-ir-chibaite_lse:
 	$(call scan_ir_session,chibaite_lse)
 	$(call scan_ir_verdict,chibaite_lse)
 
-# Each check seen to fail on broken inputs, the floorplan check's own tests
-# included. Landing runs those that need no more than the placed partition;
-# the flat timing, clock and IR checks' tests read the routed levels too.
-SELFTESTS = tests.own_checks.test_own_checks tests.own_checks.test_mbist_netlist tests.test_check_floorplan
+# Each check seen to fail on broken inputs, with the floorplan check's and
+# the hand-off manifest's and read-back's own tests. Landing runs those that
+# need no more than the placed partition. The flat timing, clock and IR
+# checks' tests read the routed levels too.
+SELFTESTS = tests.own_checks.test_own_checks tests.own_checks.test_mbist_netlist tests.test_check_floorplan \
+  tests.test_handoff_manifest tests.own_checks.test_handoff_readback
 test-own-checks:
 	SCAN_TEST_NETLIST=$(PARTITION_NETLIST) OWN_CHECKS_OUT=$(OWN_CHECKS_OUT)/selftest \
 	  python3 -m unittest -v $(SELFTESTS)
@@ -138,7 +139,7 @@ own-check-selftest:
 
 # Clock arrival at every register of one level, the partitions' through their
 # timing views. A report unless limits are given, since the targets hold over
-# both levels (own-check-clock-skew); it needs a database with a clock tree.
+# both levels (own-check-clock-skew). It needs a database with a clock tree.
 LEVEL_CLOCK_SPREAD_LIMIT_PS =
 LEVEL_CLOCK_INSERTION_LIMIT_PS =
 tree_stage = $(basename $(notdir $(firstword $(wildcard $(addprefix $(1)/,final.odb route.odb groute.odb cts.odb)))))
