@@ -2,6 +2,7 @@
 
 import os
 import re
+import shlex
 import shutil
 import subprocess
 import unittest
@@ -44,7 +45,9 @@ def edit(folder, file, old, new, count=1):
 
 
 def read_back(folder):
-    command = [os.environ.get("MAKE", "make"), "--no-print-directory", *[part for name in MAKEFILES for part in ("-f", name)],
+    # MAKE from the own checks' runner carries its own -f, so only its program is taken.
+    program = shlex.split(os.environ.get("MAKE", "make"))[0]
+    command = [program, "--no-print-directory", *[part for name in MAKEFILES for part in ("-f", name)],
                "handoff-readback", f"HANDOFF_DIR={folder}", f"READBACK_LEVELS={LEVEL}", "READBACK_CORNERS=SS",
                "READBACK_MODES=func"]
     result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True, timeout=300)
