@@ -7,9 +7,10 @@ HANDOFF_CORNERS = SS TT FF
 # Provenance record: path under HANDOFF_DIR, level, corner or mode, and the
 # make target and script that made the file, with the checkout's commit.
 # Every rule that puts a file into HANDOFF_DIR calls it, because the manifest
-# is made from the records alone.
+# is made from the records alone. Tags are excluded, or git describe would
+# give a tag's name in place of the commit.
 handoff_record = @mkdir -p $(HANDOFF_DIR)/records && printf '%s\t%s\t%s\t%s\t%s\n' '$(1)' '$(2)' '$(3)' '$(4)' \
-  "$$(git describe --always --dirty --abbrev=7)" > $(HANDOFF_DIR)/records/$(subst /,_,$(1)).tsv
+  "$$(git describe --always --dirty --abbrev=7 --exclude='*')" > $(HANDOFF_DIR)/records/$(subst /,_,$(1)).tsv
 
 # Commit of the checkout, rewritten only when it changes. A rule that
 # depends on it copies and records its file again at a new commit, so that
@@ -17,7 +18,7 @@ handoff_record = @mkdir -p $(HANDOFF_DIR)/records && printf '%s\t%s\t%s\t%s\t%s\
 HANDOFF_COMMIT = $(HANDOFF_DIR)/records/commit.txt
 $(HANDOFF_COMMIT): FORCE
 	@mkdir -p $(@D)
-	@git describe --always --dirty --abbrev=7 > $@.new$$PPID
+	@git describe --always --dirty --abbrev=7 --exclude='*' > $@.new$$PPID
 	@if cmp -s $@.new$$PPID $@; then rm $@.new$$PPID; else mv $@.new$$PPID $@; fi
 
 # Views of a level, as its own hand-off folder holds them
