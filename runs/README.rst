@@ -225,6 +225,42 @@ area with macros, in um2. A dash means the stage did not produce that figure.
      - 64,298 (5,130 in cells, 7.9 of them in 108 spare cells;
        partitions as macros)
      - `P9, T9 <p9-t9-closure.rst>`__
+   * - P10
+     - lse_partition
+     - 3795164
+     - release 1.0: sign-off (routed, ECO stage, GDS), SIGNOFF PASS; the
+       layout of P9 bit for bit
+     - +55.7
+     - 0
+     - +8.5
+     - none left
+     - 0
+     - 8,341
+     - `P10, T10 <p10-t10-release.rst>`__
+   * - T10
+     - chibaite_lse
+     - 3795164
+     - release 1.0: sign-off (routed, ECO stage, GDS), SIGNOFF PASS; the
+       layout of T9 bit for bit
+     - +72.1
+     - 0
+     - +10.2
+     - none left
+     - 0
+     - 64,298
+     - `P10, T10 <p10-t10-release.rst>`__
+   * - P10r, T10r
+     - both
+     - 3795164
+     - sign-off's release run on the build of P10 and T10, SIGNOFF PASS at both
+       levels, figures within the record
+     - as P10, T10
+     - 0
+     - as P10, T10
+     - -
+     - 0
+     - -
+     - `P10, T10 <p10-t10-release.rst>`__
 
 Other records:
 
