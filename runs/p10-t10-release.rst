@@ -175,14 +175,15 @@ Not checked
 ===========
 
 - Sign-off's DRC ran on the windows of its default draw, 36 of 165 in the
-  partition and 220 of 1,098 at the top. A second draw (``--seed 2``) of 36
-  other partition windows, on the same layout, passed too. A second draw at
-  the top was not finished for this record, and the rest of each die was not
-  checked.
+  partition and 220 of 1,098 at the top. A second draw (``--seed 2``) on
+  the same layouts, 36 partition windows and 220 top windows, passed too.
+  Windows in neither draw were not checked.
 - The netlist simulations run without cell delays.
 - The landing machine's CI time was not measured. A trial of CI on this
   machine after the release, at commit eaf5237 with 6 cores, failed one
   step. A tag on the release commit made the hand-off records name it
   (``v1.0-2-geaf5237``) in place of the commit, and the manifest's self-test
   refused that. The records now leave tags out, and the tag was removed. The
-  other 15 steps passed.
+  other 15 steps passed. At commit 129bba3, a clean clone with an empty
+  ``HOME`` passed all 16 steps in 1,055 s on 8 cores, beside the second DRC
+  draw.
