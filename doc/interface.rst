@@ -416,8 +416,8 @@ engine clear at the end of MBIST.
    * - 0x000
      - ID
      - RO
-     - 0x4C53_4501
-     -
+     - 0x4C53_4502
+     - [7:0] revision (0x02 for revision 1.1)
    * - 0x004
      - CTRL
      - RW
@@ -427,9 +427,10 @@ engine clear at the end of MBIST.
    * - 0x008
      - STATUS
      - RO
-     - 0x0000_0006
-     - [0] enable. [1] table_busy. [2] idle: no key in the engine and no result
-       waiting. [3] mbist_active. [4] flush_busy.
+     - 0x0000_0002
+     - [0] enable. [1] table_busy. [2] idle: no key in the engine, no result
+       waiting, and neither a table load nor a flush running. [3]
+       mbist_active. [4] flush_busy.
    * - 0x010
      - TABLE_BASE
      - RW
@@ -488,9 +489,12 @@ engine clear at the end of MBIST.
 
 The five statistics registers are 32-bit counters that wrap. KEYS counts a key
 when the key port takes it, and HITS, MISSES and HOP_ERRORS count a result
-when the result port hands it over. STATUS reads 0x0000_0006 after reset until
+when the result port hands it over. STATUS reads 0x0000_0002 after reset until
 the table load that follows every reset has finished, about 50 ``clk`` cycles
-after the reset ends, and 0x0000_0004 from then on. TABLE_SIZE reads back the
+after the reset ends, and 0x0000_0004 from then on. Because ``idle`` stays 0
+while a table load or a flush runs, software that polls ``idle`` before it
+changes the table also waits out a load that a reset or an engine clear
+started. TABLE_SIZE reads back the
 value written, 0 included, and the partitions use 1 for 0. TABLE_SIZE values
 above 0x8000_0000 must not be written, and the bucket numbers they give are not
 specified. A write to CTRL sets ``enable`` from bit 0 in the same write, so a
@@ -541,7 +545,7 @@ The MBIST start level is cleared in Test-Logic-Reset, reached through
    * - 4'b0001
      - IDCODE
      - 32
-     - captures 32'h10C5_E001
+     - captures 32'h20C5_E001 (version field [31:28] = 2)
    * - 4'b1000
      - MBIST_CTRL
      - 1
@@ -1037,3 +1041,38 @@ each key makes more reads. A latency above 1,000 cycles, or more engine cycles
 per key, lowers all rows. The testbench's mixed-chain run, with one key in 64
 taking a hop at a 1,000-cycle latency, gives 372 buckets per 1,000 cycles in
 runs P9 and T9 against 379 in the table.
+
+
+Revisions
+=========
+
+Revision 1.1 changes the top level by metal alone and leaves the partition as
+it was in revision 1.0. Every other register, port and timing is unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Item
+     - Revision 1.0
+     - Revision 1.1
+     - What software sees
+   * - ID register
+     - 0x4C53_4501
+     - 0x4C53_4502
+     - the revision field [7:0] reads 2
+   * - TAP IDCODE
+     - 32'h10C5_E001
+     - 32'h20C5_E001
+     - the version field [31:28] reads 2
+   * - STATUS.idle
+     - no key in the engine and no result waiting
+     - also 0 while ``table_busy`` or ``flush_busy`` is 1
+     - STATUS reads 0x0000_0002 after a reset until the table load ends, and
+       polling ``idle`` waits out a load or a flush
+
+The idle change closes a gap in revision 1.0, where ``idle`` could read 1 while
+the table load that every reset and engine clear starts was still running.
+Software that polled ``idle`` and then wrote a table register could start a
+second load on top of the first. The codes change so that software and the
+test program can tell the revisions apart.

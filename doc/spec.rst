@@ -1282,6 +1282,40 @@ the worst ``tm_out`` buffer drops 3.0 mV (0.43%) on VDD and 1.7 mV (0.25%) on
 VSS, and the worst ``tm_in`` buffer 1.1 mV (0.16%) and 1.3 mV (0.18%).
 
 
+Revisions
+=========
+
+Revision 1.0 was built from RTL to GDS at both levels. Revision 1.1 changes
+three things at the top level, each small enough to be wired from the spare
+cells that revision 1.0 placed, so that the base layers and the partition stay
+as they were and only some metal and via masks change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - Change
+     - Why
+     - Logic
+   * - STATUS.idle
+     - Revision 1.0 raised ``idle`` while the table load after a reset or an
+       engine clear was still running, so software that polled ``idle`` and
+       then wrote a table register started a second load on top of the first.
+     - STATUS bit 2 becomes ``idle && !table_busy && !flush_busy`` in the
+       register file's read multiplexer.
+   * - ID register
+     - Software must tell the revisions apart.
+     - 0x4C53_4501 becomes 0x4C53_4502, read bits 0 and 1 when the address is
+       0x000.
+   * - TAP IDCODE
+     - The test program must tell the revisions apart.
+     - 32'h10C5_E001 becomes 32'h20C5_E001, data register bits 28 and 29 in
+       Capture-DR with IDCODE selected.
+
+The values of both codes are held once, in the RTL package, and the testbench,
+the own checks and the hand-off scripts take them from there. The interface
+specification (Revisions) gives what software sees.
+
 Sizes and margins
 =================
 
