@@ -179,8 +179,9 @@ module lse_reg_file
         read_next = ID_VALUE;
       REG_CTRL:
         read_next = {31'b0, enable};
+      // Revision 1.1: idle also waits out a table load and a flush
       REG_STATUS:
-        read_next = {27'b0, flush_busy, mbist_active, idle, table_busy, enable};
+        read_next = {27'b0, flush_busy, mbist_active, idle && !table_busy && !flush_busy, table_busy, enable};
       REG_TABLE_BASE:
         read_next = table_base;
       REG_TABLE_SIZE:
