@@ -653,6 +653,23 @@ module chibaite_lse
   );
 
 `ifndef SYNTHESIS
+  // tck through the clock muxes
+  // The hold exceptions of shift hold only if every edge that tck puts on
+  // clk_core or cfg_clk_core comes while scan_en is high. A mux passes tck
+  // edges while its select is high, and a select change while tck is high is
+  // an edge of its own, so the select may change only while tck is low.
+  always @(posedge tck or negedge tck) begin
+    tck_edge_in_shift: assert (!(u_clk_mux.select_test === 1'b1 || u_cfg_clk_mux.select_test === 1'b1)
+                               || scan_en === 1'b1)
+      else $error("tck edge through a clock mux with scan_en %b", scan_en);
+  end
+
+  always @(posedge u_clk_mux.select_test or negedge u_clk_mux.select_test or posedge u_cfg_clk_mux.select_test
+           or negedge u_cfg_clk_mux.select_test) begin
+    select_with_tck_low: assert (tck !== 1'b1)
+      else $error("clock mux select changed to %b while tck was high, scan_en %b", scan_shift, scan_en);
+  end
+
   // partition port rules
   logic [NUM_PARTS:0][255:0] chain_data;
   logic [NUM_PARTS:0][15:0]  chain_ctrl;
