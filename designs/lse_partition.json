@@ -73,7 +73,8 @@
       "+test=backpressure",
       "+test=table",
       "+test=random +seed=7",
-      "+test=protocol"
+      "+test=protocol",
+      "+test=scan"
     ]
   },
   "spec": "doc/interface.rst",

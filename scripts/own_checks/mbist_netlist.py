@@ -12,6 +12,9 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from simulation import MACRO_MODELS, CheckError, flavour_models, simulate  # noqa: E402
 
 BENCH = os.path.join(os.path.dirname(os.path.abspath(__file__)), "mbist_netlist_tb.sv")
+# The testbench imports the instruction codes and IDCODE from the RTL package.
+PACKAGE = os.path.join(os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__)))), "rtl",
+                       "lse_pkg.sv")
 FLAVOUR = re.compile(r"_ASAP7_75t_(\w+?)\b")
 MACRO_ROWS = {"fakeregfile_128x64": 128, "fakeregfile_64x64": 64}
 
@@ -151,12 +154,14 @@ def main():
             written = time.strftime("%Y-%m-%d %H:%M", time.localtime(os.path.getmtime(path)))
             inputs.append(f"  input {path}: written {written}, sha256 {hashlib.sha256(content).hexdigest()[:16]}")
         cells = flavour_models(flavours, os.path.join(arguments.out, "cells"))
-        design = cells + arguments.files
+        # an RTL run lists the package itself, and it must be compiled once
+        design = cells + [path for path in arguments.files if os.path.abspath(path) != PACKAGE]
+        bench = [PACKAGE, BENCH]
         expected = 1 << MACROS[macro]
 
-        good = run_case([BENCH] + MACRO_MODELS + design, os.path.join(arguments.out, "good"), arguments.seconds)
+        good = run_case(bench + MACRO_MODELS + design, os.path.join(arguments.out, "good"), arguments.seconds)
         stuck_files = stuck_models(os.path.join(arguments.out, "stuck", "models"), macro, row, bit, value, expected)
-        faulty = run_case(stuck_files + [BENCH] + design, os.path.join(arguments.out, "stuck"), arguments.seconds)
+        faulty = run_case(stuck_files + bench + design, os.path.join(arguments.out, "stuck"), arguments.seconds)
     except (CheckError, OSError, ValueError) as error:
         print(f"FAIL {label}: {error}")
         return 1

@@ -2,10 +2,12 @@
 `timescale 1ns/1ps
 module mbist_netlist_tb;
 
-  localparam logic [3:0]  IR_IDCODE = 4'b0001;
-  localparam logic [3:0]  IR_MBIST_CTRL = 4'b1000;
-  localparam logic [3:0]  IR_MBIST_STATUS = 4'b1001;
-  localparam logic [31:0] IDCODE_VALUE = 32'h10C5_E001;
+  // instruction codes and IDCODE from the RTL package, which the run compiles ahead of this file
+  import lse_pkg::IR_IDCODE;
+  import lse_pkg::IR_MBIST_CTRL;
+  import lse_pkg::IR_MBIST_STATUS;
+  import lse_pkg::IDCODE_VALUE;
+
   localparam int          RESET_CYCLES = 40;
   localparam int          STATUS_SCANS = 40;
 

@@ -14,6 +14,7 @@ PARTITION_NETLIST = os.environ.get("HANDOFF_TEST_NETLIST", os.path.join(ROOT, "b
 
 sys.path.insert(0, SCRIPTS)
 sys.path.insert(0, os.path.join(ROOT, "scripts", "own_checks"))
+from mbist_description import instructions  # noqa: E402
 from mbist_netlist import MACROS  # noqa: E402
 from netlist_sim import judge  # noqa: E402
 
@@ -169,8 +170,8 @@ class ScanDescription(unittest.TestCase):
         self.assertRegex(verdict(output), r"unparsed line: buffer  x  y$")
 
 
-GOOD_RUN = """IDCODE 10c5e001
-2410.0 ns: MBIST start level raised through MBIST_CTRL
+# the MBIST check prints the IDCODE that it read, which is the RTL package's
+GOOD_RUN = f"IDCODE {instructions()[1].lower()}\n" + """2410.0 ns: MBIST start level raised through MBIST_CTRL
 3430.0 ns: status scan 1: done 0, fail 0, active 1
 5070.0 ns: status scan 2: done 1, fail 0, active 0
 5070.0 ns: MBIST_STATUS 000000001 after 2 scans (2394 clk cycles from the start)
