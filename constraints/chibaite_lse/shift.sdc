@@ -17,13 +17,17 @@ set_case_analysis 1 [get_pins {u_clk_mux.u_mux/B2 u_clk_mux.u_select_inv/A u_cfg
 # asynchronous in every other mode. Here they are one clock on three trees
 # (the cfg_clk and TAP trees some 150 ps ahead of the clk tree at SS, with the
 # derates), and their hold checks would pad the functional paths with delay
-# that the at-speed modes then pay in setup. The checks are false in shift: a
-# tck edge reaches the clk and cfg_clk trees only through the clock muxes,
-# which pass it only while test_mode and scan_en are high, and that same
-# scan_en holds SE of every scan flop and the test enable of every clock gate
-# high, so no flop on these trees loads its D pin or follows its gate's enable
-# in shift. The scan paths between the trees (SI, through the lockup latches)
-# and the TAP's own flops, which are not scanned, keep their checks.
+# that the at-speed modes then pay in setup. The checks are false in shift,
+# because no register below loads its D pin or follows its gate's enable
+# there. In simulation the top's assertions tck_edge_in_shift and
+# select_with_tck_low show that every tck edge through a clock mux comes while
+# scan_en is high. On the routed top own-check-shift-exceptions proves that
+# the mux selects are test_mode AND scan_en, and that every register named
+# below is clocked through a mux, with SE driven from scan_en through buffers
+# and each clock gate's test enable from the mux select. That check reads the
+# selections and exceptions below from this file and fails on a line it
+# cannot read. The scan paths between the trees (SI, through the lockup
+# latches) and the TAP's own flops, which are not scanned, keep their checks.
 set register_file_inputs [concat \
   [get_pins -of_objects [get_cells u_reg_file.* -filter "ref_name =~ SDFH*"] -filter "name == D"] \
   [get_pins -of_objects [get_cells u_reg_file.* -filter "ref_name =~ ICG*"] -filter "name == ENA"]]

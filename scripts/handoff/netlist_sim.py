@@ -113,7 +113,7 @@ def main():
         models = [os.path.join(ROOT, path) for path in MACRO_MODELS]
         files = cells + models + arguments.netlists + [os.path.join(ROOT, path) for path in rtl]
         lines.append("cells without their timing (zero delay), with their scan multiplexers; the bench holds test_mode "
-                     "and scan_en low but for a scan shift in the resets run")
+                     "and scan_en low but for the scan shifts of the resets and scan runs")
         lines.append(f"{'run':<32} {'seconds':>7}  result")
 
         # The plusargs of a run go behind the simulator's command.

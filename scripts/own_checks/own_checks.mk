@@ -20,7 +20,7 @@ OWN_CHECKS = own-check-scan-lse_partition own-check-scan-chibaite_lse own-check-
   own-check-slvt-share own-check-turnaround own-check-floorplan-lse_partition \
   own-check-floorplan-chibaite_lse own-check-mbist-netlist own-check-flat-timing \
   own-check-scan-ir-lse_partition own-check-scan-ir-chibaite_lse \
-  own-check-clock-skew own-check-selftest
+  own-check-clock-skew own-check-shift-exceptions own-check-selftest
 
 .PHONY: own-checks test-own-checks $(OWN_CHECKS)
 own-checks:
@@ -100,6 +100,16 @@ own-check-clock-skew:
 	  --corners $(FLAT_CORNERS) --report $(CLOCK_SKEW_OUT)/report.md \
 	  --spread-limit $(CLOCK_SPREAD_LIMIT_PS) --insertion-limit $(CLOCK_INSERTION_LIMIT_PS)
 
+# What the shift mode's hold exceptions rest on, in the routed top: the clock
+# mux selects, and the clock and scan enable of every register that the
+# exceptions name in the SDC
+SHIFT_EXCEPTIONS_NETLIST = $(LAYOUT_TOP)/final.v
+SHIFT_CONSTRAINTS = constraints/chibaite_lse/shift.sdc
+
+.PHONY: own-check-shift-exceptions
+own-check-shift-exceptions:
+	python3 scripts/own_checks/shift_exceptions.py $(SHIFT_EXCEPTIONS_NETLIST) --constraints $(SHIFT_CONSTRAINTS)
+
 # Static IR drop in scan shift against each level's share of the limit, at
 # the typical corner, where the sign-off command takes power too. Each
 # partition copy at the top draws what the partition's own run gave, so that
@@ -122,19 +132,22 @@ own-check-scan-ir-chibaite_lse:
 	$(call scan_ir_verdict,chibaite_lse)
 
 # Each check seen to fail on broken inputs, with the floorplan check's and
-# the hand-off manifest's and read-back's own tests. Landing runs those that
-# need no more than the placed partition. The flat timing, clock and IR
+# the hand-off manifest's and read-back's own tests, and the revision codes of
+# the documents against the RTL package. Landing runs those that need no more
+# than the placed partition. The flat timing, clock, IR and shift exception
 # checks' tests read the routed levels too.
 SELFTESTS = tests.own_checks.test_own_checks tests.own_checks.test_mbist_netlist tests.test_check_floorplan \
-  tests.test_handoff_manifest tests.own_checks.test_handoff_readback
+  tests.test_handoff_manifest tests.own_checks.test_handoff_readback tests.test_revision_codes \
+  tests.own_checks.test_shift_exceptions.ShiftAssertions
 test-own-checks:
 	SCAN_TEST_NETLIST=$(PARTITION_NETLIST) OWN_CHECKS_OUT=$(OWN_CHECKS_OUT)/selftest \
 	  python3 -m unittest -v $(SELFTESTS)
 	@echo "PASS self-tests: every check failed on its broken inputs"
 
 own-check-selftest:
-	SCAN_TEST_NETLIST=$(PARTITION_NETLIST) OWN_CHECKS_OUT=$(OWN_CHECKS_OUT)/selftest \
-	  python3 -m unittest -v $(SELFTESTS) tests.own_checks.test_layout_checks
+	SCAN_TEST_NETLIST=$(PARTITION_NETLIST) SHIFT_TEST_NETLIST=$(SHIFT_EXCEPTIONS_NETLIST) \
+	  OWN_CHECKS_OUT=$(OWN_CHECKS_OUT)/selftest \
+	  python3 -m unittest -v $(SELFTESTS) tests.own_checks.test_layout_checks tests.own_checks.test_shift_exceptions.ShiftNetlist
 	@echo "PASS self-tests: every check failed on its broken inputs"
 
 # Clock arrival at every register of one level, the partitions' through their
