@@ -14,7 +14,9 @@ against IEEE 1149.1 after the RTL was written, and L2 by the first routed top
 (run T4), where it changed the plan's floorplan. C1 to C10 were found in the
 closing runs P8 and T8 and their mutant, power, IR and flat timing reports,
 and are covered by runs P9 and T9. C11 was found by the testbench on the
-routed netlists of the hand-off set.
+routed netlists of the hand-off set. F1 was found by reading release 1.0's
+timing exceptions against the rule that a false path inside one clock needs a
+proof or a testbench assertion.
 
 Testbench runs are named by their ``test`` plusarg. Their results and
 figures come from the bench check of the whole sign-off runs P9 and T9
@@ -436,3 +438,52 @@ the run table.
      - The testbench on the routed netlists (hand-off), and sign-off's bench
        and mutant runs on the RTL.
      - pass. All 11 runs pass on the routed partition netlist.
+   * - F1
+     - The three hold exceptions of ``shift`` (register port into the register
+       file and back, the TAP's start level into its synchronizer) are false
+       paths inside one clock, ``tck`` on three trees, and rested only on the
+       argument in their SDC comment. A clock multiplexer select that changed
+       while ``tck`` was high, or a register on those trees whose SE did not
+       follow ``scan_en``, would let an unchecked hold path load a D pin.
+     - medium
+     - No change to the design. The top's RTL asserts ``tck_edge_in_shift``
+       and ``select_with_tck_low`` outside synthesis (the synthesized netlist
+       is the same file before and after). The ``scan`` run takes the design
+       through shift and capture in the tester's order. The own check
+       ``own-check-shift-exceptions`` reads the exceptions from the shift SDC
+       and traces the routed top.
+     - ``test=scan`` and every RTL run of the top. The own checks' self-tests:
+       the assertion fires when the bench raises ``scan_en`` while ``tck`` is
+       high and when the select is ``test_mode`` alone, and the check fails
+       with one SE pin tied low, with the select taken from a flop and with
+       one select pin fed by ``test_mode`` alone.
+     - pass. On release 1.0's routed top both selects are ``test_mode`` AND
+       ``scan_en`` of the two ports alone. 334 register file flops, 84
+       register port flops and the 2 start synchronizer flops have SE from
+       ``scan_en`` through buffers only, the 8 register file clock gates take
+       their test enable from the select, and all 428 are clocked through the
+       multiplexers (344 ``clk``, 84 ``cfg_clk``). Still argued: the
+       tester's order. The integration notes have the tester stop ``clk`` and
+       ``cfg_clk`` while it changes ``scan_en``, and the assertion also needs
+       ``tck`` low then, which the notes do not yet say. The arrival of
+       ``scan_en`` at the SE pins against ``tck`` is timed in ``shift``.
+   * - F4
+     - The top's Liberty views hold ``test_mode`` and ``scan_en`` at 0, so
+       ``scan_en`` had no arc and ``scan_in`` and ``scan_out`` were timed
+       against ``clk`` alone. Chip integration had no timing of the scan ports
+       against ``tck`` in shift.
+     - medium
+     - Shift views of each level at SS and FF (``chibaite_lse_shift_SS.lib``,
+       ``_shift_FF.lib``), written by the timer from the hand-off's shift SDC
+       without driving cells and derates, with ``test_mode`` at 1 and
+       ``scan_en`` free. The top's session reads the partitions by their own
+       shift views. The manifest records the design revision, taken from the
+       RTL package's ID register value, for every file.
+     - The hand-off read-back: each shift view in a trial top at its corner,
+       with a timing path from ``scan_in`` and ``scan_en`` and to
+       ``scan_out``. The manifest's self-tests with a revision that differs.
+     - pass. On the views of T10's layout, 1,325 of 1,389 top pins have arcs,
+       each ``scan_in``, ``scan_out`` and ``scan_en`` pin against ``tck``
+       (``test_mode`` is held at 1). ``scan_in`` needs up to -190.9 ps of
+       setup at SS and 248.0 ps of hold at FF, and ``scan_out`` follows
+       ``tck`` by 711.2 to 994.4 ps at SS.

@@ -2,6 +2,7 @@
 
 import hashlib
 import os
+import re
 import shutil
 import subprocess
 import sys
@@ -11,6 +12,7 @@ import unittest
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 SCRIPT = os.path.join(ROOT, "scripts", "handoff", "manifest.py")
 LEVELS = ("lse_partition", "chibaite_lse")
+PACKAGE = "package lse_pkg;\n  localparam logic [31:0] ID_VALUE = 32'h4C53_45{:02X};\nendpackage\n"
 
 
 class Manifest(unittest.TestCase):
@@ -19,27 +21,36 @@ class Manifest(unittest.TestCase):
         self.files = []
         for level in LEVELS:
             self.add(f"{level}/{level}_SS.lib", level, "SS", f"library ({level}, SS)\n")
+            self.add(f"{level}/{level}_shift_FF.lib", level, "shift FF", f"library ({level}_shift_FF)\n")
             self.add(f"{level}/{level}_shift.sdc", level, "shift", "create_clock -name tck -period 20000\n")
         self.add("readback/readback.log", "all", "all", "PASS readback\n")
+        self.package = self.write_package(2)
 
     def tearDown(self):
         shutil.rmtree(self.folder)
 
-    def add(self, path, level, corner, text, commit="772f326"):
+    def add(self, path, level, corner, text, commit="772f326", revision="1.1"):
         full = os.path.join(self.folder, path)
         os.makedirs(os.path.dirname(full), exist_ok=True)
         with open(full, "w") as out:
             out.write(text)
-        self.record(path, level, corner, commit)
+        self.record(path, level, corner, commit, revision)
         self.files.append(path)
 
-    def record(self, path, level, corner, commit):
+    def record(self, path, level, corner, commit, revision="1.1"):
         os.makedirs(os.path.join(self.folder, "records"), exist_ok=True)
         with open(os.path.join(self.folder, "records", path.replace("/", "_") + ".tsv"), "w") as out:
-            out.write(f"{path}\t{level}\t{corner}\tmake handoff-views (flow/lib/views.tcl)\t{commit}\n")
+            out.write(f"{path}\t{level}\t{corner}\tmake handoff-views (flow/lib/views.tcl)\t{commit}\t{revision}\n")
 
-    def run_manifest(self, *expect):
-        command = [sys.executable, SCRIPT, self.folder, "--levels", *LEVELS, "--expect", *(expect or self.files)]
+    def write_package(self, count, text=PACKAGE):
+        path = os.path.join(self.folder, "lse_pkg.sv")
+        with open(path, "w") as out:
+            out.write(text.format(count))
+        return path
+
+    def run_manifest(self, *expect, package=None):
+        command = [sys.executable, SCRIPT, self.folder, "--levels", *LEVELS, "--package", package or self.package,
+                   "--expect", *(expect or self.files)]
         result = subprocess.run(command, capture_output=True, text=True, cwd=ROOT)
         sys.stdout.write(result.stdout)
         return result.returncode, result.stdout
@@ -50,15 +61,18 @@ class Manifest(unittest.TestCase):
     def test_complete_set(self):
         code, output = self.run_manifest()
         self.assertEqual(code, 0)
-        self.assertRegex(output, r"^PASS hand-off manifest: 5 files at commit 772f326")
+        self.assertRegex(output, r"^PASS hand-off manifest: 7 files at commit 772f326, revision 1.1,")
         with open(os.path.join(self.folder, "manifest.tsv")) as manifest:
             rows = [line.split("\t") for line in manifest.read().splitlines()]
-        self.assertEqual(rows[0], ["file", "level", "corner_or_mode", "command", "commit", "sha256", "bytes"])
+        self.assertEqual(rows[0], ["file", "level", "corner_or_mode", "command", "commit", "revision", "sha256", "bytes"])
         self.assertEqual(sorted(row[0] for row in rows[1:]), sorted(self.files))
+        self.assertEqual({row[5] for row in rows[1:]}, {"1.1"})
         shift = next(row for row in rows if row[0] == "chibaite_lse/chibaite_lse_shift.sdc")
         self.assertEqual(shift[2], "shift")
         text = b"create_clock -name tck -period 20000\n"
-        self.assertEqual(shift[5:], [hashlib.sha256(text).hexdigest(), str(len(text))])
+        self.assertEqual(shift[6:], [hashlib.sha256(text).hexdigest(), str(len(text))])
+        view = next(row for row in rows if row[0] == "lse_partition/lse_partition_shift_FF.lib")
+        self.assertEqual(view[2], "shift FF")
 
     def test_record_from_make(self):
         # The build's own record macro, with the checkout's commit in place of the test's.
@@ -71,9 +85,12 @@ class Manifest(unittest.TestCase):
         result = subprocess.run(["make", "--no-print-directory", f"HANDOFF_DIR={self.folder}", "--eval", rule, "record"],
                                 capture_output=True, text=True, cwd=ROOT)
         self.assertEqual(result.returncode, 0, result.stderr)
-        code, output = self.run_manifest("lse_partition/lse_partition_TT.lib")
+        package = os.path.join(ROOT, "rtl", "lse_pkg.sv")
+        code, output = self.run_manifest("lse_partition/lse_partition_TT.lib", package=package)
         self.assertEqual(code, 0)
-        self.assertRegex(output, r"^PASS hand-off manifest: 1 file at commit [0-9a-f]{7}")
+        revision = subprocess.run([sys.executable, SCRIPT, "--revision-of", package], capture_output=True, text=True).stdout.strip()
+        self.assertRegex(revision, r"^1\.\d+$")
+        self.assertRegex(output, rf"^PASS hand-off manifest: 1 file at commit [0-9a-f]{{7}}\S*, revision {re.escape(revision)},")
 
     def test_missing_file(self):
         os.remove(os.path.join(self.folder, "lse_partition", "lse_partition_SS.lib"))
@@ -113,7 +130,36 @@ class Manifest(unittest.TestCase):
             out.write("readback/readback.log\tall\tall\n")
         code, output = self.run_manifest()
         self.assertEqual(code, 1)
-        self.assertIn("record readback_readback.log.tsv is not one line of 5 non-empty fields", output)
+        self.assertIn("record readback_readback.log.tsv is not one line of 6 non-empty fields", output)
+
+    def test_revision_of_package(self):
+        for count, revision in ((1, "1.0"), (2, "1.1"), (3, "1.2")):
+            result = subprocess.run([sys.executable, SCRIPT, "--revision-of", self.write_package(count)],
+                                    capture_output=True, text=True)
+            self.assertEqual((result.returncode, result.stdout), (0, revision + "\n"))
+
+    def test_revision_unrecorded(self):
+        # A record from before the revision was kept: five fields
+        with open(os.path.join(self.folder, "records", "lse_partition_lse_partition_SS.lib.tsv"), "w") as out:
+            out.write("lse_partition/lse_partition_SS.lib\tlse_partition\tSS\tmake handoff-views (flow/lib/views.tcl)\t772f326\n")
+        code, output = self.run_manifest()
+        self.assertEqual(code, 1)
+        self.assertIn("record lse_partition_lse_partition_SS.lib.tsv is not one line of 6 non-empty fields", output)
+
+    def test_revision_differs(self):
+        # A view left from revision 1.0 beside a package of 1.1
+        self.record("chibaite_lse/chibaite_lse_shift_FF.lib", "chibaite_lse", "shift FF", "772f326", "1.0")
+        code, output = self.run_manifest()
+        self.assertEqual(code, 1)
+        self.assertIn("revision 1.0 recorded for 1 file, such as chibaite_lse/chibaite_lse_shift_FF.lib, where ", output)
+        self.assertFalse(self.manifest_exists())
+
+    def test_package_without_revision(self):
+        package = self.write_package(2, "package lse_pkg;\nendpackage\n")
+        code, output = self.run_manifest(package=package)
+        self.assertEqual(code, 1)
+        self.assertIn("no revision: ", output)
+        self.assertIn("sets ID_VALUE 0 times, not once", output)
 
     def test_stale_manifest_removed(self):
         self.assertEqual(self.run_manifest()[0], 0)

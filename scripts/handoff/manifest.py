@@ -4,9 +4,26 @@
 import argparse
 import hashlib
 import os
+import re
 import sys
 
-COLUMNS = ("file", "level", "corner_or_mode", "command", "commit")
+COLUMNS = ("file", "level", "corner_or_mode", "command", "commit", "revision")
+
+
+def revision_of(package):
+    """Design revision from the ID register's reset value in the RTL package.
+
+    The low byte counts revisions from 1 for revision 1.0, so 0x02 is 1.1.
+    """
+    with open(package) as source:
+        text = source.read()
+    values = re.findall(r"\bID_VALUE\s*=\s*32'h([0-9A-Fa-f_]+)\s*;", text)
+    if len(values) != 1:
+        raise ValueError(f"{package} sets ID_VALUE {len(values)} times, not once")
+    count = int(values[0].replace("_", ""), 16) & 0xFF
+    if count == 0:
+        raise ValueError(f"{package}: ID_VALUE has revision field 0, which names no revision")
+    return f"1.{count - 1}"
 
 
 def read_records(folder, faults):
@@ -48,11 +65,24 @@ def digest(path):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("handoff", help="hand-off folder, with its records/ folder")
-    parser.add_argument("--levels", nargs="+", required=True, help="level folders, every file of which needs a record")
+    parser.add_argument("handoff", nargs="?", help="hand-off folder, with its records/ folder")
+    parser.add_argument("--levels", nargs="+", help="level folders, every file of which needs a record")
+    parser.add_argument("--package", help="RTL package whose ID_VALUE gives the revision that every record must carry")
     parser.add_argument("--expect", nargs="*", default=[], help="paths under the folder that must have a record")
     parser.add_argument("--out", help="manifest to write (default: manifest.tsv in the folder)")
+    parser.add_argument("--revision-of", metavar="PACKAGE", help="print the revision that PACKAGE gives, and stop")
     arguments = parser.parse_args()
+
+    # The build's records take the revision from here.
+    if arguments.revision_of:
+        try:
+            print(revision_of(arguments.revision_of))
+        except (OSError, ValueError) as fault:
+            print(f"no revision: {fault}", file=sys.stderr)
+            return 1
+        return 0
+    if not arguments.handoff or not arguments.levels or not arguments.package:
+        parser.error("the hand-off folder, --levels and --package are needed")
     out = arguments.out or os.path.join(arguments.handoff, "manifest.tsv")
 
     # A failed run leaves no manifest behind from an earlier one.
@@ -60,6 +90,11 @@ def main():
         os.remove(out)
 
     faults = []
+    try:
+        revision = revision_of(arguments.package)
+    except (OSError, ValueError) as fault:
+        faults.append(f"no revision: {fault}")
+        revision = None
     records = read_records(os.path.join(arguments.handoff, "records"), faults)
 
     # Listed files
@@ -97,6 +132,16 @@ def main():
         for commit, paths in sorted(commits.items()):
             faults.append(f"commit {commit} made {plural(len(paths), 'file')}, such as {sorted(paths)[0]}")
 
+    # The revision of the RTL package for every file
+    if revision:
+        others = {}
+        for path, fields in records.items():
+            if fields[5] != revision:
+                others.setdefault(fields[5], []).append(path)
+        for other, paths in sorted(others.items()):
+            faults.append(f"revision {other} recorded for {plural(len(paths), 'file')}, such as {sorted(paths)[0]}, "
+                          f"where {arguments.package} gives {revision}")
+
     if not records and not faults:
         faults.append("no file is recorded")
     if faults:
@@ -110,7 +155,7 @@ def main():
         for row in rows:
             manifest.write("\t".join(row) + "\n")
     os.replace(out + ".new", out)
-    print(f"PASS hand-off manifest: {plural(len(rows), 'file')} at commit {next(iter(commits))}, in {out}")
+    print(f"PASS hand-off manifest: {plural(len(rows), 'file')} at commit {next(iter(commits))}, revision {revision}, in {out}")
     return 0
 
 

@@ -10,8 +10,9 @@ import sys
 USERS = {".lef": "router", ".lib": "timer", ".v": "timer", ".spef": "timer", ".sdc": "timer", ".gds": "KLayout"}
 
 
-def views_of(level, corners, modes):
+def views_of(level, corners, modes, view_modes, view_corners):
     return ([f"{level}.gds", f"{level}.lef"] + [f"{level}_{corner}.lib" for corner in corners]
+            + [f"{level}_{mode}_{corner}.lib" for mode in view_modes for corner in view_corners]
             + [f"{level}.v", f"{level}_pg.v", f"{level}.spef"] + [f"{level}_{mode}.sdc" for mode in modes])
 
 
@@ -22,6 +23,8 @@ def main():
     parser.add_argument("--levels", nargs="+", required=True)
     parser.add_argument("--corners", nargs="+", required=True)
     parser.add_argument("--modes", nargs="+", required=True)
+    parser.add_argument("--view-modes", nargs="*", default=[], help="modes with timing views of their own")
+    parser.add_argument("--view-corners", nargs="*", default=[], help="corners of those views")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -46,7 +49,7 @@ def main():
     failed = []
     expected = set()
     for level in args.levels:
-        for file in views_of(level, args.corners, args.modes):
+        for file in views_of(level, args.corners, args.modes, args.view_modes, args.view_corners):
             expected.add((level, file))
             entries = found.get((level, file), [])
             readers = []

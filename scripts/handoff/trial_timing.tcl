@@ -119,6 +119,49 @@ set period [get_property [lindex [all_clocks] 0] period]
 set summary [format "%s setup and hold paths through the block, worst slacks %s ps at a trial period of %.0f ps" \
   [join $counts /] [join $slacks /] $period]
 
+# Scan ports, where SCAN_INPUTS and SCAN_OUTPUTS name them
+# The trial's clock is ideal and its port delays are zero, so an input's setup
+# requirement is the period less the arrival and the slack, its hold
+# requirement is the arrival less the slack, and an output's clock-to-output
+# is the arrival at the port.
+proc worst_path {delay args} {
+  lindex [find_timing_paths {*}$args -path_delay $delay -group_path_count 1 -sort_by_slack] 0
+}
+proc path_arrival {path} {
+  get_property [lindex [get_property $path points] end] arrival
+}
+proc port_of {path end} {
+  get_full_name [get_property $path $end]
+}
+set scan_report $trial_dir/${level}_${corner}_scan.rpt
+file delete $scan_report
+foreach pattern [expr {[info exists ::env(SCAN_INPUTS)] ? $::env(SCAN_INPUTS) : {}}] {
+  set ports [get_ports -quiet $pattern]
+  set setup [expr {[llength $ports] ? [worst_path max -from $ports] : ""}]
+  set hold [expr {[llength $ports] ? [worst_path min -from $ports] : ""}]
+  if {$setup eq "" || $hold eq ""} {
+    lappend faults "no timing path from $pattern"
+    continue
+  }
+  report_checks -from $ports -path_delay min_max -digits 1 >> $scan_report
+  set required [expr {$period - [path_arrival $setup] - [get_property $setup slack]}]
+  set held [expr {[path_arrival $hold] - [get_property $hold slack]}]
+  append summary [format ", %s setup up to %.1f ps (%s) and hold up to %.1f ps (%s)" \
+    $pattern $required [port_of $setup startpoint] $held [port_of $hold startpoint]]
+}
+foreach pattern [expr {[info exists ::env(SCAN_OUTPUTS)] ? $::env(SCAN_OUTPUTS) : {}}] {
+  set ports [get_ports -quiet $pattern]
+  set slow [expr {[llength $ports] ? [worst_path max -to $ports] : ""}]
+  set fast [expr {[llength $ports] ? [worst_path min -to $ports] : ""}]
+  if {$slow eq "" || $fast eq ""} {
+    lappend faults "no timing path to $pattern"
+    continue
+  }
+  report_checks -to $ports -path_delay min_max -digits 1 >> $scan_report
+  append summary [format ", %s clock-to-output %.1f ps (%s) to %.1f ps (%s)" \
+    $pattern [path_arrival $fast] [port_of $fast endpoint] [path_arrival $slow] [port_of $slow endpoint]]
+}
+
 set arcs "$counted of [dict size $roles] block pins with arcs, $excused without by stated reason"
 if {[llength $faults]} {
   result "$arcs, [join $faults {, }]" FAIL
