@@ -26,3 +26,7 @@ SIMULATE_FOUR_STATE = $(SIMULATOR_TOOL) sim --threads 4 --build-threads 4 -nospe
 
 # The router on four threads, for the own checks' reports
 ROUTER_REPORT = $(ROUTER_TOOL) -threads 4 -no_splash -exit
+
+# Registers whose next state a new netlist changes, for a metal-only patch
+ECO_DIFF_SCRIPT := tools/eco_diff.sh
+ECO_DIFF = $(ECO_DIFF_SCRIPT)
