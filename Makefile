@@ -7,12 +7,16 @@
 SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
+# Release whose layouts revision 1.1 changes by metal alone (flow/base.mk)
+BASE_COMMIT ?= 379516435d8a7dbb2f51e031618bbcc48f287168
+
 include tools/tools.mk
 include flow/flow.mk
 include flow/top.mk
 include model/model.mk
 include scripts/own_checks/own_checks.mk
 include flow/handoff.mk
+include flow/base.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_OUT = $(BUILD_ROOT)/signoff
@@ -46,7 +50,8 @@ help:
 	@echo "make signoff-LEVEL   the sign-off command's whole run on one level (20 minutes or more)"
 	@echo "make slack-LEVEL     its slack and electrical checks alone, between layouts"
 	@echo "make signoff         both levels to GDS, the whole run on each (partition beside the top layout), own checks"
-	@echo "make release         make signoff with its figures recorded, sign-off's release run of each level, make handoff"
+	@echo "make release         every level's sign-off recorded and its release run, make handoff, the own checks"
+	@echo "make base            release 1.0's layouts, rebuilt from its commit into build/base (BASE_COMMIT)"
 
 # Testbench, mutants and coverage through the sign-off command
 .PHONY: bench bench-lse_partition mutants coverage coverage-lse_partition
@@ -131,9 +136,12 @@ signoff: handoff-lse_partition
 	exit $$status
 
 # Release run
-# The whole sign-off with its figures recorded, then sign-off's release run of
-# each level, which compares them with that record, beside the hand-off set.
-# The top's release run is left alone on the machine for its memory.
+# The whole sign-off with its figures recorded, sign-off's release run of
+# each level, which compares them with that record, the hand-off set and the
+# own checks. The partition's two runs go beside the top's layout (with
+# BASE_COMMIT set, the base's top layout and the patch), the hand-off and the
+# own checks; the top's two runs then go alone on the machine for their
+# memory.
 .PHONY: release release-lse_partition release-chibaite_lse
 release-lse_partition:
 	$(SIGNOFF_RUN) signoff/lse_partition.toml --release --out $(SIGNOFF_OUT)/lse_partition.release
@@ -141,15 +149,19 @@ release-lse_partition:
 release-chibaite_lse:
 	$(SIGNOFF_RUN) signoff/chibaite_lse.toml --release --out $(SIGNOFF_OUT)/chibaite_lse.release
 
-release:
-	@echo "release: make signoff from $$(date -u +%H:%M:%S)"
+release: handoff-lse_partition
+	@echo "release: partition runs beside the top's layout from $$(date -u +%H:%M:%S)"
 	status=0; \
-	$(MAKE) signoff SIGNOFF_FLAGS=--record || status=1; \
-	echo "release: release run of lse_partition and make handoff from $$(date -u +%H:%M:%S)"; \
-	$(MAKE) release-lse_partition & partition=$$!; \
+	{ $(MAKE) signoff-lse_partition SIGNOFF_FLAGS=--record && $(MAKE) release-lse_partition; } & partition=$$!; \
+	$(MAKE) handoff-chibaite_lse || status=1; \
+	$(MAKE) bench || status=1; \
 	$(MAKE) handoff || status=1; \
 	wait $$partition || status=1; \
-	echo "release: release run of chibaite_lse from $$(date -u +%H:%M:%S)"; \
+	echo "release: own checks from $$(date -u +%H:%M:%S)"; \
+	$(MAKE) own-checks || status=1; \
+	echo "release: top recorded run from $$(date -u +%H:%M:%S)"; \
+	$(MAKE) signoff-chibaite_lse SIGNOFF_FLAGS=--record || status=1; \
+	echo "release: top release run from $$(date -u +%H:%M:%S)"; \
 	$(MAKE) release-chibaite_lse || status=1; \
 	echo "release: ended $$(date -u +%H:%M:%S) with status $$status"; \
 	exit $$status

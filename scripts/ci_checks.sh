@@ -3,6 +3,12 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
+# The layout steps build both levels from this tree's sources, as for a
+# revision that may change the base, because the metal-only revision's base
+# (release 1.0's layouts, flow/base.mk) takes an hour to rebuild. The patch
+# stage and the sign-off runs of the patched top are make signoff's.
+export BASE_COMMIT=
+
 # Core budget
 # CI_CORES sets it (all of the machine's by default). Each step's threads
 # follow from it alone, so one value always gives the same commands. None of

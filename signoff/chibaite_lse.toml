@@ -46,6 +46,15 @@ lef = "build/lse_partition/handoff/lse_partition.lef"
 gds = "build/lse_partition/final.gds"
 lib = { slow = "build/lse_partition/handoff/lse_partition_SS.lib", typical = "build/lse_partition/handoff/lse_partition_TT.lib", fast = "build/lse_partition/handoff/lse_partition_FF.lib" }
 
+# Revision 1.1 changes release 1.0's top by metal alone, on its spare cells
+# (the patch stage of the top's flow). Every cell stays where the release put
+# it, and every layer that the patch does not route on stays as drawn: M1 and
+# everything above M4 with its vias.
+[frozen]
+start = "build/chibaite_lse/base.def"
+keep = ["ports", "placement", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
+layers = ["M1", "M5", "M6", "M7", "M8", "M9", "V4", "V5", "V6", "V7", "V8"]
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0 }

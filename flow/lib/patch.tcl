@@ -1,0 +1,224 @@
+# Metal-only patch on the spare cells: netlist edits
+#
+# Reads the base's final database and the plan (PATCH_PLAN), maps each
+# planned gate to the nearest free spare of its function, connects it, moves
+# the changed registers' D pins to the patch, and writes the patched DEF with
+# the wiring of every net whose pins changed taken off. PATCH_NETS lists those
+# nets for the router (reroute), and the nets that keep their wiring and get
+# only a branch (branch NET PIN..).
+source flow/lib/setup.tcl
+source flow/lib/checks.tcl
+source flow/lib/patch_timing.tcl
+source $flow_dir/patch.tcl
+
+read_db $build_dir/base.odb
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set reports $build_dir/reports
+
+# Plan
+set gates {}
+set rewires {}
+set branch_nets {}
+set channel [open $::env(PATCH_PLAN)]
+foreach line [split [read $channel] \n] {
+  switch -- [lindex $line 0] {
+    gate { lappend gates [lrange $line 1 end] }
+    rewire { lappend rewires [lrange $line 1 end] }
+    branch { lappend branch_nets [lindex $line 1] }
+  }
+}
+close $channel
+
+# Timing of the changed registers before the patch, on the base's parasitics
+set ::clock_tree_built 1
+read_constraints_strictly
+foreach each $corners {
+  read_spef -corner $each $build_dir/base.spef
+}
+read_spef -name base $build_dir/base.spef
+read_repair_modes base
+set patched_pins [lmap rewire $rewires {string cat [lindex $rewire 0] / [lindex $rewire 1]}]
+report_patch_timing $patched_pins $reports/patch_timing_before.rpt
+
+# Spares by group and function; a spare is free while its inputs are tied
+set spare_kinds {INV invx2 BUF bufx2 NAND2 nand2x1 NOR2 nor2x1}
+set free {}
+set group_place {}
+foreach inst [$block getInsts] {
+  if {![regexp {^spare_(\d+)_([a-z0-9]+)_([rl])$} [$inst getName] -> group cell flavour]} continue
+  set box [$inst getBBox]
+  dict set group_place $group [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  if {$cell eq "tie"} continue
+  set tied 1
+  foreach term [$inst getITerms] {
+    if {[[$term getMTerm] getSigType] ne "SIGNAL" || ![$term isInputSignal]} continue
+    if {[$term getNet] eq "NULL" || [[$term getNet] getName] ne "spare_${group}_low"} {
+      set tied 0
+    }
+  }
+  if {$tied} {
+    dict lappend free $cell [list $group $flavour $inst]
+  }
+}
+
+proc net_object {name} {
+  set net [[ord::get_db_block] findNet $name]
+  if {$net eq "NULL"} {
+    error "patch: no net $name in the base"
+  }
+  return $net
+}
+
+proc driver_point {net} {
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      set box [[$term getInst] getBBox]
+      return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+  }
+  error "patch: net [$net getName] has no driver"
+}
+
+# Registers that each gate feeds, for its place and flavour
+set feeds {}
+set fed {}
+foreach rewire $rewires {
+  lassign $rewire instance pin gate_net
+  set inst [$block findInst $instance]
+  if {$inst eq "NULL"} {
+    error "patch: no register $instance in the base"
+  }
+  set box [$inst getBBox]
+  set point [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  set pending [list $gate_net]
+  while {[llength $pending]} {
+    set name [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach gate $gates {
+      if {[lindex $gate 0] ne $name} continue
+      dict lappend feeds $name $point
+      dict lappend fed $name [lindex $rewire 0]
+      foreach input [lrange $gate 2 end] {
+        if {[string match eco_* $input]} {
+          lappend pending $input
+        }
+      }
+    }
+  }
+}
+
+# Each gate on the free spare of its function nearest the middle of its
+# inputs' drivers and the registers it feeds. The RVT copy comes first and
+# the LVT copy of the same group next, but a gate that feeds a register of
+# patch_lvt_registers (the level's settings) takes the LVT copy first.
+set output_net {}
+set placed {}
+set used {}
+set rerouted {}
+set branch_pins {}
+set report [open $reports/patch_spares.rpt w]
+puts $report [format "%-8s %-6s %-24s %-6s %10s  %s" gate kind spare group "um" inputs]
+foreach gate $gates {
+  set inputs [lassign $gate name kind]
+  set points {}
+  foreach input $inputs {
+    if {[dict exists $placed $input]} {
+      lappend points [dict get $placed $input]
+    } else {
+      lappend points [driver_point [net_object $input]]
+    }
+  }
+  if {[dict exists $feeds $name]} {
+    lappend points {*}[dict get $feeds $name]
+  }
+  set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+
+  set cell [dict get $spare_kinds $kind]
+  set best {}
+  foreach spare [dict get $free $cell] {
+    lassign $spare group flavour inst
+    lassign [dict get $group_place $group] gx gy
+    set distance [expr {abs($gx - $x) + abs($gy - $y)}]
+    set wants_lvt 0
+    foreach register [expr {[dict exists $fed $name] ? [dict get $fed $name] : {}}] {
+      if {[lsearch -exact $patch_lvt_registers $register] >= 0} {
+        set wants_lvt 1
+      }
+    }
+    set rank [expr {$flavour eq ($wants_lvt ? "l" : "r") ? 0 : 1}]
+    if {$best eq "" || $distance < [lindex $best 0] || ($distance == [lindex $best 0] && $rank < [lindex $best 1])} {
+      set best [list $distance $rank $spare]
+    }
+  }
+  if {$best eq ""} {
+    error "patch: no free spare $cell is left for $name"
+  }
+  lassign $best distance - spare
+  lassign $spare group flavour inst
+  dict set free $cell [lsearch -all -inline -not -exact [dict get $free $cell] $spare]
+  dict set placed $name [dict get $group_place $group]
+
+  # Inputs from the tie net to the function's nets
+  $inst setDoNotTouch 0
+  [net_object spare_${group}_low] setDoNotTouch 0
+  lappend rerouted spare_${group}_low
+  set pins [lmap term [$inst getITerms] {
+    if {[[$term getMTerm] getSigType] ne "SIGNAL" || ![$term isInputSignal]} continue
+    set term
+  }]
+  foreach term $pins input $inputs {
+    set net [expr {[dict exists $output_net $input] ? [dict get $output_net $input] : [net_object $input]}]
+    $term disconnect
+    $term connect $net
+    if {[lsearch $branch_nets [$net getName]] >= 0} {
+      dict lappend branch_pins [$net getName] "[$inst getName]/[[$term getMTerm] getName]"
+    } else {
+      lappend rerouted [$net getName]
+    }
+  }
+  set output [[$inst findITerm Y] getNet]
+  $output setDoNotTouch 0
+  dict set output_net $name $output
+  lappend rerouted [$output getName]
+  lappend used [list $name $kind [$inst getName] $group $flavour [expr {double($distance) / $dbu}]]
+  puts $report [format "%-8s %-6s %-24s %-6s %10.1f  %s" $name $kind [$inst getName] $group \
+    [expr {double($distance) / $dbu}] $inputs]
+}
+close $report
+
+# Registers to the patch
+foreach rewire $rewires {
+  lassign $rewire instance pin gate_net old_net
+  set term [[$block findInst $instance] findITerm $pin]
+  if {[[$term getNet] getName] ne $old_net} {
+    error "patch: $instance/$pin is on [[$term getNet] getName], the plan says $old_net"
+  }
+  $term disconnect
+  $term connect [dict get $output_net $gate_net]
+  lappend rerouted $old_net
+}
+
+# Nets whose pins changed lose their wiring, for the router
+set rerouted [lsort -unique $rerouted]
+foreach name $rerouted {
+  set net [net_object $name]
+  $net setDoNotTouch 0
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+
+set channel [open $::env(PATCH_NETS) w]
+foreach name $rerouted {
+  puts $channel "reroute $name"
+}
+dict for {name pins} $branch_pins {
+  puts $channel "branch $name $pins"
+}
+close $channel
+
+puts "Patch: [llength $used] spares used, [llength $rerouted] nets to route again, [dict size $branch_pins] nets branched"
+write_def $build_dir/patch.def
+write_verilog $build_dir/patch.v
