@@ -1657,6 +1657,116 @@ count them apart from the function's cells (``reports/place_spares.rpt`` and
 ``reports/final_spares.rpt``), and the floorplan check finds one complete,
 tied group on each tile.
 
+Revision 1.1 changes no base layer and uses these groups as they are. Its
+patch took 24 of the top's 96 spare gates (9 inverters, 5 NAND2 and 10 NOR2,
+no buffer) from groups 4 to 8 in the middle of the strip, and none of the
+partitions' spares. The two groups either side of the register file now have
+only their buffers, and within 100 um of the register file two NAND2 are
+left, so the next change there would find its gates 100 to 170 um away. The
+patch already showed what that costs. A ``NOR2x1`` in group 8 that drives
+the 107 um back to ``read_q[2]`` takes 122 ps at SS, far above the 19 ps
+estimated above for the wire alone, and that register's setup slack fell
+from 284.5 to 20.8 ps. No group holds a flop, so no late change can add a
+register bit. A 12-bit address compare built from the address bits takes 16
+to 19 of these gates, and revision 1.1's two compares took 6 and 4 only
+because the base already held the zero tests of the upper address bits. The
+inventory by group and unit is in revision 1.1's run record.
+
+The plan below is for the next revision that changes the base. Every group
+gains a ``NAND3x1``, a ``NOR3x1``, an ``AOI22x1`` and an ``OAI22x1`` in each
+flavour, and one scan flop (``SDFHx1``) on the ``clk`` tree with its D tied
+low. The three-input gates shorten a wide compare (12 bits against 0x000 in
+seven gates: four NOR3, two NAND2 and one NOR2), and an ``AOI22`` with an
+inverter makes a multiplexer bit where today's gates need three NAND2. The
+spare flop sits in the scan chain of its region, so a flop taken by a change
+is scanned like every other. The TAP's registers are not scanned and are
+cleared by ``trst_n`` (see Scan), so the groups over the TAP carry a
+``DFFASRHQNx1`` on ``tck`` with its reset on ``trst_n`` instead. The group
+nearest the register port clocks its flop from ``cfg_clk``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Cell (RVT and LVT alike)
+     - Per group
+     - Area each (um2)
+     - Area per group (um2)
+   * - ``INVx2``, ``BUFx2``, ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - 0.058, 0.073, 0.087, 0.087
+     - 0.612
+   * - ``NAND3x1``, ``NOR3x1``, ``AOI22x1``, ``OAI22x1``
+     - 2 each
+     - 0.160, 0.160, 0.146, 0.146
+     - 1.225
+   * - ``SDFHx1`` (``DFFASRHQNx1`` over the TAP)
+     - 1
+     - 0.365 (0.379)
+     - 0.365
+   * - ``TIELOx1``
+     - 1
+     - 0.044
+     - 0.044
+   * - group
+     - 18 cells
+     -
+     - 2.245
+
+The areas are the kit's cell sizes on the 0.27 um row. Where the top's
+control logic sits, over its five middle 50 um tiles (x = 203 to 456 um,
+holding the register file, the register port, the TAP, the MBIST controller,
+the counter unit and the request arbiter), the pitch is 25 um, which gives
+three rows of ten tiles of 25.3 x 24.5 um over the strip. The TAP's groups
+are the six in the two columns over it (x = 229 to 279 um). From the middle
+of such a tile to its farthest corner is about 25 um, so a spare and the
+wire back add at most about 50 um. Eight tile middles then lie within 50 um
+of the register file, which gives eight flops (one on ``cfg_clk``) and 16
+gates of each kind there. That holds revision 1.1's 24 gates together with a
+new register bit (one flop and about 15 gates for its decode, next state and
+read-back). The rest of the top keeps its seven groups at 50 um, and the
+partition its five, now with the new contents, since no change has needed a
+partition spare so far.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 16 16 18 18
+
+   * - Level
+     - Groups, release 1.0
+     - Groups, next base
+     - Cell area (um2)
+     - Spares, release 1.0
+     - Spares, next base
+   * - top
+     - 12
+     - 37
+     - 5,130
+     - 7.9 um2 (0.15%)
+     - 83.2 um2 (1.6%)
+   * - partition
+     - 5
+     - 5
+     - 6,562
+     - 3.3 um2 (0.05%)
+     - 11.2 um2 (0.17%)
+   * - whole block
+     - 32
+     - 57
+     - 31,378
+     - 21.0 um2 (0.07%)
+     - 128.1 um2 (0.41%)
+
+The cell areas are the placed cells of T9 and P9 without taps, fill and
+macros (run table), and the whole block counts the partition four times.
+The new spares fit easily, since the top has 38,833 um2 of rows, most of
+them in the strip, for its 5,130 um2 of cells. The spare flops add 37 clock
+sinks at the top, 0.6% of its 6,489 sequential cells, and 5 in each
+partition. Two parts of the flow must change with them. The patch stage
+builds from INV, NAND2 and NOR2 alone and gives only new next states of
+existing registers, and the spares are placed after the chains are stitched,
+so a spare flop would miss its chain.
+
 Rate and lifetime
 -----------------
 
