@@ -48,12 +48,12 @@ lib = { slow = "build/lse_partition/handoff/lse_partition_SS.lib", typical = "bu
 
 # Revision 1.1 changes release 1.0's top by metal alone, on its spare cells
 # (the patch stage of the top's flow). Every cell stays where the release put
-# it, and every layer that the patch does not route on stays as drawn: M1 and
-# everything above M4 with its vias.
+# it, and every layer above the patch's M2 to M4 stays as drawn with its vias.
+# M1 changes too, by the landing pads of the patch's new V1 vias.
 [frozen]
 start = "build/chibaite_lse/base.def"
 keep = ["ports", "placement", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
-layers = ["M1", "M5", "M6", "M7", "M8", "M9", "V4", "V5", "V6", "V7", "V8"]
+layers = ["M5", "M6", "M7", "M8", "M9", "V4", "V5", "V6", "V7", "V8"]
 
 # Scan
 [[inserted]]
