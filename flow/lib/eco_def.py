@@ -16,6 +16,10 @@ import argparse
 import re
 import sys
 
+# Space left between a branch's pin and the rest of its net's old wiring in
+# the scratch design, above every layer's minimum spacing (nm)
+BRANCH_GAP = 60
+
 WIDTHS = {"M1": 18, "M2": 18, "M3": 18, "M4": 24, "M5": 24, "M6": 32, "M7": 32, "M8": 40, "M9": 40}
 
 
@@ -112,6 +116,29 @@ def shapes(routing):
     return rects, vias
 
 
+def via_layers(name):
+    match = re.match(r"VIA(\d)(\d)", name)
+    return (f"M{match.group(1)}", f"M{match.group(2)}") if match else ()
+
+
+def subtract(rect, box):
+    """Pieces of a rectangle outside a box."""
+    layer, x1, y1, x2, y2 = rect
+    bx1, by1, bx2, by2 = box
+    if bx1 >= x2 or bx2 <= x1 or by1 >= y2 or by2 <= y1:
+        return [rect]
+    pieces = []
+    if bx1 > x1:
+        pieces.append((layer, x1, y1, bx1, y2))
+    if bx2 < x2:
+        pieces.append((layer, bx2, y1, x2, y2))
+    if by1 > y1:
+        pieces.append((layer, max(x1, bx1), y1, min(x2, bx2), by1))
+    if by2 < y2:
+        pieces.append((layer, max(x1, bx1), by2, min(x2, bx2), y2))
+    return pieces
+
+
 def special_wiring(rects, vias):
     lines = []
     for layer, x1, y1, x2, y2 in rects:
@@ -175,11 +202,14 @@ def hold(arguments):
             kept.append(head.rstrip() + tail)
             continue
         if name in branch:
-            # The old wiring stays out of the scratch design; the branch ends
-            # on a pin where that wiring passes nearest the new pins.
-            rects, _ = shapes(routing)
-            rects = [rect for rect in rects if rect[0] in allowed]
-            if not rects:
+            # The branch ends on a pin over a stretch of the net's own old
+            # wire, where that wire passes nearest the new pins. The rest of
+            # the old wiring stays in the scratch design as fixed shapes of a
+            # net of its own, cut back from the pin by a gap, so that the
+            # other patch nets keep clear of it.
+            rects, vias = shapes(routing)
+            usable = [rect for rect in rects if rect[0] in allowed]
+            if not usable:
                 sys.exit(f"eco_def: {name} has no wire on {sorted(allowed)} for a branch")
             targets = [places[pin.rsplit("/", 1)[0]] for pin in branch[name]]
             tx = sum(x for x, _ in targets) / len(targets)
@@ -189,16 +219,32 @@ def hold(arguments):
                 _, x1, y1, x2, y2 = rect
                 return max(x1 - tx, 0, tx - x2) + max(y1 - ty, 0, ty - y2)
 
-            layer, x1, y1, x2, y2 = min(rects, key=distance)
-            px = min(max(tx, x1), x2)
-            py = min(max(ty, y1), y2)
+            layer, x1, y1, x2, y2 = min(usable, key=distance)
             half = WIDTHS[layer] // 2
-            cx = int(min(max(px, x1 + half), x2 - half))
-            cy = int(min(max(py, y1 + half), y2 - half))
+            reach = 2 * WIDTHS[layer]
+            if x2 - x1 >= y2 - y1:
+                cx = int(min(max(tx, x1 + reach), x2 - reach)) if x2 - x1 > 2 * reach else (x1 + x2) // 2
+                pin_box = (max(x1, cx - reach), y1, min(x2, cx + reach), y2)
+                window = (pin_box[0] - BRANCH_GAP, y1 - BRANCH_GAP, pin_box[2] + BRANCH_GAP, y2 + BRANCH_GAP)
+            else:
+                cy = int(min(max(ty, y1 + reach), y2 - reach)) if y2 - y1 > 2 * reach else (y1 + y2) // 2
+                pin_box = (x1, max(y1, cy - reach), x2, min(y2, cy + reach))
+                window = (x1 - BRANCH_GAP, pin_box[1] - BRANCH_GAP, x2 + BRANCH_GAP, pin_box[3] + BRANCH_GAP)
+            px = (pin_box[0] + pin_box[2]) // 2
+            py = (pin_box[1] + pin_box[3]) // 2
             pin_name = f"patch_branch_{len(pins)}"
             pins.append(f"    - {pin_name} + NET {name} + DIRECTION INPUT + USE SIGNAL\n"
-                        f"      + PORT\n        + LAYER {layer} ( {-half} {-half} ) ( {half} {half} )\n"
-                        f"        + FIXED ( {cx} {cy} ) N ;\n")
+                        f"      + PORT\n        + LAYER {layer} ( {pin_box[0] - px} {pin_box[1] - py} ) "
+                        f"( {pin_box[2] - px} {pin_box[3] - py} )\n"
+                        f"        + FIXED ( {px} {py} ) N ;\n")
+            held_rects = []
+            for rect in rects:
+                held_rects.extend(subtract(rect, window) if rect[0] == layer else [rect])
+            held_vias = [via for via in vias if not (via_layers(via[0]) and layer in via_layers(via[0])
+                                                     and window[0] <= via[1] <= window[2]
+                                                     and window[1] <= via[2] <= window[3])]
+            special.append(f"    - patch_held_{len(pins) - 1} + USE SIGNAL\n"
+                           + "".join(special_wiring(held_rects, held_vias)) + " ;\n")
             connections = " ".join(f"( {unescape(pin).rsplit('/', 1)[0]} {pin.rsplit('/', 1)[1]} )"
                                    for pin in branch[name])
             kept.append(f"    - {name} ( PIN {pin_name} ) {connections}{tail}")

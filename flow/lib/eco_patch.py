@@ -427,9 +427,11 @@ def routed_above(path, top_layer):
                 continue
             if line.startswith("END NETS"):
                 break
+            # The DEF escapes brackets and other characters that the netlist
+            # writes plain inside an escaped name
             match = re.match(r"\s*-\s+(\S+)", line)
             if match:
-                name = normal(match.group(1))
+                name = match.group(1).replace("\\", "")
                 continue
             for metal, via_upper in re.findall(r"\bM(\d+)\b|\bVIA\d(\d)\b", line):
                 if int(metal or via_upper) > top:
