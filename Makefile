@@ -140,7 +140,7 @@ signoff: handoff-lse_partition
 # each level, which compares them with that record, the hand-off set and the
 # own checks. The partition's two runs go beside the top's layout (with
 # BASE_COMMIT set, the base's top layout and the patch), the hand-off and the
-# own checks; the top's two runs then go alone on the machine for their
+# own checks, and the top's two runs then go alone on the machine for their
 # memory.
 .PHONY: release release-lse_partition release-chibaite_lse
 release-lse_partition:
@@ -156,9 +156,9 @@ release: handoff-lse_partition
 	$(MAKE) handoff-chibaite_lse || status=1; \
 	$(MAKE) bench || status=1; \
 	$(MAKE) handoff || status=1; \
-	wait $$partition || status=1; \
 	echo "release: own checks from $$(date -u +%H:%M:%S)"; \
 	$(MAKE) own-checks || status=1; \
+	wait $$partition || status=1; \
 	echo "release: top recorded run from $$(date -u +%H:%M:%S)"; \
 	$(MAKE) signoff-chibaite_lse SIGNOFF_FLAGS=--record || status=1; \
 	echo "release: top release run from $$(date -u +%H:%M:%S)"; \
