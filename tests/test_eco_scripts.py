@@ -427,6 +427,8 @@ class ScratchDesign(unittest.TestCase):
         covered = sum(shape[4] - shape[2] for shape in held if shape[1] == x1 and shape[3] == x2)
         gap = (y2 - y1) - covered - (py2 - py1)
         self.assertGreater(len(held), 0)
+        self.assertIn("( u3 Y ) ( u4 A )", special["patch_held_0"])
+        self.assertNotIn("spare_0_inv", special["patch_held_0"])
         self.assertTrue(0 < gap <= 2 * 60 + 1, (covered, py2 - py1, gap))
         for shape in held:
             self.assertTrue(shape[4] <= y + py1 or shape[2] >= y + py2, shape)

@@ -243,7 +243,12 @@ def hold(arguments):
             held_vias = [via for via in vias if not (via_layers(via[0]) and layer in via_layers(via[0])
                                                      and window[0] <= via[1] <= window[2]
                                                      and window[1] <= via[2] <= window[3])]
-            special.append(f"    - patch_held_{len(pins) - 1} + USE SIGNAL\n"
+            # The old pins go with the old wiring, or the router reads its
+            # vias on them as shorts with pins of no net.
+            new_pins = {tuple(unescape(pin).rsplit("/", 1)) for pin in branch[name]}
+            old_pins = " ".join(f"( {inst} {pin} )" for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)
+                                if inst != "PIN" and (unescape(inst), pin) not in new_pins)
+            special.append(f"    - patch_held_{len(pins) - 1} {old_pins} + USE SIGNAL\n"
                            + "".join(special_wiring(held_rects, held_vias)) + " ;\n")
             connections = " ".join(f"( {unescape(pin).rsplit('/', 1)[0]} {pin.rsplit('/', 1)[1]} )"
                                    for pin in branch[name])

@@ -14,3 +14,8 @@ global_route -verbose
 detailed_route -bottom_routing_layer [lindex [split $layers -] 0] -top_routing_layer [lindex [split $layers -] 1] \
   -output_drc $build_dir/reports/patch_route_drc.rpt -verbose 1
 write_def $build_dir/patch_routed.def
+
+# The router's own check, on the patch's wires against every held shape
+if {[file size $build_dir/reports/patch_route_drc.rpt] > 0} {
+  error "patch: the router left violations, see reports/patch_route_drc.rpt"
+}
