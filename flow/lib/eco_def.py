@@ -300,8 +300,16 @@ def splice(arguments):
         if name not in routed_entries:
             sys.exit(f"eco_def: the router's design has no net {name}")
         first, last = routed_entries[name]
-        _, new_routing, _ = split_entry("".join(routed_lines[first:last]))
+        routed_head, new_routing, _ = split_entry("".join(routed_lines[first:last]))
         if not new_routing.strip():
+            # A tie net whose every spare is now in use keeps only its tie
+            # cell, and a net of one pin has nothing to route.
+            if len(re.findall(r"\(\s*\S+\s+\S+\s*\)", routed_head)) < 2:
+                first, last = entries[name]
+                head, _, tail = split_entry("".join(lines[first:last]))
+                replace[first] = (last, head.rstrip() + " ;\n")
+                report.append(f"{name} {'reroute' if name in reroute else 'branch'} 0.0 um one pin, no wiring")
+                continue
             sys.exit(f"eco_def: the router left {name} without wiring")
         first, last = entries[name]
         head, old_routing, tail = split_entry("".join(lines[first:last]))

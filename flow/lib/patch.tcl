@@ -117,6 +117,8 @@ set placed {}
 set used {}
 set rerouted {}
 set branch_pins {}
+set connections [open $reports/patch_connections.rpt w]
+puts $connections "change net pin"
 set report [open $reports/patch_spares.rpt w]
 puts $report [format "%-8s %-6s %-24s %-6s %10s  %s" gate kind spare group "um" inputs]
 foreach gate $gates {
@@ -170,6 +172,9 @@ foreach gate $gates {
   }]
   foreach term $pins input $inputs {
     set net [expr {[dict exists $output_net $input] ? [dict get $output_net $input] : [net_object $input]}]
+    set pin "[$inst getName]/[[$term getMTerm] getName]"
+    puts $connections "cut spare_${group}_low $pin"
+    puts $connections "added [$net getName] $pin"
     $term disconnect
     $term connect $net
     if {[lsearch $branch_nets [$net getName]] >= 0} {
@@ -195,10 +200,75 @@ foreach rewire $rewires {
   if {[[$term getNet] getName] ne $old_net} {
     error "patch: $instance/$pin is on [[$term getNet] getName], the plan says $old_net"
   }
+  puts $connections "cut $old_net $instance/$pin"
+  puts $connections "added [[dict get $output_net $gate_net] getName] $instance/$pin"
   $term disconnect
   $term connect [dict get $output_net $gate_net]
   lappend rerouted $old_net
 }
+
+# An RVT NAND2x1 or NOR2x1 of the patch whose loads lie further than
+# patch_buffer_distance um (the level's settings) drives them through a spare
+# buffer of its own group, since its slew on such a wire passes the limit.
+set buffer_report [open $reports/patch_buffers.rpt w]
+puts $buffer_report [format "%-24s %-24s %10s" net buffer "load um"]
+foreach item $used {
+  lassign $item name kind spare_name group flavour
+  if {$flavour ne "r" || $kind ni {NAND2 NOR2}} continue
+  set net [dict get $output_net $name]
+  set driver_box [[$block findInst $spare_name] getBBox]
+  set dx [expr {([$driver_box xMin] + [$driver_box xMax]) / 2}]
+  set dy [expr {([$driver_box yMin] + [$driver_box yMax]) / 2}]
+  set loads {}
+  set reach 0
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} continue
+    lappend loads $term
+    set box [[$term getInst] getBBox]
+    set reach [expr {max($reach, abs(([$box xMin] + [$box xMax]) / 2 - $dx) + abs(([$box yMin] + [$box yMax]) / 2 - $dy))}]
+  }
+  if {$reach <= $patch_buffer_distance * $dbu} continue
+
+  set best {}
+  foreach spare [dict get $free bufx2] {
+    lassign $spare buffer_group buffer_flavour inst
+    if {$buffer_group != $group} continue
+    lassign [dict get $group_place $buffer_group] gx gy
+    set distance [expr {abs($gx - $dx) + abs($gy - $dy)}]
+    set rank [expr {$buffer_flavour eq $flavour ? 0 : 1}]
+    if {$best eq "" || $rank < [lindex $best 1]} {
+      set best [list $distance $rank $spare]
+    }
+  }
+  if {$best eq ""} {
+    puts $buffer_report [format "%-24s %-24s %10.1f" [$net getName] "none left in group $group" [expr {double($reach) / $dbu}]]
+    continue
+  }
+  lassign [lindex $best 2] buffer_group buffer_flavour buffer
+  dict set free bufx2 [lsearch -all -inline -not -exact [dict get $free bufx2] [lindex $best 2]]
+  $buffer setDoNotTouch 0
+  [net_object spare_${buffer_group}_low] setDoNotTouch 0
+  set input [$buffer findITerm A]
+  puts $connections "cut spare_${buffer_group}_low [$buffer getName]/A"
+  puts $connections "added [$net getName] [$buffer getName]/A"
+  $input disconnect
+  $input connect $net
+  set buffered [[$buffer findITerm Y] getNet]
+  $buffered setDoNotTouch 0
+  foreach term $loads {
+    set pin "[[$term getInst] getName]/[[$term getMTerm] getName]"
+    puts $connections "cut [$net getName] $pin"
+    puts $connections "added [$buffered getName] $pin"
+    $term disconnect
+    $term connect $buffered
+  }
+  lappend rerouted spare_${buffer_group}_low [$buffered getName]
+  lappend used [list ${name}_buffer BUF [$buffer getName] $buffer_group $buffer_flavour [expr {double([lindex $best 0]) / $dbu}]]
+  puts $buffer_report [format "%-24s %-24s %10.1f" [$net getName] [$buffer getName] [expr {double($reach) / $dbu}]]
+}
+close $buffer_report
+
+close $connections
 
 # Nets whose pins changed lose their wiring, for the router
 set rerouted [lsort -unique $rerouted]
