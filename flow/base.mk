@@ -50,6 +50,9 @@ $(SYNTH_PARTITION)/lse_partition.v: $(BASE_DIR)/partition.built
 .PHONY: base-partition
 base-partition: $(BASE_PARTITION_FILES)
 
+# Every target that stands for the partition's layout brings all of it
+gds-lse_partition final-lse_partition handoff-lse_partition: $(BASE_PARTITION_FILES)
+
 # The top's final layout, under names of its own
 $(addprefix $(LAYOUT_TOP)/base.,odb def v spef): $(LAYOUT_TOP)/base.%: $(BASE_DIR)/built
 	@mkdir -p $(@D)

@@ -110,12 +110,10 @@ $(LAYOUT_PARTITION)/cts.odb: $(LAYOUT_PARTITION)/cts.sha256
 	  || { tail -20 $(@D)/cts.log; exit 1; }
 
 # Global route with repair on its parasitics, then detailed routing
-.PHONY: groute-lse_partition route-lse_partition eco-lse_partition final-lse_partition gds-lse_partition handoff-lse_partition
+.PHONY: groute-lse_partition route-lse_partition eco-lse_partition
 groute-lse_partition: $(LAYOUT_PARTITION)/groute.odb
 route-lse_partition: $(LAYOUT_PARTITION)/route.odb
 eco-lse_partition: $(LAYOUT_PARTITION)/eco.odb
-final-lse_partition: $(LAYOUT_PARTITION)/final.odb
-gds-lse_partition: $(LAYOUT_PARTITION)/final.gds
 
 $(LAYOUT_PARTITION)/groute.sha256: $(LAYOUT_PARTITION)/cts.odb flow/lib/groute.tcl $(PARTITION_FLOW) FORCE
 	$(hash_inputs)
@@ -179,6 +177,10 @@ $(LAYOUT_PARTITION)/final.gds: $(LAYOUT_PARTITION)/gds.sha256
 	  -rd gds_files="$(KIT_CELL_GDS)" -rd out=$@ > $(@D)/gds.log 2>&1 \
 	  || { tail -20 $(@D)/gds.log; exit 1; }
 endif
+
+.PHONY: final-lse_partition gds-lse_partition handoff-lse_partition
+final-lse_partition: $(LAYOUT_PARTITION)/final.odb
+gds-lse_partition: $(LAYOUT_PARTITION)/final.gds
 
 # Hand-off of the routed partition
 # Each timing view is written in a session of its own from the views'

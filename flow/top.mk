@@ -33,13 +33,11 @@ $(LAYOUT_TOP)/place.odb: $(LAYOUT_TOP)/place.sha256
 
 # Clock trees balanced against the partitions' insertion delay, then the
 # same stages as the partition's
-.PHONY: cts-chibaite_lse groute-chibaite_lse route-chibaite_lse eco-chibaite_lse final-chibaite_lse gds-chibaite_lse
+.PHONY: cts-chibaite_lse groute-chibaite_lse route-chibaite_lse eco-chibaite_lse
 cts-chibaite_lse: $(LAYOUT_TOP)/cts.odb
 groute-chibaite_lse: $(LAYOUT_TOP)/groute.odb
 route-chibaite_lse: $(LAYOUT_TOP)/route.odb
 eco-chibaite_lse: $(LAYOUT_TOP)/eco.odb
-final-chibaite_lse: $(LAYOUT_TOP)/final.odb
-gds-chibaite_lse: $(LAYOUT_TOP)/final.gds
 
 $(LAYOUT_TOP)/cts.sha256: $(LAYOUT_TOP)/place.odb $(PARTITION_LIBS) flow/lib/cts.tcl $(TOP_FLOW) FORCE
 	$(hash_inputs)
@@ -119,6 +117,10 @@ $(LAYOUT_TOP)/final.odb: $(LAYOUT_TOP)/patch.sha256
 	$(PATCH_ENV) CORNERS="SS FF" $(ROUTER) flow/lib/patch_final.tcl > $(@D)/patch_final.log 2>&1 \
 	  || { tail -20 $(@D)/patch_final.log; exit 1; }
 endif
+
+.PHONY: final-chibaite_lse gds-chibaite_lse
+final-chibaite_lse: $(LAYOUT_TOP)/final.odb
+gds-chibaite_lse: $(LAYOUT_TOP)/final.gds
 
 $(LAYOUT_TOP)/final.def $(LAYOUT_TOP)/final.spef: $(LAYOUT_TOP)/final.odb
 	@test -f $@

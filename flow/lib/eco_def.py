@@ -296,6 +296,7 @@ def splice(arguments):
     reroute, branch = read_nets_file(arguments.nets)
     replace = {}
     report = []
+    dropped = 0
     for name in sorted(reroute | set(branch)):
         if name not in routed_entries:
             sys.exit(f"eco_def: the router's design has no net {name}")
@@ -316,7 +317,20 @@ def splice(arguments):
         if name in reroute:
             routing = new_routing.rstrip() + "\n"
         else:
-            routing = old_routing.rstrip() + "\n" + re.sub(r"\+ ROUTED", "NEW", new_routing, count=1).rstrip() + "\n"
+            # A branch wire that lies wholly on the old wire adds nothing but
+            # a loop, on which the extraction's ordering of the wires cut the
+            # branch off its net, so it is left out.
+            old_rects, _ = shapes(old_routing)
+            kept_paths = []
+            for path in re.split(r"\+ ROUTED|\bNEW\b", new_routing)[1:]:
+                rects, vias = shapes("+ ROUTED" + path)
+                if rects and not vias and "RECT" not in path and all(
+                        any(old[0] == rect[0] and old[1] <= rect[1] and old[2] <= rect[2] and rect[3] <= old[3]
+                            and rect[4] <= old[4] for old in old_rects) for rect in rects):
+                    dropped += 1
+                    continue
+                kept_paths.append(path.strip())
+            routing = old_routing.rstrip() + "\n" + "".join(f"      NEW {path}\n" for path in kept_paths)
         replace[first] = (last, head.rstrip() + "\n      " + routing.lstrip() + tail.lstrip().join(["      ", ""]))
         rects, vias = shapes(new_routing)
         length = sum(max(x2 - x1, y2 - y1) for _, x1, y1, x2, y2 in rects)
@@ -337,7 +351,7 @@ def splice(arguments):
     with open(arguments.report, "w") as file:
         file.write("net kind wire layers\n")
         file.write("\n".join(report) + "\n")
-    print(f"eco_def: {len(replace)} nets spliced into {arguments.out}")
+    print(f"eco_def: {len(replace)} nets spliced into {arguments.out}, {dropped} branch wires on old wires left out")
 
 
 def main():

@@ -6,17 +6,6 @@ source flow/lib/patch_timing.tcl
 
 read_def $build_dir/patch_spliced.def
 
-# A branch joins its net's old wiring where one of the old paths starts, which
-# the DEF reader does not take for a junction, so the wiring of every patch
-# net is put in order again from its shapes. Without it the extraction left
-# the branch apart from the rest of its net.
-set channel [open $::env(PATCH_NETS)]
-foreach line [split [read $channel] \n] {
-  if {[llength $line] >= 2} {
-    odb::orderWires [[ord::get_db_block] findNet [lindex $line 1]]
-  }
-}
-close $channel
 set ::clock_tree_built 1
 read_constraints_strictly
 check_placement
