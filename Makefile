@@ -138,10 +138,11 @@ signoff: handoff-lse_partition
 # Release run
 # The whole sign-off with its figures recorded, sign-off's release run of
 # each level, which compares them with that record, the hand-off set and the
-# own checks. The partition's two runs go beside the top's layout (with
+# own checks. The partition's recorded run goes beside the top's layout (with
 # BASE_COMMIT set, the base's top layout and the patch), the hand-off and the
-# own checks, and the top's two runs then go alone on the machine for their
-# memory.
+# own checks, and its release run beside the top's recorded run, which takes
+# up to 36 GB against the partition's few. The top's release run goes last,
+# alone.
 .PHONY: release release-lse_partition release-chibaite_lse
 release-lse_partition:
 	$(SIGNOFF_RUN) signoff/lse_partition.toml --release --out $(SIGNOFF_OUT)/lse_partition.release
@@ -150,18 +151,20 @@ release-chibaite_lse:
 	$(SIGNOFF_RUN) signoff/chibaite_lse.toml --release --out $(SIGNOFF_OUT)/chibaite_lse.release
 
 release: handoff-lse_partition
-	@echo "release: partition runs beside the top's layout from $$(date -u +%H:%M:%S)"
+	@echo "release: partition's recorded run beside the top's layout from $$(date -u +%H:%M:%S)"
 	status=0; \
-	{ $(MAKE) signoff-lse_partition SIGNOFF_FLAGS=--record && $(MAKE) release-lse_partition; } & partition=$$!; \
+	$(MAKE) signoff-lse_partition SIGNOFF_FLAGS=--record & partition=$$!; \
 	$(MAKE) handoff-chibaite_lse || status=1; \
 	$(MAKE) bench || status=1; \
 	$(MAKE) handoff || status=1; \
 	echo "release: own checks from $$(date -u +%H:%M:%S)"; \
 	$(MAKE) own-checks || status=1; \
 	wait $$partition || status=1; \
-	echo "release: top recorded run from $$(date -u +%H:%M:%S)"; \
+	echo "release: top's recorded run beside the partition's release run from $$(date -u +%H:%M:%S)"; \
+	$(MAKE) release-lse_partition & partition=$$!; \
 	$(MAKE) signoff-chibaite_lse SIGNOFF_FLAGS=--record || status=1; \
-	echo "release: top release run from $$(date -u +%H:%M:%S)"; \
+	wait $$partition || status=1; \
+	echo "release: top's release run from $$(date -u +%H:%M:%S)"; \
 	$(MAKE) release-chibaite_lse || status=1; \
 	echo "release: ended $$(date -u +%H:%M:%S) with status $$status"; \
 	exit $$status
