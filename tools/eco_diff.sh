@@ -91,15 +91,26 @@ if (( status != 0 )); then
   exit 1
 fi
 
-# The new netlist against the base's synthesized one
+# The new netlist against the base's synthesized one. On a loaded machine
+# the diagnosis left 381 points undecided once, and decided them all when
+# run again, so a run with undecided points is repeated once; a second one
+# fails.
 job new_synth base_synth change > change.yaml
-status=0
-eqcheck --config change.yaml > change.out 2>&1 || status=$?
-if (( status != 1 )); then
-  echo "eco_diff: the comparison of the new netlist ended with exit $status, not with a difference" >&2
-  tail -5 change.out >&2
-  exit 1
-fi
+for attempt in 1 2; do
+  status=0
+  eqcheck --config change.yaml > change.out 2>&1 || status=$?
+  if (( status != 1 )); then
+    echo "eco_diff: the comparison of the new netlist ended with exit $status, not with a difference" >&2
+    tail -5 change.out >&2
+    exit 1
+  fi
+  undecided=$(python3 -c "import json, sys; print(json.load(open(sys.argv[1]))['diagnosis'].get('undecided') or 0)" change.json)
+  if (( undecided == 0 )); then
+    break
+  fi
+  echo "eco_diff: attempt $attempt left $undecided points undecided" >&2
+  cp change.json change_attempt$attempt.json
+done
 python3 - change.json <<'EOF'
 import json, sys
 report = json.load(open(sys.argv[1]))
