@@ -101,6 +101,7 @@ $(LAYOUT_TOP)/patch.sha256: $(addprefix $(LAYOUT_TOP)/base.,odb def v spef) $(BA
 
 $(LAYOUT_TOP)/final.odb: $(LAYOUT_TOP)/patch.sha256
 	rm -f $@
+	@mkdir -p $(LAYOUT_TOP)/reports
 	$(ECO_DIFF) chibaite_lse $(LAYOUT_TOP)/patch_diff $(LAYOUT_TOP)/base.v $(BASE_BUILD)/synth/chibaite_lse/chibaite_lse.v \
 	  $(SYNTH_CHIP)/chibaite_lse.v $(CHIP_RTL) > $(LAYOUT_TOP)/patch_registers.txt
 	python3 flow/lib/eco_patch.py --base $(LAYOUT_TOP)/base.v --new $(SYNTH_CHIP)/chibaite_lse.v --change $(PATCH_CHANGE) \
