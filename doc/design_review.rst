@@ -488,29 +488,34 @@ the run table.
        setup at SS and 248.0 ps of hold at FF, and ``scan_out`` follows
        ``tck`` by 711.2 to 994.4 ps at SS.
    * - F3
-     - Revision 1.1's patch took 24 of the top's 96 spare gates, all from
-       groups 4 to 8 around the register file and the TAP. Within 100 um of
-       the register file two NAND2 are left, the nearest free NOR2 is 152 um
+     - Revision 1.1's patch took 24 logic gates and 7 buffers of the top's
+       96 spares, all from groups 4 to 8 around the register file and the
+       TAP, and used up groups 6 and 7. Within 100 um of the register file
+       two NAND2 and one buffer are left, the nearest free NOR2 is 152 um
        away, no group holds a flop, and a 12-bit address compare built from
        the address bits takes 16 to 19 gates. A further late change there, or
        any new register bit, could not be made by metal alone. In the patch
-       a spare ``NOR2x1`` driving 107 um to ``read_q[2]`` already took
-       122 ps and left that register 20.8 ps of setup slack.
+       a spare ``NOR2x1`` and its buffer already take 120 ps over the 106 um
+       to ``read_q[2]``, which keeps 55.0 ps of setup slack, and two
+       unbuffered LVT ``NOR2x1`` take 286 ps in series on the way to
+       ``read_q[1]``.
      - medium
      - No change to revision 1.1, which changes no base. An inventory of the
-       spares used and left, by kind, flavour and group, with the distance
+       spares used and left, by kind, flavour and group, with each buffer
+       and what it drives, the distance
        from each top unit to its nearest group and the gate counts of the
        changes the spares cannot make. For the next base the specification
        (Sizes and margins, Spare cells) plans groups with NAND3, NOR3, AOI22
        and OAI22 in both flavours and a spare flop, at a 25 um pitch over the
        top's five middle tiles.
      - The inventory in revision 1.1's run record, read from the patch's
-       reports and the routed top's DEF, against the final spare report (108
-       spares, 12 of each master). Gate counts from the patch planner's own
+       spare, buffer, connection, wire and timing reports and the routed
+       top's DEF, against the final spare report (108 spares, 12 of each
+       master). Gate counts from the patch planner's own
        split into INV, NAND2 and NOR2. The plan's areas from the kit's cell
        sizes.
-     - open until the next base. 72 of the top's 96 spare gates are left (15
-       INV, 19 NAND2, 14 NOR2, 24 BUF) and all 160 of the partitions'. The
+     - open until the next base. 65 of the top's 96 spares are left (15 INV,
+       19 NAND2, 14 NOR2, 17 BUF) and all 160 of the partitions'. The
        plan takes 37 groups and 83.2 um2 at the top (1.6% of its cell area)
        and 128.1 um2 over the block (0.41%). It is not built, and the patch
        stage, the spares' place in the flow and the floorplan check's group

@@ -1658,15 +1658,20 @@ count them apart from the function's cells (``reports/place_spares.rpt`` and
 tied group on each tile.
 
 Revision 1.1 changes no base layer and uses these groups as they are. Its
-patch took 24 of the top's 96 spare gates (9 inverters, 5 NAND2 and 10 NOR2,
-no buffer) from groups 4 to 8 in the middle of the strip, and none of the
-partitions' spares. The two groups either side of the register file now have
-only their buffers, and within 100 um of the register file two NAND2 are
-left, so the next change there would find its gates 100 to 170 um away. The
-patch already showed what that costs. A ``NOR2x1`` in group 8 that drives
-the 107 um back to ``read_q[2]`` takes 122 ps at SS, far above the 19 ps
+patch took 31 of the top's 96 spares besides the tie cells (9 inverters,
+5 NAND2, 10 NOR2 and 7 buffers) from groups 4 to 8 in the middle of the
+strip, and none of the partitions' spares. The patch stage puts a buffer of
+the gate's own group behind every RVT NAND2 or NOR2 whose load lies more than
+40 um away, and all seven such gates of the patch needed one. The two groups
+either side of the register file (6 and 7) are now used up, and within
+100 um of the register file two NAND2 and one buffer are left, so the next
+change there would find its gates 100 to 170 um away. The patch already
+showed what that costs. A ``NOR2x1`` in group 8 and the buffer behind it
+take 120 ps at SS to reach ``read_q[2]`` over 106 um, far above the 19 ps
 estimated above for the wire alone, and that register's setup slack fell
-from 284.5 to 20.8 ps. No group holds a flop, so no late change can add a
+from 284.5 to 55.0 ps. Two LVT ``NOR2x1``, which the buffer rule leaves
+out, take 286 ps in series with 105 and 52 um of wire on the way to
+``read_q[1]``. No group holds a flop, so no late change can add a
 register bit. A 12-bit address compare built from the address bits takes 16
 to 19 of these gates, and revision 1.1's two compares took 6 and 4 only
 because the base already held the zero tests of the upper address bits. The
@@ -1722,9 +1727,10 @@ are the six in the two columns over it (x = 229 to 279 um). From the middle
 of such a tile to its farthest corner is about 25 um, so a spare and the
 wire back add at most about 50 um. Eight tile middles then lie within 50 um
 of the register file, which gives eight flops (one on ``cfg_clk``) and 16
-gates of each kind there. That holds revision 1.1's 24 gates together with a
-new register bit (one flop and about 15 gates for its decode, next state and
-read-back). The rest of the top keeps its seven groups at 50 um, and the
+gates of each kind there. That holds revision 1.1's 24 gates and 7 buffers
+together with a new register bit (one flop and about 15 gates for its
+decode, next state and read-back). The rest of the top keeps its seven
+groups at 50 um, and the
 partition its five, now with the new contents, since no change has needed a
 partition spare so far.
 
@@ -1763,9 +1769,9 @@ The new spares fit easily, since the top has 38,833 um2 of rows, most of
 them in the strip, for its 5,130 um2 of cells. The spare flops add 37 clock
 sinks at the top, 0.6% of its 6,489 sequential cells, and 5 in each
 partition. Two parts of the flow must change with them. The patch stage
-builds from INV, NAND2 and NOR2 alone and gives only new next states of
-existing registers, and the spares are placed after the chains are stitched,
-so a spare flop would miss its chain.
+builds its logic from INV, NAND2 and NOR2 alone (it adds only buffers) and
+gives only new next states of existing registers, and the spares are placed
+after the chains are stitched, so a spare flop would miss its chain.
 
 Rate and lifetime
 -----------------
