@@ -14,9 +14,10 @@ against IEEE 1149.1 after the RTL was written, and L2 by the first routed top
 (run T4), where it changed the plan's floorplan. C1 to C10 were found in the
 closing runs P8 and T8 and their mutant, power, IR and flat timing reports,
 and are covered by runs P9 and T9. C11 was found by the testbench on the
-routed netlists of the hand-off set. F1 was found by reading release 1.0's
-timing exceptions against the rule that a false path inside one clock needs a
-proof or a testbench assertion.
+routed netlists of the hand-off set. F1 to F4 were found by reading release
+1.0: F1 its timing exceptions, against the rule that a false path inside one
+clock needs a proof or a testbench assertion, F2 its release run's own
+checks, F3 its spare cells and F4 its hand-off views.
 
 Testbench runs are named by their ``test`` plusarg. Their results and
 figures come from the bench check of the whole sign-off runs P9 and T9
@@ -467,6 +468,17 @@ the run table.
        ``cfg_clk`` while it changes ``scan_en``, and the assertion also needs
        ``tck`` low then, which the notes do not yet say. The arrival of
        ``scan_en`` at the SE pins against ``tck`` is timed in ``shift``.
+   * - F2
+     - One own check failed in release 1.0's release run at its own commit:
+       the self-tests, whose read-back test ran the own checks' ``MAKE``
+       variable as a program name. It was fixed after the release commit.
+     - low
+     - No change to the checks for this finding. Revision 1.1's release run
+       runs every own check at the release commit, with the patch scripts'
+       self-tests and the new partition and shift-exception checks among
+       them.
+     - ``make release`` at commit 7f72049 (run record E1, P11 and T11).
+     - pass. All 15 own checks passed at commit 7f72049.
    * - F4
      - The top's Liberty views hold ``test_mode`` and ``scan_en`` at 0, so
        ``scan_en`` had no arc and ``scan_in`` and ``scan_out`` were timed
