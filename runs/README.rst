@@ -261,6 +261,53 @@ area with macros, in um2. A dash means the stage did not produce that figure.
      - 0
      - -
      - `P10, T10 <p10-t10-release.rst>`__
+   * - E1
+     - chibaite_lse
+     - 7f72049
+     - revision 1.1's patch on T10's layout: 24 gates and 7 buffers on spare
+       cells, 52 nets on M2 to M4
+     - +55.0 at the patched registers (flow's extraction)
+     - 0
+     - +82.5 there
+     - -
+     - 0 (router)
+     - 64,298
+     - `E1, P11, T11 <e1-p11-t11-revision-1-1.rst>`__
+   * - P11
+     - lse_partition
+     - 7f72049
+     - release 1.1: sign-off of P10's layout, rebuilt from release 1.0's
+       commit, SIGNOFF PASS
+     - +55.7
+     - 0
+     - +8.5
+     - none left
+     - 0
+     - 8,341
+     - `E1, P11, T11 <e1-p11-t11-revision-1-1.rst>`__
+   * - T11
+     - chibaite_lse
+     - 7f72049
+     - release 1.1: sign-off of E1's patched top, ``frozen`` against T10,
+       SIGNOFF PASS
+     - +72.1
+     - 0
+     - +10.1
+     - none left
+     - 0
+     - 64,298
+     - `E1, P11, T11 <e1-p11-t11-revision-1-1.rst>`__
+   * - P11r, T11r
+     - both
+     - 7f72049
+     - sign-off's release run on the build of P11 and T11, @@T11RROW@@
+     - as P11, T11
+     - 0
+     - as P11, T11
+     - -
+     - 0
+     - -
+     - `E1, P11, T11 <e1-p11-t11-revision-1-1.rst>`__
 
 Other records:
 

@@ -11,14 +11,14 @@ chibaite_lse,core_area_um2,104162
 chibaite_lse,die_area_um2,105848
 chibaite_lse,excepted_endpoints,2305
 chibaite_lse,exceptions,27
-chibaite_lse,hold_slack_ns,0.010193
+chibaite_lse,hold_slack_ns,0.010118
 chibaite_lse,max_delays_ns,5.111
 chibaite_lse,period_ns,1.111
-chibaite_lse,power_mw,301.968
-chibaite_lse,setup_slack_ns,0.072131
-chibaite_lse,synth_cells,17808
+chibaite_lse,power_mw,301.97
+chibaite_lse,setup_slack_ns,0.072142
+chibaite_lse,synth_cells,17823
 chibaite_lse,timed_endpoints,74941
-chibaite_lse,wire_length_um,646985
+chibaite_lse,wire_length_um,648463
 lse_partition,bench_buckets_per_kcycle,500
 lse_partition,bench_engine_cycles_per_key,34
 lse_partition,bench_mixed_buckets_per_kcycle,372
