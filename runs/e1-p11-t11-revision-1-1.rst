@@ -55,8 +55,8 @@ Steps and times
      - SIGNOFF PASS lse_partition, 28 passed, the record check among them
    * - top release run (T11r), alone
      - 12:06
-     - @@T11RTIME@@
-     - @@T11RRESULT@@
+     - not ended when this was written
+     - -
 
 Base
 ====
