@@ -300,7 +300,7 @@ area with macros, in um2. A dash means the stage did not produce that figure.
    * - P11r, T11r
      - both
      - 7f72049
-     - sign-off's release run on the build of P11 and T11, PASS for the partition; the top's had not ended when this was written
+     - sign-off's release run on the build of P11 and T11, SIGNOFF PASS at both levels, figures within the record
      - as P11, T11
      - 0
      - as P11, T11

@@ -55,8 +55,9 @@ Steps and times
      - SIGNOFF PASS lse_partition, 28 passed, the record check among them
    * - top release run (T11r), alone
      - 12:06
-     - not ended when this was written
-     - -
+     - 73 min 41 s (4,402 s)
+     - SIGNOFF PASS chibaite_lse, 31 passed, the record, level and frozen
+       checks among them; the release ended at 13:20 with status 0
 
 Base
 ====
@@ -229,6 +230,14 @@ Lines from the reports of T11:
     PASS  ir           2 of 2 items passed
     PASS  mutants      2 of 2 items passed
     SIGNOFF PASS chibaite_lse: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+and of T11r, sign-off's release run of the top on the same build:
+
+.. code-block:: text
+
+    PASS  record       every figure within its bar of runs/signoff.csv
+    PASS  levels       build/signoff/lse_partition.release/report.json says PASS
+    SIGNOFF PASS chibaite_lse: 31 passed; not applicable: antenna, rebuilt, faults
 
 ``equiv`` compares the patched netlist with the resynthesized RTL and
 ``rtl`` with the RTL, so the patch is proved against both. The partition's
