@@ -14,6 +14,10 @@ ROUTER = $(ROUTER_TOOL) -threads 8 -no_splash -exit
 SIMULATOR_TOOL := poppy
 SIMULATE = $(SIMULATOR_TOOL) sim
 
+# Testbench with more top modules beside it, in four states:
+# $(call SIMULATE_TOPS,FILE_LIST,TOPS) followed by the plusargs
+SIMULATE_TOPS = $(SIMULATE) --threads 2 --build-threads 2 -f $(1) $(addprefix --top ,$(2))
+
 # Equivalence: the reference from the RTL, the job and the proof
 PROVER_TOOL := eqcheck
 PROVE = $(PROVER_TOOL) --config
