@@ -17,6 +17,7 @@ include model/model.mk
 include scripts/own_checks/own_checks.mk
 include flow/handoff.mk
 include flow/base.mk
+include flow/workload.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_OUT = $(BUILD_ROOT)/signoff
@@ -32,6 +33,7 @@ help:
 	@echo "                     on CI_CORES cores (default: all)"
 	@echo "make bench           the testbench in the sign-off command's simulator (lock, design, bench)"
 	@echo "make mutants         mutant runs of the testbench"
+	@echo "make workload-vcd    port dumps of both levels over the workload's sustained window, in build/workload"
 	@echo "make coverage / coverage-lse_partition   line and branch coverage of the testbench runs"
 	@echo "make place-lse_partition / place-chibaite_lse   flow through global placement"
 	@echo "make equiv-lse_partition   placed partition netlist against its RTL"
