@@ -18,6 +18,10 @@ SIMULATE = $(SIMULATOR_TOOL) sim
 # $(call SIMULATE_TOPS,FILE_LIST,TOPS) followed by the plusargs
 SIMULATE_TOPS = $(SIMULATE) --threads 2 --build-threads 2 -f $(1) $(addprefix --top ,$(2))
 
+# Net activity of a placed or routed level from the workload's port dump
+ACTIVITY_HOOK := tools/workload_activity.tcl
+export ACTIVITY_HOOK
+
 # Equivalence: the reference from the RTL, the job and the proof
 PROVER_TOOL := eqcheck
 PROVE = $(PROVER_TOOL) --config
