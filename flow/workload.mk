@@ -34,3 +34,14 @@ $(WORKLOAD_OUTPUTS) &: $(WORKLOAD_FILES) design.json scripts/check_workload_vcd.
 
 test-workload-vcd:
 	python3 -m unittest -v tests.test_check_workload_vcd
+
+# Power of a saved stage of a level (STAGE) at the workload, at the
+# typical corner, for judging a change before the layout is finished
+POWER_SCOPE_lse_partition = chibaite_lse_tb/dut/u_part0
+POWER_SCOPE_chibaite_lse = chibaite_lse_tb/dut
+.PHONY: power-lse_partition power-chibaite_lse
+power-lse_partition power-chibaite_lse: power-%: $(BUILD_ROOT)/%/$(STAGE).odb $(WORKLOAD_OUT)/window.txt $(ACTIVITY_HOOK)
+	DESIGN=$* REPORT_STAGE=$(STAGE) CORNERS=TT WORKLOAD_VCD=$(WORKLOAD_OUT)/$*.vcd WORKLOAD_SCOPE=$(POWER_SCOPE_$*) \
+	  $(ROUTER) flow/lib/power.tcl > $(BUILD_ROOT)/$*/reports/$(STAGE)_power.log 2>&1 \
+	  || { tail -20 $(BUILD_ROOT)/$*/reports/$(STAGE)_power.log; exit 1; }
+	@grep -A12 "^Group" $(BUILD_ROOT)/$*/reports/$(STAGE)_power.rpt
