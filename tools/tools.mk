@@ -10,6 +10,10 @@ SYNTH_SCRIPT := tools/synth.tcl
 ROUTER_TOOL := laypnr
 ROUTER = $(ROUTER_TOOL) -threads 8 -no_splash -exit
 
+# Wire estimates by the kit's extraction rules, sourced by every stage
+ESTIMATE_HOOK := tools/estimates.tcl
+export ESTIMATE_HOOK
+
 # Simulation
 SIMULATOR_TOOL := poppy
 SIMULATE = $(SIMULATOR_TOOL) sim
