@@ -29,7 +29,7 @@ endef
 # Sources
 PARTITION_RTL = rtl/lse_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/partition/*.sv)) rtl/lse_partition.sv
 PARTITION_SDC = $(wildcard constraints/lse_partition/*.sdc)
-FLOW_LIB = flow/lib/setup.tcl flow/lib/checks.tcl flow/lib/scan.tcl flow/lib/spares.tcl
+FLOW_LIB = flow/lib/setup.tcl flow/lib/checks.tcl flow/lib/scan.tcl flow/lib/spares.tcl $(ESTIMATE_HOOK)
 
 # Synthesis
 SYNTH_PARTITION = $(BUILD_ROOT)/synth/lse_partition

@@ -1,5 +1,6 @@
 # Kit, libraries and settings of the level that DESIGN names
 set design $::env(DESIGN)
+source $::env(ESTIMATE_HOOK)
 set platform_dir $::env(PLATFORM_DIR)
 set flow_dir flow/$design
 set build_root [expr {[info exists ::env(BUILD_ROOT)] ? $::env(BUILD_ROOT) : "build"}]
@@ -120,7 +121,12 @@ proc read_constraints {} {
   global sdc_file platform_dir
   set_mode [file rootname [file tail $sdc_file]]
   read_sdc $sdc_file
+
+  # Wires are estimated as the kit's extraction rules extract them, layer by
+  # layer. The platform's single value per um prices a long wire on M6 or M7
+  # at more than twice its resistance, and the repairs buffer it for that.
   source $platform_dir/setRC.tcl
+  estimate_by_rules $platform_dir/rcx_patterns.rules
   set_dont_use {DFFHQx4_* DFFLQ* *x1p*_ASAP7* *xp*_ASAP7*}
 }
 
