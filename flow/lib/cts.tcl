@@ -25,7 +25,7 @@ estimate_parasitics -placement
 # files want 50 ps of hold on their inputs at every corner. The margin leaves
 # room for what routing and flat timing at the top take.
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 check_placement
 

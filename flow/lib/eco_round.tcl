@@ -30,7 +30,7 @@ if {$misses == 0} {
     repair_timing -setup -setup_margin $eco_setup_margin
   }
   if {[dict get $before hold]} {
-    repair_timing -hold -hold_margin [expr {max($hold_margin, $eco_hold_margin)}]
+    repair_hold [expr {max($hold_margin, $eco_hold_margin)}]
   }
 
   # Limits, held to the nets that break one, as at global routing

@@ -24,7 +24,7 @@ puts "groute before repair: setup WNS [format %.1f [worst_slack -max]] ps, TNS [
 # cells that move are routed again before the guides are saved.
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 
 # Slew, load and fanout limits
 # The repair of limits also buffers every net into or over a hardened block

@@ -106,6 +106,24 @@ foreach each $corners {
   dict set corner_libraries $each $files
 }
 
+# Hold repair
+# Hold is padded with the kit's largest delay cell, HB4xp67, which gives about
+# twice a BUFx4's delay at the fast corner from an eighth of its input load.
+# It is freed for this repair alone, since no other repair should drive a
+# wire with it, and the buffers are barred meanwhile, or the repair takes
+# BUFx2 and BUFx4 for most pads.
+set hold_cells {HB4xp67_ASAP7_75t_*}
+set hold_barred {BUF*_ASAP7_75t_*}
+
+proc repair_hold {margin} {
+  global hold_cells hold_barred
+  unset_dont_use $hold_cells
+  set_dont_use $hold_barred
+  repair_timing -hold -hold_margin $margin
+  unset_dont_use $hold_barred
+  set_dont_use $hold_cells
+}
+
 # Synthesized netlist, or the database that an earlier stage saved
 proc read_design {from} {
   global design synth_dir build_dir
