@@ -28,6 +28,16 @@ if {$input_register_padding > 0} {
   puts "Padding: [llength $input_registers] input registers, $input_register_padding sites a side"
 }
 
+# Write masks
+# The register files' write masks stay on the one tie cell that synthesis
+# gives them. The repairs would give each mask pin a tie cell of its own, 64
+# a macro, for a net that never switches.
+set mask_nets [lsort -unique [lmap pin [get_pins -quiet -hierarchical */wmask_in*] {get_full_name [get_nets -of_objects $pin]}]]
+if {[llength $mask_nets]} {
+  set_dont_touch [get_nets $mask_nets]
+}
+puts "Write masks: [llength $mask_nets] tie nets kept whole"
+
 # Global placement
 # Timing-driven against the func constraints, with the tree still to come
 # taken into account at the ports.
