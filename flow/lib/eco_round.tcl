@@ -36,14 +36,7 @@ if {$misses == 0} {
   # Limits, held to the nets that break one, as at global routing
   set broken [lsort -unique [concat [eco_limit_nets max_slew] [eco_limit_nets max_capacitance] [eco_limit_nets max_fanout]]]
   if {[llength $broken]} {
-    set_dont_touch [get_nets *]
-    unset_dont_touch [get_nets $broken]
-    repair_design -case_ports
-    unset_dont_touch [get_nets *]
-    set spare_nets [get_nets -quiet spare_*]
-    if {[llength $spare_nets]} {
-      set_dont_touch $spare_nets
-    }
+    repair_nets $broken
   }
 
   eco_legalize $snapshot

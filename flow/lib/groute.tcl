@@ -46,14 +46,7 @@ foreach line [split $said \n] {
 set broken [lsort -unique $broken]
 puts "groute limits: [llength $broken] nets break a limit"
 if {[llength $broken]} {
-  set_dont_touch [get_nets *]
-  unset_dont_touch [get_nets $broken]
-  repair_design -case_ports
-  unset_dont_touch [get_nets *]
-  set spare_nets [get_nets -quiet spare_*]
-  if {[llength $spare_nets]} {
-    set_dont_touch $spare_nets
-  }
+  repair_nets $broken
 }
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/groute_congestion_repaired.rpt

@@ -124,6 +124,21 @@ proc repair_hold {margin} {
   set_dont_use $hold_cells
 }
 
+# Repairs slew, load and fanout on the given nets alone, every other net
+# being dont_touch while it runs. Nets that were dont_touch before (spares,
+# tie nets) stay so.
+proc repair_nets {nets} {
+  set block [ord::get_db_block]
+  set kept [lmap net [$block getNets] { expr {[$net isDoNotTouch] ? [$net getName] : [continue]} }]
+  set_dont_touch [get_nets *]
+  unset_dont_touch [get_nets $nets]
+  repair_design -case_ports
+  unset_dont_touch [get_nets *]
+  foreach name $kept {
+    [$block findNet $name] setDoNotTouch 1
+  }
+}
+
 # Synthesized netlist, or the database that an earlier stage saved
 proc read_design {from} {
   global design synth_dir build_dir
