@@ -126,7 +126,7 @@ proc repair_hold {margin} {
 
 # Repairs slew, load and fanout on the given nets alone, every other net
 # being dont_touch while it runs. Nets that were dont_touch before (spares,
-# tie nets) stay so.
+# tie nets) stay so, where the repair left them.
 proc repair_nets {nets} {
   set block [ord::get_db_block]
   set kept [lmap net [$block getNets] { expr {[$net isDoNotTouch] ? [$net getName] : [continue]} }]
@@ -135,7 +135,10 @@ proc repair_nets {nets} {
   repair_design -case_ports
   unset_dont_touch [get_nets *]
   foreach name $kept {
-    [$block findNet $name] setDoNotTouch 1
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      $net setDoNotTouch 1
+    }
   }
 }
 
