@@ -126,10 +126,14 @@ proc repair_hold {margin} {
 
 # Repairs slew, load and fanout on the given nets alone, every other net
 # being dont_touch while it runs. Nets that were dont_touch before (spares,
-# tie nets) stay so, where the repair left them.
+# the write masks' tie net) are neither repaired nor released.
 proc repair_nets {nets} {
   set block [ord::get_db_block]
   set kept [lmap net [$block getNets] { expr {[$net isDoNotTouch] ? [$net getName] : [continue]} }]
+  set nets [lmap name $nets { expr {$name in $kept ? [continue] : $name} }]
+  if {![llength $nets]} {
+    return
+  }
   set_dont_touch [get_nets *]
   unset_dont_touch [get_nets $nets]
   repair_design -case_ports
