@@ -240,9 +240,14 @@ Memories
      - 4
 
 With four partitions that makes 32 macros. They are the kit's 1R1W register-file
-abstracts, with separate read and write clocks (both tied to the domain clock)
-and the write mask tied high. Each sits behind a wrapper (``lse_ram_128x64``,
-``lse_ram_64x64``) that holds the MBIST multiplexer. The kit ships no GDS and only
+abstracts, with separate read and write clocks and the write mask tied high.
+Each sits behind a wrapper (``lse_ram_128x64``, ``lse_ram_64x64``) that holds
+the MBIST multiplexer and a clock gate (``lse_clock_gate``) on each port clock.
+The kit's Liberty view charges 1.345 pJ to each edge of either clock whether or
+not the port is used, 4.84 mW a macro at 900 MHz, so from revision 1.2 the read
+clock runs only in cycles that read and the write clock only in cycles that
+write, after the MBIST multiplexer, so that a memory test clocks the ports it
+uses. Both gates open in scan shift. The kit ships no GDS and only
 a typical Liberty view for them, so the timing figures that rest on them are
 estimates. The project writes their behavioural models, because the shipped ones
 have the wrong ports. The macro inputs need about 50 ps of hold at all corners,

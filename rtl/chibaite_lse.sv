@@ -367,6 +367,7 @@ module chibaite_lse
   lse_reorder_window u_reorder_window (
     .clk              (clk_core),
     .rst_n            (engine_rst_n),
+    .test_enable      (scan_shift),
     .result_valid     (result_valid),
     .result_seq       (result_seq),
     .result_word      (result_word),

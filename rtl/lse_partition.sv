@@ -184,6 +184,7 @@ module lse_partition
 
   lse_context_store u_store (
     .clk           (clk),
+    .test_enable   (test_enable),
     .mbist_mode    (mbist_mode_q),
     .key_wen       (key_wen),
     .key_waddr     (key_waddr),

@@ -1,6 +1,7 @@
 // 128x64 register-file wrapper with the MBIST port mux
 module lse_ram_128x64 (
   input  logic        clk,
+  input  logic        test_enable,
   input  logic        mbist_mode,
   input  logic        ren,
   input  logic [6:0]  raddr,
@@ -28,12 +29,33 @@ module lse_ram_128x64 (
   assign macro_waddr = mbist_mode ? bist_waddr : waddr;
   assign macro_wdata = mbist_mode ? bist_wdata : wdata;
 
+  // port clocks
+  // The macro draws its clock power on every edge of each port's clock,
+  // whether or not that port is used, so each clock runs only in the cycles
+  // that read or write. Both stay open in scan shift.
+  logic rclk;
+  logic wclk;
+
+  lse_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (macro_ren),
+    .test_enable (test_enable),
+    .gated_clk   (rclk)
+  );
+
+  lse_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (macro_wen),
+    .test_enable (test_enable),
+    .gated_clk   (wclk)
+  );
+
   fakeregfile_128x64 u_macro (
-    .rclk      (clk),
+    .rclk      (rclk),
     .ren_in    (macro_ren),
     .raddr_in  (macro_raddr),
     .rdata_out (rdata),
-    .wclk      (clk),
+    .wclk      (wclk),
     .wen_in    (macro_wen),
     .waddr_in  (macro_waddr),
     .wdata_in  (macro_wdata),

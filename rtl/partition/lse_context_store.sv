@@ -9,6 +9,7 @@ module lse_context_store
   import lse_pkg::*;
 (
   input  logic                  clk,
+  input  logic                  test_enable,
   input  logic                  mbist_mode,
 
   // key intake
@@ -67,6 +68,7 @@ module lse_context_store
   for (genvar m = 0; m < 2; m++) begin : g_key
     lse_ram_128x64 u_ram (
       .clk        (clk),
+      .test_enable (test_enable),
       .mbist_mode (mbist_mode),
       .ren        (read_enable),
       .raddr      (read_address),
@@ -86,6 +88,7 @@ module lse_context_store
   // reads it, and its data stays with the last job.
   lse_ram_128x64 u_line_ram (
     .clk        (clk),
+    .test_enable (test_enable),
     .mbist_mode (mbist_mode),
     .ren        (ren),
     .raddr      (read_address),

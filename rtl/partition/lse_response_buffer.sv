@@ -224,6 +224,7 @@ module lse_response_buffer
   for (genvar m = 0; m < 4; m++) begin : g_macro
     lse_ram_64x64 u_ram (
       .clk        (clk),
+      .test_enable (test_enable),
       .mbist_mode (mbist_mode),
       .ren        (compare_ren),
       .raddr      (compare_raddr),

@@ -9,6 +9,7 @@ module lse_reorder_window
 (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      test_enable,
 
   // result writes
   input  logic                      result_valid,
@@ -69,6 +70,7 @@ module lse_reorder_window
   for (genvar b = 0; b < 4; b++) begin : g_bank
     lse_ram_128x64 u_ram (
       .clk        (clk),
+      .test_enable (test_enable),
       .mbist_mode (mbist_mode),
       .ren        (issue && head_seq[1:0] == 2'(b)),
       .raddr      (head_seq[SEQ_BITS-1:2]),
