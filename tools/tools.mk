@@ -32,6 +32,10 @@ PROVE = $(PROVER_TOOL) --config
 EQUIVALENCE_SCRIPT := tools/equiv.sh
 EQUIVALENCE = $(EQUIVALENCE_SCRIPT)
 
+# Equivalence of two RTL trees at one level, each synthesized alike
+EQUIVALENCE_RTL_SCRIPT := tools/equiv_rtl.sh
+EQUIVALENCE_RTL = $(EQUIVALENCE_RTL_SCRIPT)
+
 # Four-state run of an own check's testbench from an unknown start: {files}
 # is its file list and {top} the testbench. Cells run without their timing.
 SIMULATE_FOUR_STATE = $(SIMULATOR_TOOL) sim --threads 4 --build-threads 4 -nospecify -f {files} --top {top}
