@@ -416,8 +416,8 @@ engine clear at the end of MBIST.
    * - 0x000
      - ID
      - RO
-     - 0x4C53_4502
-     - [7:0] revision (0x02 for revision 1.1)
+     - 0x4C53_4503
+     - [7:0] revision (0x03 for revision 1.2)
    * - 0x004
      - CTRL
      - RW
@@ -545,7 +545,7 @@ The MBIST start level is cleared in Test-Logic-Reset, reached through
    * - 4'b0001
      - IDCODE
      - 32
-     - captures 32'h20C5_E001 (version field [31:28] = 2)
+     - captures 32'h30C5_E001 (version field [31:28] = 3)
    * - 4'b1000
      - MBIST_CTRL
      - 1
@@ -1047,32 +1047,39 @@ Revisions
 =========
 
 Revision 1.1 changes the top level by metal alone and leaves the partition as
-it was in revision 1.0. Every other register, port and timing is unchanged.
+it was in revision 1.0. Revision 1.2 is a new layout of both levels with
+revision 1.1's function. In each revision every register, port and timing
+not named below is unchanged.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 28 28 28
+   :widths: 10 16 16 58
 
-   * - Item
-     - Revision 1.0
-     - Revision 1.1
-     - What software sees
-   * - ID register
+   * - Revision
+     - ID register
+     - TAP IDCODE
+     - What software and the test program see
+   * - 1.0
      - 0x4C53_4501
-     - 0x4C53_4502
-     - the revision field [7:0] reads 2
-   * - TAP IDCODE
      - 32'h10C5_E001
+     - the revision field [7:0] reads 1 and the version field [31:28] reads 1.
+       STATUS.idle is 1 while no key is in the engine and no result waits.
+   * - 1.1
+     - 0x4C53_4502
      - 32'h20C5_E001
-     - the version field [31:28] reads 2
-   * - STATUS.idle
-     - no key in the engine and no result waiting
-     - also 0 while ``table_busy`` or ``flush_busy`` is 1
-     - STATUS reads 0x0000_0002 after a reset until the table load ends, and
-       polling ``idle`` waits out a load or a flush
+     - the revision field [7:0] reads 2 and the version field [31:28] reads 2.
+       STATUS.idle is also 0 while ``table_busy`` or ``flush_busy`` is 1, so
+       STATUS reads 0x0000_0002 after a reset until the table load ends, and
+       polling ``idle`` waits out a load or a flush.
+   * - 1.2
+     - 0x4C53_4503
+     - 32'h30C5_E001
+     - the revision field [7:0] reads 3 and the version field [31:28] reads 3
 
 The idle change closes a gap in revision 1.0, where ``idle`` could read 1 while
 the table load that every reset and engine clear starts was still running.
 Software that polled ``idle`` and then wrote a table register could start a
 second load on top of the first. The codes change so that software and the
-test program can tell the revisions apart.
+test program can tell the revisions apart. In revision 1.2 only the codes
+change for software, but the scan chains differ from revision 1.1's, so a
+test program reads the IDCODE before it loads its patterns.

@@ -48,14 +48,14 @@ package lse_pkg;
   localparam logic [11:0] REG_MISSES = 12'h038;
   localparam logic [11:0] REG_HOP_ERRORS = 12'h03C;
   localparam logic [11:0] REG_RESTARTS = 12'h040;
-  localparam logic [31:0] ID_VALUE = 32'h4C53_4502;
+  localparam logic [31:0] ID_VALUE = 32'h4C53_4503;
 
   // TAP
   localparam logic [3:0] IR_IDCODE = 4'b0001;
   localparam logic [3:0] IR_MBIST_CTRL = 4'b1000;
   localparam logic [3:0] IR_MBIST_STATUS = 4'b1001;
   localparam logic [3:0] IR_BYPASS = 4'b1111;
-  localparam logic [31:0] IDCODE_VALUE = 32'h20C5_E001;
+  localparam logic [31:0] IDCODE_VALUE = 32'h30C5_E001;
 
   function automatic logic [63:0] rotl64(input logic [63:0] value, input int amount);
     rotl64 = (value << amount) | (value >> (64 - amount));

@@ -40,6 +40,11 @@ def code_value(text):
     return int(found.group(1) + found.group(2), 16) if found else None
 
 
+def revision_name(identity):
+    """The revision that the ID's low byte names, counted from 1 for revision 1.0."""
+    return f"1.{(identity & 0xFF) - 1}"
+
+
 def table_rows(text, first, count):
     """The cells of every list-table row whose first cell is first, count cells from it."""
     cell = r"\s*\n\s*- ([^\n]*)"
@@ -77,23 +82,29 @@ def interface_disagreements(codes, text):
         if int(captured.group(2)) != idcode >> 28:
             problems.append(f"the TAP table's IDCODE version field is {captured.group(2)}, not {idcode >> 28}")
 
-    # Revisions table: the column of revision 1.1 and what software sees
+    # Revisions table: the row of the package's revision, which comes last
     sections = text.split("\nRevisions\n=========\n")
     if len(sections) != 2:
         return problems + ["there is no single Revisions section"]
-    for item, value, prefix, field, shift, mask in (
-            ("ID register", identity, "0x", "revision field [7:0]", 0, 0xFF),
-            ("TAP IDCODE", idcode, VERILOG, "version field [31:28]", 28, 0xF)):
-        rows = table_rows(sections[1], item, 4)
-        if len(rows) != 1:
-            problems.append(f"the Revisions table has {len(rows)} rows for the {item}")
-            continue
-        current, seen = rows[0][1], rows[0][2]
-        if code_value(current) != value:
-            problems.append(f"the Revisions table gives the {item} of revision 1.1 as {current}, the package "
-                            f"{written(value, prefix)}")
-        if seen != f"the {field} reads {value >> shift & mask}":
-            problems.append(f"the Revisions table says '{seen}' of the {item}")
+    cell = r"\s*\n\s*- ([^\n]*)"
+    rows = re.findall(r"^\s*\* - (1\.\d+)" + cell * 3, sections[1], re.M)
+    revision = revision_name(identity)
+    last = rows[-1][0] if rows else "none"
+    if last != revision:
+        problems.append(f"the Revisions table's last row is revision {last}, the package's ID names {revision}")
+    current = [row for row in rows if row[0] == revision]
+    if len(current) != 1:
+        return problems + [f"the Revisions table has {len(current)} rows for revision {revision}"]
+    _, identity_written, idcode_written, seen = current[0]
+    if code_value(identity_written) != identity:
+        problems.append(f"the Revisions table gives the ID register of revision {revision} as {identity_written}, "
+                        f"the package {written(identity, '0x')}")
+    if code_value(idcode_written) != idcode:
+        problems.append(f"the Revisions table gives the TAP IDCODE of revision {revision} as {idcode_written}, "
+                        f"the package {written(idcode, VERILOG)}")
+    fields = f"the revision field [7:0] reads {identity & 0xFF} and the version field [31:28] reads {idcode >> 28}"
+    if not seen.startswith(fields):
+        problems.append(f"the Revisions table says '{seen}' of revision {revision}")
     return problems
 
 
@@ -121,18 +132,18 @@ class RevisionCodes(unittest.TestCase):
         self.assertEqual(integration_disagreements(self.codes, self.integration), [])
 
     def test_changed_id(self):
-        # the revision field moves with the value
+        # the next revision's ID, which no document states yet
         identity = self.codes["ID_VALUE"]
         package = self.package.replace(f"ID_VALUE = {written(identity, VERILOG)}",
-                                       f"ID_VALUE = {written(identity ^ 1, VERILOG)}")
+                                       f"ID_VALUE = {written(identity + 1, VERILOG)}")
         changed = package_codes(package)
-        self.assertEqual(changed["ID_VALUE"], identity ^ 1)
+        self.assertEqual(changed["ID_VALUE"], identity + 1)
         self.assertEqual(interface_disagreements(changed, self.interface), [
-            f"the register table gives ID {written(identity, '0x')}, the package {written(identity ^ 1, '0x')}",
-            f"the register table's ID revision field is not 0x{identity & 0xFF ^ 1:02X}",
-            f"the Revisions table gives the ID register of revision 1.1 as {written(identity, '0x')}, the package "
-            f"{written(identity ^ 1, '0x')}",
-            f"the Revisions table says 'the revision field [7:0] reads {identity & 0xFF}' of the ID register"])
+            f"the register table gives ID {written(identity, '0x')}, the package {written(identity + 1, '0x')}",
+            f"the register table's ID revision field is not 0x{(identity + 1) & 0xFF:02X}",
+            f"the Revisions table's last row is revision {revision_name(identity)}, the package's ID names "
+            f"{revision_name(identity + 1)}",
+            f"the Revisions table has 0 rows for revision {revision_name(identity + 1)}"])
 
     def test_changed_idcode(self):
         idcode = self.codes["IDCODE_VALUE"]
@@ -152,9 +163,17 @@ class RevisionCodes(unittest.TestCase):
                           f"{written(idcode, VERILOG)}"])
 
     def test_row_missing(self):
-        cut = self.interface.replace("   * - TAP IDCODE\n", "   * - IDCODE\n")
+        revision = revision_name(self.codes["ID_VALUE"])
+        cut = self.interface.replace(f"   * - {revision}\n", "   * - 1.9\n")
         self.assertEqual(interface_disagreements(self.codes, cut),
-                         ["the Revisions table has 0 rows for the TAP IDCODE"])
+                         [f"the Revisions table's last row is revision 1.9, the package's ID names {revision}",
+                          f"the Revisions table has 0 rows for revision {revision}"])
+
+    def test_older_row_changed(self):
+        # an earlier revision's row is history and is not held to the package
+        older = self.interface.replace("   * - 1.0\n     - 0x4C53_4501\n", "   * - 1.0\n     - 0x4C53_4500\n")
+        self.assertNotEqual(older, self.interface)
+        self.assertEqual(interface_disagreements(self.codes, older), [])
 
 
 if __name__ == "__main__":
