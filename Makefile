@@ -18,6 +18,7 @@ include scripts/own_checks/own_checks.mk
 include flow/handoff.mk
 include flow/base.mk
 include flow/workload.mk
+include flow/revision.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_OUT = $(BUILD_ROOT)/signoff
@@ -37,6 +38,8 @@ help:
 	@echo "make coverage / coverage-lse_partition   line and branch coverage of the testbench runs"
 	@echo "make place-lse_partition / place-chibaite_lse   flow through global placement"
 	@echo "make equiv-lse_partition   placed partition netlist against its RTL"
+	@echo "make equiv-revision  RTL of both levels against release 1.1's (REVISION_BASE_COMMIT), codes aside"
+	@echo "make test-equiv-revision   that proof on changed RTL, where it must fail (outside CI)"
 	@echo "make early-lse_partition / early-chibaite_lse   sign-off's early checks on the placed DEF"
 	@echo "make check-floorplan-lse_partition / check-floorplan-chibaite_lse   floorplan and scan targets"
 	@echo "make model           protocol model checks (outside CI)"

@@ -2,12 +2,17 @@
 
 import os
 import re
+import shutil
+import subprocess
+import sys
+import tempfile
 import unittest
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 PACKAGE = os.path.join(ROOT, "rtl", "lse_pkg.sv")
 INTERFACE = os.path.join(ROOT, "doc", "interface.rst")
 INTEGRATION = os.path.join(ROOT, "doc", "integration.rst")
+COPY_CODES = os.path.join(ROOT, "scripts", "revision_codes.py")
 
 
 def read(path):
@@ -174,6 +179,43 @@ class RevisionCodes(unittest.TestCase):
         older = self.interface.replace("   * - 1.0\n     - 0x4C53_4501\n", "   * - 1.0\n     - 0x4C53_4500\n")
         self.assertNotEqual(older, self.interface)
         self.assertEqual(interface_disagreements(self.codes, older), [])
+
+
+class CopiedCodes(unittest.TestCase):
+    """The codes put into an earlier release's package before the revision proof."""
+
+    def setUp(self):
+        self.folder = tempfile.mkdtemp(prefix="revision_codes_")
+        self.source = self.write("source.sv", read(PACKAGE))
+        self.release = re.sub(r"\bID_VALUE = 32'h[0-9A-F_]+;", "ID_VALUE = 32'h4C53_4501;", read(PACKAGE))
+        self.release = re.sub(r"\bIDCODE_VALUE = 32'h[0-9A-F_]+;", "IDCODE_VALUE = 32'h10C5_E001;", self.release)
+
+    def tearDown(self):
+        shutil.rmtree(self.folder)
+
+    def write(self, name, text):
+        path = os.path.join(self.folder, name)
+        with open(path, "w") as out:
+            out.write(text)
+        return path
+
+    def copy(self, target):
+        return subprocess.run([sys.executable, COPY_CODES, self.source, target], capture_output=True, text=True)
+
+    def test_codes_put(self):
+        target = self.write("release.sv", self.release)
+        result = self.copy(target)
+        self.assertEqual(result.returncode, 0, result.stderr)
+        self.assertEqual(read(target), read(PACKAGE))
+        self.assertIn("ID_VALUE 32'h4C53_4501 becomes", result.stdout)
+
+    def test_code_missing(self):
+        cut = re.sub(r"\n.*IDCODE_VALUE = .*\n", "\n", self.release)
+        target = self.write("cut.sv", cut)
+        result = self.copy(target)
+        self.assertEqual(result.returncode, 1)
+        self.assertIn("defines IDCODE_VALUE 0 times, not once", result.stderr)
+        self.assertEqual(read(target), cut)
 
 
 if __name__ == "__main__":
