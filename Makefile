@@ -129,15 +129,17 @@ slack-chibaite_lse: gds-chibaite_lse
 	$(SIGNOFF_RUN) signoff/chibaite_lse.toml --only slack,electrical --out $(SIGNOFF_OUT)/chibaite_lse.slack
 
 # The partition's whole run goes beside the top's layout, the testbench run
-# and the own checks. The top's whole run needs the partition's finished.
+# and the own checks. The top's whole run needs the partition's finished, and
+# the own checks that read it (OWN_CHECKS_AFTER_TOP) come after it.
 signoff: handoff-lse_partition
 	status=0; \
 	$(MAKE) signoff-lse_partition & partition=$$!; \
 	$(MAKE) handoff-chibaite_lse || status=1; \
 	$(MAKE) bench || status=1; \
-	$(MAKE) own-checks || status=1; \
+	$(MAKE) own-checks OWN_CHECKS="$(filter-out $(OWN_CHECKS_AFTER_TOP),$(OWN_CHECKS))" || status=1; \
 	wait $$partition || status=1; \
 	$(MAKE) signoff-chibaite_lse || status=1; \
+	$(MAKE) own-checks OWN_CHECKS="$(OWN_CHECKS_AFTER_TOP)" || status=1; \
 	exit $$status
 
 # Release run
@@ -163,11 +165,12 @@ release: handoff-lse_partition
 	$(MAKE) bench || status=1; \
 	$(MAKE) handoff || status=1; \
 	echo "release: own checks from $$(date -u +%H:%M:%S)"; \
-	$(MAKE) own-checks || status=1; \
+	$(MAKE) own-checks OWN_CHECKS="$(filter-out $(OWN_CHECKS_AFTER_TOP),$(OWN_CHECKS))" || status=1; \
 	wait $$partition || status=1; \
 	echo "release: top's recorded run beside the partition's release run from $$(date -u +%H:%M:%S)"; \
 	$(MAKE) release-lse_partition & partition=$$!; \
 	$(MAKE) signoff-chibaite_lse SIGNOFF_FLAGS=--record || status=1; \
+	$(MAKE) own-checks OWN_CHECKS="$(OWN_CHECKS_AFTER_TOP)" || status=1; \
 	wait $$partition || status=1; \
 	echo "release: top's release run from $$(date -u +%H:%M:%S)"; \
 	$(MAKE) release-chibaite_lse || status=1; \

@@ -20,7 +20,11 @@ OWN_CHECKS = own-check-scan-lse_partition own-check-scan-chibaite_lse own-check-
   own-check-slvt-share own-check-turnaround own-check-floorplan-lse_partition \
   own-check-floorplan-chibaite_lse own-check-mbist-netlist own-check-flat-timing \
   own-check-scan-ir-lse_partition own-check-scan-ir-chibaite_lse \
-  own-check-clock-skew own-check-shift-exceptions own-check-selftest
+  own-check-clock-skew own-check-shift-exceptions own-check-selftest own-check-targets
+
+# Checks that read the top's whole sign-off run, which make signoff and make
+# release start after the other own checks
+OWN_CHECKS_AFTER_TOP = own-check-targets
 
 # A metal-only revision uses the base's partition, which sign-off's frozen
 # check cannot judge (its layout would be its own start)
@@ -55,6 +59,22 @@ own-check-control-x:
 own-check-slvt-share:
 	python3 scripts/own_checks/slvt_share.py $(call latest_stage,$(LAYOUT_PARTITION),def) \
 	  $(call latest_stage,$(LAYOUT_TOP),def) --limit $(SLVT_SHARE_LIMIT)
+
+# Revision 1.2's targets against release 1.1 and the slack margins at each
+# level, from the whole sign-off runs and the routed DEFs
+TARGET_POWER_MW = 272
+TARGET_PARTITION_POWER_MW = 58.5
+TARGET_PLACED_CELLS = 150000
+TARGET_SETUP_MARGIN_PS = 15
+TARGET_HOLD_MARGIN_PS = 5
+own-check-targets:
+	python3 scripts/own_checks/targets.py \
+	  --report lse_partition $(SIGNOFF_OUT)/lse_partition.full/report.json \
+	  --report chibaite_lse $(SIGNOFF_OUT)/chibaite_lse.full/report.json \
+	  --def lse_partition $(LAYOUT_PARTITION)/final.def --def chibaite_lse $(LAYOUT_TOP)/final.def \
+	  --power-limit-mw $(TARGET_POWER_MW) --partition-power-limit-mw $(TARGET_PARTITION_POWER_MW) \
+	  --cells-limit $(TARGET_PLACED_CELLS) --setup-margin-ps $(TARGET_SETUP_MARGIN_PS) \
+	  --hold-margin-ps $(TARGET_HOLD_MARGIN_PS)
 
 # Last response beat to dependent request, from the testbench's runs (make bench,
 # or the sign-off run that BENCH_RUN names)
@@ -161,7 +181,8 @@ own-check-scan-ir-chibaite_lse:
 # checks' tests read the routed levels too.
 SELFTESTS = tests.own_checks.test_own_checks tests.own_checks.test_mbist_netlist tests.test_check_floorplan \
   tests.test_handoff_manifest tests.own_checks.test_handoff_readback tests.test_revision_codes \
-  tests.own_checks.test_shift_exceptions.ShiftAssertions tests.own_checks.test_partition_unchanged tests.test_eco_scripts
+  tests.own_checks.test_shift_exceptions.ShiftAssertions tests.own_checks.test_partition_unchanged tests.test_eco_scripts \
+  tests.own_checks.test_targets
 test-own-checks:
 	SCAN_TEST_NETLIST=$(PARTITION_NETLIST) OWN_CHECKS_OUT=$(OWN_CHECKS_OUT)/selftest \
 	  python3 -m unittest -v $(SELFTESTS)
