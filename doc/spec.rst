@@ -1293,33 +1293,109 @@ Revisions
 Revision 1.0 was built from RTL to GDS at both levels. Revision 1.1 changes
 three things at the top level, each small enough to be wired from the spare
 cells that revision 1.0 placed, so that the base layers and the partition stay
-as they were and only some metal and via masks change.
+as they were and only some metal and via masks change. Revision 1.2 is a new
+base layout of both levels, which draws less power and places fewer cells
+than revision 1.1 with the same function.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 42 40
+   :widths: 10 16 38 36
 
-   * - Change
+   * - Revision
+     - Change
      - Why
      - Logic
-   * - STATUS.idle
+   * - 1.1
+     - STATUS.idle
      - Revision 1.0 raised ``idle`` while the table load after a reset or an
        engine clear was still running, so software that polled ``idle`` and
        then wrote a table register started a second load on top of the first.
      - STATUS bit 2 becomes ``idle && !table_busy && !flush_busy`` in the
        register file's read multiplexer.
-   * - ID register
+   * - 1.1
+     - ID register
      - Software must tell the revisions apart.
      - 0x4C53_4501 becomes 0x4C53_4502, read bits 0 and 1 when the address is
        0x000.
-   * - TAP IDCODE
+   * - 1.1
+     - TAP IDCODE
      - The test program must tell the revisions apart.
      - 32'h10C5_E001 becomes 32'h20C5_E001, data register bits 28 and 29 in
        Capture-DR with IDCODE selected.
+   * - 1.2
+     - base layout of both levels
+     - Less power at the workload and fewer placed cells (Targets of revision
+       1.2 below).
+     - None. Function, ports, pins and registers are revision 1.1's, and the
+       RTL is proved equal to revision 1.1's apart from the two codes.
+   * - 1.2
+     - ID register and TAP IDCODE
+     - The scan chains differ from revision 1.1's, so a test program must tell
+       a 1.2 die from a 1.1 die. The ID register tells software the same.
+     - 0x4C53_4502 becomes 0x4C53_4503 (read bit 0), and 32'h20C5_E001
+       becomes 32'h30C5_E001 (data register bit 28).
+   * - 1.2
+     - spare cells
+     - A late fix near the register file or the TAP, or one that needs a
+       register bit, finds its cells within reach.
+     - The groups of the plan under Spare cells: 37 at the top and five in
+       each partition, with three-input gates, ``AOI22``, ``OAI22`` and a
+       spare flop in each.
 
 The values of both codes are held once, in the RTL package, and the testbench,
 the own checks and the hand-off scripts take them from there. The interface
 specification (Revisions) gives what software sees.
+
+``make equiv-revision`` proves the RTL of both levels equal to release 1.1's,
+which it reads from the repository's history by commit, after writing this
+tree's two codes into that copy of the package. Registers are paired one to
+one and clock gates are taken as enables, so a later change for power that
+gates more clocks can still pass it. ``make test-equiv-revision`` shows the
+proof failing with the release's codes left in place and with one bit of an
+outcome code changed.
+
+Targets of revision 1.2
+-----------------------
+
+Revision 1.2 is measured against release 1.1's sign-off runs. Power is
+sign-off's figure at the sustained workload, and the top's run counts each of
+the four partitions at the power of the partition's own run. Placed cells are
+counted as under Cell budget: the routed DEF of each level without taps, fill
+and macros, spares included, and the partition four times.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 24 24 18
+
+   * - Target
+     - Release 1.1
+     - Revision 1.2
+     - Run
+   * - power of the whole block at the workload
+     - 301.97 mW
+     - at most 272 mW (10% less)
+     - T11
+   * - power of a partition at the workload
+     - 64.96 mW
+     - at most 58.5 mW (10% less)
+     - P11
+   * - placed cells over the whole block
+     - 165,159
+     - at most 150,000 (9% fewer)
+     - P11, T11
+   * - setup slack at each level
+     - +55.7 ps partition, +72.1 ps top
+     - at least +15 ps
+     - P11, T11
+   * - hold slack at each level
+     - +8.5 ps partition, +10.1 ps top
+     - at least +5 ps
+     - P11, T11
+
+The slack margins hold in each level's whole sign-off run, over sign-off's
+own limit of zero. The project's target report (``make own-check-targets``)
+judges all five from the two whole runs' reports and the routed DEFs, and
+fails on any miss or on a figure that it cannot read.
 
 Sizes and margins
 =================
