@@ -122,7 +122,7 @@ for proof in golden candidate pair; do
   seconds=$(( $(date +%s) - start ))
   echo "$proof $proof_status $seconds" >> result.txt
   echo "eqcheck $top $proof: exit $proof_status after $seconds s"
-  grep -h "Verdict:" $proof.out | tail -1
+  grep -h "Verdict:" $proof.out | tail -1 || echo "no verdict in $proof.out"
   if (( status == 0 )); then
     status=$proof_status
   fi
