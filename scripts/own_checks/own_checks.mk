@@ -175,14 +175,14 @@ own-check-scan-ir-chibaite_lse:
 	$(call scan_ir_verdict,chibaite_lse)
 
 # Each check seen to fail on broken inputs, with the floorplan check's and
-# the hand-off manifest's and read-back's own tests, and the revision codes of
-# the documents against the RTL package. Landing runs those that need no more
+# the hand-off manifest's and read-back's own tests, the workload dump's
+# check, and the revision codes of the documents against the RTL package. Landing runs those that need no more
 # than the placed partition. The flat timing, clock, IR and shift exception
 # checks' tests read the routed levels too.
 SELFTESTS = tests.own_checks.test_own_checks tests.own_checks.test_mbist_netlist tests.test_check_floorplan \
   tests.test_handoff_manifest tests.own_checks.test_handoff_readback tests.test_revision_codes \
   tests.own_checks.test_shift_exceptions.ShiftAssertions tests.own_checks.test_partition_unchanged tests.test_eco_scripts \
-  tests.own_checks.test_targets
+  tests.own_checks.test_targets tests.test_check_workload_vcd
 test-own-checks:
 	SCAN_TEST_NETLIST=$(PARTITION_NETLIST) OWN_CHECKS_OUT=$(OWN_CHECKS_OUT)/selftest \
 	  python3 -m unittest -v $(SELFTESTS)
