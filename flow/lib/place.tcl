@@ -40,8 +40,9 @@ puts "Write masks: [llength $mask_nets] tie nets kept whole"
 
 # Global placement
 # Timing-driven against the func constraints, with the tree still to come
-# taken into account at the ports.
-global_placement -timing_driven -virtual_cts -routability_driven -density $place_density
+# taken into account at the ports. The placer leaves the netlist as it is,
+# since the repairs that follow buffer on the final places and take out less.
+global_placement -timing_driven -virtual_cts -routability_driven -density $place_density -keep_resize_below_overflow 0
 
 # Scan chains
 stitch_chains $scan_chains $scan_band $scan_lockup_cell $synchronizer_first_stages
