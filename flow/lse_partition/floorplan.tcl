@@ -29,10 +29,12 @@ proc macros_of {cell} {
 
 # Outline
 # Cells are counted with every flop as its scan twin, since the flops are
-# swapped right after this step, and the macros with them, at 54%
-# utilization. The core is 100 um high, which with four rows of margin, the
-# 3.5:1 die and a south strip of some 57 um fits the top. The width follows
-# from the area, and the top's die from the width.
+# swapped right after this step, and the macros with them. Release 1.0 sized
+# the core for 54% utilization, 100 um high, which with four rows of margin,
+# the 3.5:1 die and a south strip of some 57 um fits the top, and the width
+# followed from the area. The top's die, pins and frozen outline follow from
+# that width, so the outline now stays release 1.0's, 370 rows of 2,593
+# sites, and the cells must still fill it to 54% (53.5 to 54.5%).
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -46,14 +48,16 @@ foreach inst [$block getInsts] {
   }
   set cell_area [expr {$cell_area + [master_area $master]}]
 }
-set utilization 0.54
-set core_height 100.0
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set rows [expr {int(round($core_height / $row_height))}]
-set sites [expr {int(ceil($core_area / ($rows * $row_height) / $site_width))}]
+set rows 370
+set sites 2593
+set core_area [expr {$rows * $row_height * $sites * $site_width}]
+set utilization [expr {($cell_area + $macro_area) / $core_area}]
 set core_margin [expr {4 * $row_height}]
-puts [format "Outline: cells %.0f um2 with scan flops, macros %.0f um2, core %.0f um2 at %.0f%%: %d rows of %d sites (%.1f x %.1f um)" \
+puts [format "Outline: cells %.0f um2 with scan flops, macros %.0f um2, core %.0f um2 at %.2f%%: %d rows of %d sites (%.1f x %.1f um)" \
   $cell_area $macro_area $core_area [expr {100 * $utilization}] $rows $sites [expr {$sites * $site_width}] [expr {$rows * $row_height}]]
+if {$utilization < 0.535 || $utilization >= 0.545} {
+  error [format "the cells fill %.2f%% of the partition's core, not 54%%" [expr {100 * $utilization}]]
+}
 initialize_floorplan -site asap7sc7p5t -rows $rows -sites $sites -core_space $core_margin
 source $platform_dir/openRoad/make_tracks.tcl
 align_tracks
