@@ -10,6 +10,9 @@ SHELL := /bin/bash
 # Release whose layouts revision 1.1 changes by metal alone (flow/base.mk)
 BASE_COMMIT ?= 379516435d8a7dbb2f51e031618bbcc48f287168
 
+# Release whose final top starts the top's frozen check (flow/frozen.mk)
+FROZEN_START_COMMIT ?= 379516435d8a7dbb2f51e031618bbcc48f287168
+
 include tools/tools.mk
 include flow/flow.mk
 include flow/top.mk
@@ -19,6 +22,7 @@ include flow/handoff.mk
 include flow/base.mk
 include flow/workload.mk
 include flow/revision.mk
+include flow/frozen.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_OUT = $(BUILD_ROOT)/signoff
@@ -56,7 +60,10 @@ help:
 	@echo "make slack-LEVEL     its slack and electrical checks alone, between layouts"
 	@echo "make signoff         both levels to GDS, the whole run on each (partition beside the top layout), own checks"
 	@echo "make release         every level's sign-off recorded and its release run, make handoff, the own checks"
-	@echo "make base            release 1.0's layouts, rebuilt from its commit into build/base (BASE_COMMIT)"
+	@echo "make base BASE_COMMIT=HASH   that release's layouts, rebuilt from its commit into build/base,"
+	@echo "                     as the base of a metal-only change"
+	@echo "make frozen-start    release 1.0's final top DEF, rebuilt from its commit (FROZEN_START_COMMIT)"
+	@echo "                     into build/frozen, the start of the top's frozen check"
 
 # Testbench, mutants and coverage through the sign-off command
 .PHONY: bench bench-lse_partition mutants coverage coverage-lse_partition
@@ -119,7 +126,7 @@ layout: handoff-lse_partition handoff-chibaite_lse
 signoff-lse_partition: handoff-lse_partition
 	$(SIGNOFF_RUN) signoff/lse_partition.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/lse_partition.full
 
-signoff-chibaite_lse: gds-chibaite_lse
+signoff-chibaite_lse: gds-chibaite_lse $(FROZEN_START)
 	$(SIGNOFF_RUN) signoff/chibaite_lse.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/chibaite_lse.full
 
 slack-lse_partition: gds-lse_partition
@@ -128,15 +135,17 @@ slack-lse_partition: gds-lse_partition
 slack-chibaite_lse: gds-chibaite_lse
 	$(SIGNOFF_RUN) signoff/chibaite_lse.toml --only slack,electrical --out $(SIGNOFF_OUT)/chibaite_lse.slack
 
-# The partition's whole run goes beside the top's layout, the testbench run
-# and the own checks. The top's whole run needs the partition's finished, and
-# the own checks that read it (OWN_CHECKS_AFTER_TOP) come after it.
+# The partition's whole run goes beside the top's layout, the testbench run,
+# the own checks and the frozen check's start. The top's whole run needs the
+# partition's finished, and the own checks that read it (OWN_CHECKS_AFTER_TOP)
+# come after it.
 signoff: handoff-lse_partition
 	status=0; \
 	$(MAKE) signoff-lse_partition & partition=$$!; \
 	$(MAKE) handoff-chibaite_lse || status=1; \
 	$(MAKE) bench || status=1; \
 	$(MAKE) own-checks OWN_CHECKS="$(filter-out $(OWN_CHECKS_AFTER_TOP),$(OWN_CHECKS))" || status=1; \
+	$(MAKE) frozen-start || status=1; \
 	wait $$partition || status=1; \
 	$(MAKE) signoff-chibaite_lse || status=1; \
 	$(MAKE) own-checks OWN_CHECKS="$(OWN_CHECKS_AFTER_TOP)" || status=1; \
@@ -146,15 +155,15 @@ signoff: handoff-lse_partition
 # The whole sign-off with its figures recorded, sign-off's release run of
 # each level, which compares them with that record, the hand-off set and the
 # own checks. The partition's recorded run goes beside the top's layout (with
-# BASE_COMMIT set, the base's top layout and the patch), the hand-off and the
-# own checks, and its release run beside the top's recorded run, which takes
-# up to 36 GB against the partition's few. The top's release run goes last,
-# alone.
+# BASE_COMMIT set, the base's top layout and the patch), the hand-off, the
+# own checks and the frozen check's start, and its release run beside the
+# top's recorded run, which takes up to 36 GB against the partition's few. The
+# top's release run goes last, alone.
 .PHONY: release release-lse_partition release-chibaite_lse
 release-lse_partition:
 	$(SIGNOFF_RUN) signoff/lse_partition.toml --release --out $(SIGNOFF_OUT)/lse_partition.release
 
-release-chibaite_lse:
+release-chibaite_lse: $(FROZEN_START)
 	$(SIGNOFF_RUN) signoff/chibaite_lse.toml --release --out $(SIGNOFF_OUT)/chibaite_lse.release
 
 release: handoff-lse_partition
@@ -166,6 +175,8 @@ release: handoff-lse_partition
 	$(MAKE) handoff || status=1; \
 	echo "release: own checks from $$(date -u +%H:%M:%S)"; \
 	$(MAKE) own-checks OWN_CHECKS="$(filter-out $(OWN_CHECKS_AFTER_TOP),$(OWN_CHECKS))" || status=1; \
+	echo "release: frozen check's start from $$(date -u +%H:%M:%S)"; \
+	$(MAKE) frozen-start || status=1; \
 	wait $$partition || status=1; \
 	echo "release: top's recorded run beside the partition's release run from $$(date -u +%H:%M:%S)"; \
 	$(MAKE) release-lse_partition & partition=$$!; \
