@@ -7,8 +7,9 @@
 SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
-# Release whose layouts revision 1.1 changes by metal alone (flow/base.mk)
-BASE_COMMIT ?= 379516435d8a7dbb2f51e031618bbcc48f287168
+# Release whose layouts a metal-only change patches (flow/base.mk), set on
+# the command line for such a change. Empty, both levels build from this tree.
+BASE_COMMIT ?=
 
 # Release whose final top starts the top's frozen check (flow/frozen.mk)
 FROZEN_START_COMMIT ?= 379516435d8a7dbb2f51e031618bbcc48f287168

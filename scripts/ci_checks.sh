@@ -3,10 +3,10 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-# The layout steps build both levels from this tree's sources, as for a
-# revision that may change the base, because the metal-only revision's base
-# (release 1.0's layouts, flow/base.mk) takes an hour to rebuild. The patch
-# stage and the sign-off runs of the patched top are make signoff's.
+# The layout steps build both levels from this tree's sources, even where
+# the environment names the base of a metal-only change (flow/base.mk). That
+# base's rebuild and the patch stage are make signoff's, as is the frozen
+# check's start (flow/frozen.mk).
 export BASE_COMMIT=
 
 # Core budget

@@ -46,14 +46,11 @@ lef = "build/lse_partition/handoff/lse_partition.lef"
 gds = "build/lse_partition/final.gds"
 lib = { slow = "build/lse_partition/handoff/lse_partition_SS.lib", typical = "build/lse_partition/handoff/lse_partition_TT.lib", fast = "build/lse_partition/handoff/lse_partition_FF.lib" }
 
-# Revision 1.1 changes release 1.0's top by metal alone, on its spare cells
-# (the patch stage of the top's flow). Every cell stays where the release put
-# it, and every layer above the patch's M2 to M4 stays as drawn with its vias.
-# M1 changes too, by the landing pads of the patch's new V1 vias.
+# A new layout in release 1.0's outline, with its ports and pins in place
+# (make frozen-start)
 [frozen]
-start = "build/chibaite_lse/base.def"
-keep = ["ports", "placement", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
-layers = ["M5", "M6", "M7", "M8", "M9", "V4", "V5", "V6", "V7", "V8"]
+start = "build/frozen/chibaite_lse.def"
+keep = ["ports", "pins", "pin_order", "outline"]
 
 # Scan
 [[inserted]]
