@@ -12,14 +12,7 @@
 # give the top 60% of the period (667 ps) on both sides, which leaves it about
 # 290 ps for a gate or two in the crossbar and arbiter, and keeps 444 ps less
 # the 35 ps uncertainty in the partition, so a port register may stand up to
-# about 150 um from its pin.
-#
-# The top's half of the shortest path begins with a register's clock to
-# output, at least 33 ps at the fast corner (SDFHx1), so an input changes no
-# earlier than 25 ps after the clock edge. Where the top feeds a pin from its
-# own input port, as the pass-through bus of u_part0, the top pads that path
-# against the hold that the partition's view gives. Outputs are held at the
-# clock edge (minimum 0).
+# about 150 um from its pin. Hold is taken at the clock edge (minimum 0).
 #
 # The resets are the exception. The top drives rst_n and eng_clear of each
 # partition from registers of their own (its last reset stage), which it
@@ -31,23 +24,22 @@
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set top_share 667
-set top_least 25
 set reset_share 278
 
 # Resets
 set_input_delay {*}$outside -max $reset_share [get_ports {rst_n eng_clear}]
-set_input_delay {*}$outside -min $top_least [get_ports {rst_n eng_clear}]
+set_input_delay {*}$outside -min 0 [get_ports {rst_n eng_clear}]
 
 # Engine control and table configuration
 set control_inputs [get_ports {part_id* hop_limit* tbl_load tbl_base* tbl_size* bank_shift* bank_mask*}]
 set_input_delay {*}$outside -max $top_share $control_inputs
-set_input_delay {*}$outside -min $top_least $control_inputs
+set_input_delay {*}$outside -min 0 $control_inputs
 set_output_delay {*}$outside -max $top_share [get_ports {addr_idle tbl_ready restart_pulse}]
 set_output_delay {*}$outside -min 0 [get_ports {addr_idle tbl_ready restart_pulse}]
 
 # Key dispatch
 set_input_delay {*}$outside -max $top_share [get_ports {disp_valid disp_seq* disp_key*}]
-set_input_delay {*}$outside -min $top_least [get_ports {disp_valid disp_seq* disp_key*}]
+set_input_delay {*}$outside -min 0 [get_ports {disp_valid disp_seq* disp_key*}]
 set_output_delay {*}$outside -max $top_share [get_ports ctx_free]
 set_output_delay {*}$outside -min 0 [get_ports ctx_free]
 
@@ -55,11 +47,11 @@ set_output_delay {*}$outside -min 0 [get_ports ctx_free]
 set_output_delay {*}$outside -max $top_share [get_ports {preq_valid preq_ctx* preq_line* preq_bank*}]
 set_output_delay {*}$outside -min 0 [get_ports {preq_valid preq_ctx* preq_line* preq_bank*}]
 set_input_delay {*}$outside -max $top_share [get_ports preq_credit]
-set_input_delay {*}$outside -min $top_least [get_ports preq_credit]
+set_input_delay {*}$outside -min 0 [get_ports preq_credit]
 
 # Response beats
 set_input_delay {*}$outside -max $top_share [get_ports {prsp_valid prsp_beat prsp_ctx* prsp_data*}]
-set_input_delay {*}$outside -min $top_least [get_ports {prsp_valid prsp_beat prsp_ctx* prsp_data*}]
+set_input_delay {*}$outside -min 0 [get_ports {prsp_valid prsp_beat prsp_ctx* prsp_data*}]
 set_output_delay {*}$outside -max $top_share [get_ports rbuf_release*]
 set_output_delay {*}$outside -min 0 [get_ports rbuf_release*]
 
@@ -67,17 +59,17 @@ set_output_delay {*}$outside -min 0 [get_ports rbuf_release*]
 set_output_delay {*}$outside -max $top_share [get_ports {pres_valid pres_seq* pres_outcome* pres_result* pres_cidx*}]
 set_output_delay {*}$outside -min 0 [get_ports {pres_valid pres_seq* pres_outcome* pres_result* pres_cidx*}]
 set_input_delay {*}$outside -max $top_share [get_ports pres_credit]
-set_input_delay {*}$outside -min $top_least [get_ports pres_credit]
+set_input_delay {*}$outside -min 0 [get_ports pres_credit]
 
 # Pass-through bus
 set_input_delay {*}$outside -max $top_share [get_ports tm_in_*]
-set_input_delay {*}$outside -min $top_least [get_ports tm_in_*]
+set_input_delay {*}$outside -min 0 [get_ports tm_in_*]
 set_output_delay {*}$outside -max $top_share [get_ports tm_out_*]
 set_output_delay {*}$outside -min 0 [get_ports tm_out_*]
 
 # Memory test
 set_input_delay {*}$outside -max $top_share [get_ports {mbist_mode mbist_start}]
-set_input_delay {*}$outside -min $top_least [get_ports {mbist_mode mbist_start}]
+set_input_delay {*}$outside -min 0 [get_ports {mbist_mode mbist_start}]
 set_output_delay {*}$outside -max $top_share [get_ports {mbist_done mbist_fail*}]
 set_output_delay {*}$outside -min 0 [get_ports {mbist_done mbist_fail*}]
 
@@ -85,6 +77,6 @@ set_output_delay {*}$outside -min 0 [get_ports {mbist_done mbist_fail*}]
 # Outside shift the chains only carry capture data between neighbours, so the
 # ordinary budget holds for them.
 set_input_delay {*}$outside -max $top_share [get_ports scan_in*]
-set_input_delay {*}$outside -min $top_least [get_ports scan_in*]
+set_input_delay {*}$outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$outside -max $top_share [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]

@@ -12,17 +12,12 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
 # Every port against tck
-# The tester drives and strobes all ports at 40% of the tck period. Inside
-# the top the registers run on tck too, so an input changes no earlier than
-# 25 ps after the edge, as in func (ports.sdc), and the top pads the paths
-# that come straight from its own ports (scan_en, the pass-through bus of
-# u_part0) against the hold that the partition's view gives.
+# The tester drives and strobes all ports at 40% of the tck period.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival tck]
 set tester_share 8000
-set top_least 25
 set inputs [all_inputs -no_clocks]
 set_input_delay {*}$outside -max $tester_share $inputs
-set_input_delay {*}$outside -min $top_least $inputs
+set_input_delay {*}$outside -min 0 $inputs
 set_output_delay {*}$outside -max $tester_share [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
