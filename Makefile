@@ -59,6 +59,7 @@ help:
 	@echo "make pictures        doc/layout.png and doc/layout_partition.png from the routed levels"
 	@echo "make signoff-LEVEL   the sign-off command's whole run on one level (20 minutes or more)"
 	@echo "make slack-LEVEL     its slack and electrical checks alone, between layouts"
+	@echo "make power-ss-LEVEL  its workload power at the slow corner, for leakage by instance"
 	@echo "make signoff         both levels to GDS, the whole run on each (partition beside the top layout), own checks"
 	@echo "make release         every level's sign-off recorded and its release run, make handoff, the own checks"
 	@echo "make base BASE_COMMIT=HASH   that release's layouts, rebuilt from its commit into build/base,"
@@ -135,6 +136,18 @@ slack-lse_partition: gds-lse_partition
 
 slack-chibaite_lse: gds-chibaite_lse
 	$(SIGNOFF_RUN) signoff/chibaite_lse.toml --only slack,electrical --out $(SIGNOFF_OUT)/chibaite_lse.slack
+
+# Workload power at the slow corner, for each level's leakage by instance
+# The runs go to a folder of their own, because the top's power takes each
+# partition copy at the power of the partition's latest run beside its own
+# under build/signoff, which must not be a slow-corner one.
+SIGNOFF_SLOW_OUT = $(BUILD_ROOT)/signoff_ss
+.PHONY: power-ss-lse_partition power-ss-chibaite_lse
+power-ss-lse_partition: gds-lse_partition
+	$(SIGNOFF_RUN) signoff/lse_partition.power_ss.toml --only power --out $(SIGNOFF_SLOW_OUT)/lse_partition.power_ss
+
+power-ss-chibaite_lse: gds-chibaite_lse
+	$(SIGNOFF_RUN) signoff/chibaite_lse.power_ss.toml --only power --out $(SIGNOFF_SLOW_OUT)/chibaite_lse.power_ss
 
 # The partition's whole run goes beside the top's layout, the testbench run,
 # the own checks and the frozen check's start. The top's whole run needs the

@@ -182,7 +182,7 @@ own-check-scan-ir-chibaite_lse:
 SELFTESTS = tests.own_checks.test_own_checks tests.own_checks.test_mbist_netlist tests.test_check_floorplan \
   tests.test_handoff_manifest tests.own_checks.test_handoff_readback tests.test_revision_codes \
   tests.own_checks.test_shift_exceptions.ShiftAssertions tests.own_checks.test_partition_unchanged tests.test_eco_scripts \
-  tests.own_checks.test_targets tests.test_check_workload_vcd
+  tests.own_checks.test_targets tests.test_check_workload_vcd tests.test_cell_breakdown tests.test_power_breakdown
 test-own-checks:
 	SCAN_TEST_NETLIST=$(PARTITION_NETLIST) OWN_CHECKS_OUT=$(OWN_CHECKS_OUT)/selftest \
 	  python3 -m unittest -v $(SELFTESTS)
