@@ -52,12 +52,17 @@ place_spares $spare_cells $spare_tie_cell $spare_pitch 1.0
 
 # Port buffers
 # Sign-off wants a buffer at every port that switches, and the repairs keep
-# them. buffer_ports passes inputs held by case analysis here, which still
+# them. The inputs' minimum delay is 0, so nearly every input register needs
+# hold padding, and an input's buffer is the hold repair's delay cell, which
+# then pads most of them alone. buffer_ports passes inputs held by case analysis here, which still
 # switch in another mode, and clocks. Those get one by hand, as do clocks
 # that reach a gate (a clock mux) ahead of their tree. A clock that only
 # reaches clock pins gets its root buffer from the tree builder.
 set_opt_config -keep_port_buffers 1
-buffer_ports
+unset_dont_use $hold_cells
+buffer_ports -inputs -buffer_cell HB4xp67_ASAP7_75t_R
+set_dont_use $hold_cells
+buffer_ports -outputs
 set block [ord::get_db_block]
 set hand_buffered {}
 set data_ports [lmap port [all_inputs -no_clocks] {get_full_name $port}]
