@@ -32,6 +32,11 @@ ifneq ($(BASE_COMMIT),)
 OWN_CHECKS += own-check-partition-unchanged
 endif
 
+# A base built from this tree carries spare flops, and release 1.0's does not
+ifeq ($(BASE_COMMIT),)
+OWN_CHECKS += own-check-spare-flops
+endif
+
 .PHONY: own-checks test-own-checks $(OWN_CHECKS)
 own-checks:
 	@MAKE="$(MAKE) -f $(firstword $(MAKEFILE_LIST))" scripts/own_checks/run_checks.sh $(OWN_CHECKS_OUT) $(OWN_CHECKS)
@@ -153,6 +158,17 @@ SHIFT_CONSTRAINTS = constraints/chibaite_lse/shift.sdc
 own-check-shift-exceptions:
 	python3 scripts/own_checks/shift_exceptions.py $(SHIFT_EXCEPTIONS_NETLIST) --constraints $(SHIFT_CONSTRAINTS)
 
+# Spare flops of the top's latest netlist: the six groups over the TAP on
+# tck and trst_n and off the chains, the group by the register port on
+# cfg_clk and the rest on clk, each in a chain
+SPARE_RESET_FLOPS = 6
+SPARE_CFG_CLK_FLOPS = 1
+
+.PHONY: own-check-spare-flops
+own-check-spare-flops:
+	python3 scripts/own_checks/spare_flops.py $(TOP_NETLIST) --reset-flops $(SPARE_RESET_FLOPS) \
+	  --cfg-clk-flops $(SPARE_CFG_CLK_FLOPS)
+
 # Static IR drop in scan shift against each level's share of the limit, at
 # the typical corner, where the sign-off command takes power too. Each
 # partition copy at the top draws what the partition's own run gave, so that
@@ -182,7 +198,8 @@ own-check-scan-ir-chibaite_lse:
 SELFTESTS = tests.own_checks.test_own_checks tests.own_checks.test_mbist_netlist tests.test_check_floorplan \
   tests.test_handoff_manifest tests.own_checks.test_handoff_readback tests.test_revision_codes \
   tests.own_checks.test_shift_exceptions.ShiftAssertions tests.own_checks.test_partition_unchanged tests.test_eco_scripts \
-  tests.own_checks.test_targets tests.test_check_workload_vcd tests.test_cell_breakdown tests.test_power_breakdown
+  tests.own_checks.test_targets tests.test_check_workload_vcd tests.test_cell_breakdown tests.test_power_breakdown \
+  tests.own_checks.test_spare_flops
 test-own-checks:
 	SCAN_TEST_NETLIST=$(PARTITION_NETLIST) OWN_CHECKS_OUT=$(OWN_CHECKS_OUT)/selftest \
 	  python3 -m unittest -v $(SELFTESTS)
