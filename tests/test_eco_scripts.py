@@ -46,12 +46,33 @@ LIBERTY = ("library (eco_test) {\n"
            + liberty_cell("NAND2xp5_ASAP7_75t_R", ["A", "B"], "Y", "(!(A * B))")
            + liberty_cell("AND2x2_ASAP7_75t_R", ["A", "B"], "Y", "(A * B)")
            + liberty_cell("XOR2xp5_ASAP7_75t_R", ["A", "B"], "Y", "((A * !B) + (!A * B))")
+           + liberty_cell("OR2x2_ASAP7_75t_R", ["A", "B"], "Y", "(A + B)")
            + "  cell (DFFHQNx1_ASAP7_75t_R) {\n    ff (IQN,IQNN) {\n      clocked_on : \"CLK\" ;\n"
              "      next_state : \"!D\" ;\n    }\n"
              "    pin (CLK) {\n      direction : input ;\n    }\n"
              "    pin (D) {\n      direction : input ;\n    }\n"
              "    pin (QN) {\n      direction : output ;\n      function : \"IQN\" ;\n    }\n  }\n"
            + "}\n")
+
+
+# Spare groups as the flow places them: release 1.0's gates, and the later
+# base's gates and scan flop
+OLD_SPARES = (("invx2_r", "INVx2", ("A",)), ("bufx2_r", "BUFx2", ("A",)), ("nand2x1_r", "NAND2x1", ("A", "B")),
+              ("nor2x1_r", "NOR2x1", ("A", "B")))
+NEW_SPARES = OLD_SPARES + (("nand3x1_r", "NAND3x1", ("A", "B", "C")), ("nor3x1_r", "NOR3x1", ("A", "B", "C")),
+                           ("aoi22x1_r", "AOI22x1", ("A1", "A2", "B1", "B2")),
+                           ("oai22x1_r", "OAI22x1", ("A1", "A2", "B1", "B2")))
+
+
+def spare_group(kinds, flop=False):
+    cells = ["TIELOx1_ASAP7_75t_R spare_0_tie (.L(spare_0_low));"]
+    for suffix, kind, inputs in kinds:
+        pins = ", ".join(f".{pin}(spare_0_low)" for pin in inputs)
+        cells.append(f"{kind}_ASAP7_75t_R spare_0_{suffix} ({pins}, .Y(spare_0_{suffix}_y));")
+    if flop:
+        cells.append("SDFHx1_ASAP7_75t_R spare_0_sdfhx1_r (.CLK(clk), .D(spare_0_low), .SE(d), .SI(d), "
+                     ".QN(spare_0_sdfhx1_r_qn));")
+    return cells
 
 
 # Netlists: ry takes a & b in the base and a & b & c in the new RTL
@@ -74,6 +95,8 @@ def netlist(next_net, new=False, decoy=False):
     cells.append("DFFHQNx1_ASAP7_75t_R \\u_unit.rz$_DFF_P_  (.CLK(clk), .D(rc_q), .QN(rz_n));")
     if decoy:
         cells += decoy_cells()
+    if not new:
+        cells += spare_group(OLD_SPARES)
     nets = sorted({net for cell in cells for net in re.findall(r"\.\w+\(([^()]+)\)", cell)} - {"clk", "a", "b", "c", "d"})
     lines += [f"  wire {net};" for net in nets]
     lines += ["  " + cell for cell in cells]
@@ -257,6 +280,193 @@ class PatchPlan(unittest.TestCase):
         self.assertNotIn("decoy", {item["net"] for item in plan["found"]})
         self.assertEqual(self.simulate(plan, "y_next"),
                          {state: state[0] & state[1] & state[2] for state in itertools.product((0, 1), repeat=3)})
+
+
+# The later base's spare kinds: registers of u_unit, each with both polarities
+# (QN and an inverter) and a copy that makes them candidates, and ry's next
+# state from logic given as cells
+def unit_netlist(registers, logic, spares=NEW_SPARES, flop=True):
+    ports = sorted({port for _, port in registers} | {"a", "b", "c", "d"})
+    cells = []
+    for register, port in registers:
+        cells.append(f"DFFHQNx1_ASAP7_75t_R \\u_unit.{register}$_DFF_P_  (.CLK(clk), .D({port}), .QN({register}_n));")
+        cells.append(f"INVx1_ASAP7_75t_R i{register} (.A({register}_n), .Y({register}_q));")
+        cells.append(f"DFFHQNx1_ASAP7_75t_R \\u_unit.{register}_copy$_DFF_P_  (.CLK(clk), .D({register}_q), "
+                     f".QN({register}_copy_n));")
+    cells += logic
+    cells.append("DFFHQNx1_ASAP7_75t_R \\u_unit.ry$_DFF_P_  (.CLK(clk), .D(ry_d), .QN(ry_n));")
+    if spares:
+        cells += spare_group(spares, flop)
+    nets = sorted({net for cell in cells for net in re.findall(r"\.\w+\(([^()]+)\)", cell)} - set(ports) - {"clk"})
+    lines = [f"module top (clk, {', '.join(ports)});", "  input clk;"] + [f"  input {port};" for port in ports]
+    lines += [f"  wire {net};" for net in nets] + ["  " + cell for cell in cells] + ["endmodule"]
+    return "\n".join(lines) + "\n"
+
+
+BASE_LOGIC = ["AND2x2_ASAP7_75t_R gy (.A(ra_q), .B(rb_q), .Y(ry_d));"]
+REGISTERS = [("ra", "a"), ("rb", "b"), ("rc", "c"), ("rd", "d")]
+WIDE = [(f"s{bit}", "d") for bit in range(12)]
+GATES = {"INV": lambda x: 1 - x[0], "BUF": lambda x: x[0], "NAND2": lambda x: 1 - (x[0] & x[1]),
+         "NOR2": lambda x: 1 - (x[0] | x[1]), "NAND3": lambda x: 1 - (x[0] & x[1] & x[2]),
+         "NOR3": lambda x: 1 - (x[0] | x[1] | x[2]), "AOI22": lambda x: 1 - ((x[0] & x[1]) | (x[2] & x[3])),
+         "OAI22": lambda x: 1 - ((x[0] | x[1]) & (x[2] | x[3]))}
+
+
+def planned(plan, net, state):
+    """A net's value in the patched base for one state of registers (by name) and ports."""
+    gates = {gate["name"]: gate for gate in plan["gates"]}
+    if net in gates:
+        gate = gates[net]
+        if gate["kind"] == "DFF":
+            return 1 - state[gate["register"].split(".")[1]]
+        return GATES[gate["kind"]]([planned(plan, each, state) for each in gate["inputs"]])
+    match = re.fullmatch(r"(\w+)_(n|q)", net)
+    if match:
+        return 1 - state[match.group(1)] if match.group(2) == "n" else state[match.group(1)]
+    if net == "ry_d":
+        return state["ra"] & state["rb"]
+    return state[net]
+
+
+class SpareKinds(unittest.TestCase):
+    """Plans on a base whose groups hold three-input gates, AOI22, OAI22 and a scan flop."""
+
+    def setUp(self):
+        self.folder = tempfile.TemporaryDirectory()
+        self.addCleanup(self.folder.cleanup)
+
+    def plan(self, base, new, change, registers="u_unit.ry$_DFF_P_\n"):
+        folder = self.folder.name
+        self.tcl = os.path.join(folder, "plan.txt")
+        out = os.path.join(folder, "plan.json")
+        result = run(ECO_PATCH, "--base", write(folder, "base.v", base), "--new", write(folder, "new.v", new),
+                     "--change", write(folder, "change.toml", change), "--registers",
+                     write(folder, "registers.txt", registers), "--lib", write(folder, "cells.lib", LIBERTY),
+                     "-o", out, "--tcl", self.tcl)
+        plan = json.loads(read(out)) if result.returncode == 0 else None
+        return result, plan
+
+    def kinds(self, plan):
+        counts = {}
+        for gate in plan["gates"]:
+            counts[gate["kind"]] = counts.get(gate["kind"], 0) + 1
+        return counts
+
+    def check_function(self, plan, names, function):
+        (rewire,) = plan["rewires"]
+        for values in itertools.product((0, 1), repeat=len(names)):
+            state = dict(zip(names, values))
+            self.assertEqual(planned(plan, rewire["new_net"], state), function(state), state)
+
+    def test_three_input_and_takes_one_nor3(self):
+        new = ["AND2x2_ASAP7_75t_R gy (.A(ra_q), .B(rb_q), .Y(ab));", "AND2x2_ASAP7_75t_R gz (.A(ab), .B(rc_q), .Y(ry_d));"]
+        change = '[names]\na = "u_unit.ra"\nb = "u_unit.rb"\nc = "u_unit.rc"\n[registers]\n"u_unit.ry" = "a & b & c"\n'
+        result, plan = self.plan(unit_netlist(REGISTERS, BASE_LOGIC), unit_netlist(REGISTERS, new), change)
+        self.assertEqual(result.returncode, 0, result.stdout + result.stderr)
+        self.assertEqual(plan["gates"], [{"name": "eco_0", "kind": "NOR3", "inputs": ["ra_n", "rb_n", "rc_n"]}])
+        self.check_function(plan, ["ra", "rb", "rc"], lambda s: s["ra"] & s["rb"] & s["rc"])
+
+    def test_three_input_or_takes_one_nand3(self):
+        new = ["OR2x2_ASAP7_75t_R gy (.A(ra_q), .B(rb_q), .Y(ab));", "OR2x2_ASAP7_75t_R gz (.A(ab), .B(rc_q), .Y(ry_d));"]
+        change = '[names]\na = "u_unit.ra"\nb = "u_unit.rb"\nc = "u_unit.rc"\n[registers]\n"u_unit.ry" = "a | b | c"\n'
+        result, plan = self.plan(unit_netlist(REGISTERS, BASE_LOGIC), unit_netlist(REGISTERS, new), change)
+        self.assertEqual(result.returncode, 0, result.stdout + result.stderr)
+        self.assertEqual(self.kinds(plan), {"NAND3": 1})
+        self.check_function(plan, ["ra", "rb", "rc"], lambda s: s["ra"] | s["rb"] | s["rc"])
+
+    # The specification's example: twelve address bits against 0x000
+    def test_twelve_bit_zero_compare_takes_seven_gates(self):
+        new = []
+        chain = "s0_n"
+        for bit in range(1, 12):
+            new.append(f"AND2x2_ASAP7_75t_R z{bit} (.A({chain}), .B(s{bit}_n), .Y(z{bit}_y));")
+            chain = f"z{bit}_y"
+        new[-1] = new[-1].replace("z11_y", "ry_d")
+        names = "".join(f's{bit} = "u_unit.s{bit}"\n' for bit in range(12))
+        function = " & ".join(f"~s{bit}" for bit in range(12))
+        change = f'[names]\n{names}[registers]\n"u_unit.ry" = "{function}"\n'
+        result, plan = self.plan(unit_netlist(REGISTERS + WIDE, BASE_LOGIC), unit_netlist(REGISTERS + WIDE, new), change)
+        self.assertEqual(result.returncode, 0, result.stdout + result.stderr)
+        self.assertEqual(self.kinds(plan), {"NOR3": 4, "NAND2": 2, "NOR2": 1})
+        self.check_function(plan, [f"s{bit}" for bit in range(12)],
+                            lambda s: int(not any(s[f"s{bit}"] for bit in range(12))))
+
+    def test_and_or_of_two_pairs_takes_one_oai22(self):
+        new = ["AND2x2_ASAP7_75t_R g0 (.A(ra_q), .B(rb_q), .Y(ab));", "AND2x2_ASAP7_75t_R g1 (.A(rc_q), .B(rd_q), .Y(cd));",
+               "OR2x2_ASAP7_75t_R g2 (.A(ab), .B(cd), .Y(ry_d));"]
+        change = ('[names]\na = "u_unit.ra"\nb = "u_unit.rb"\nc = "u_unit.rc"\nd = "u_unit.rd"\n'
+                  '[registers]\n"u_unit.ry" = "(a & b) | (c & d)"\n')
+        result, plan = self.plan(unit_netlist(REGISTERS, BASE_LOGIC), unit_netlist(REGISTERS, new), change)
+        self.assertEqual(result.returncode, 0, result.stdout + result.stderr)
+        self.assertEqual(plan["gates"], [{"name": "eco_0", "kind": "OAI22", "inputs": ["ra_n", "rb_n", "rc_n", "rd_n"]}])
+        self.check_function(plan, ["ra", "rb", "rc", "rd"], lambda s: (s["ra"] & s["rb"]) | (s["rc"] & s["rd"]))
+
+    # The ports come in one polarity only, so the multiplexer bit is an AOI22
+    # and an inverter, with an inverter for the select's complement.
+    def test_multiplexer_bit_takes_aoi22_and_inverter(self):
+        new = ["AND2x2_ASAP7_75t_R g0 (.A(c), .B(a), .Y(ca));", "INVx1_ASAP7_75t_R g1 (.A(c), .Y(c_n));",
+               "AND2x2_ASAP7_75t_R g2 (.A(c_n), .B(b), .Y(cb));", "OR2x2_ASAP7_75t_R g3 (.A(ca), .B(cb), .Y(ry_d));"]
+        change = '[registers]\n"u_unit.ry" = "(c & a) | (~c & b)"\n'
+        result, plan = self.plan(unit_netlist(REGISTERS, BASE_LOGIC), unit_netlist(REGISTERS, new), change)
+        self.assertEqual(result.returncode, 0, result.stdout + result.stderr)
+        self.assertEqual(self.kinds(plan), {"AOI22": 1, "INV": 2})
+        (aoi,) = [gate for gate in plan["gates"] if gate["kind"] == "AOI22"]
+        self.assertEqual(aoi["inputs"][:2] + aoi["inputs"][3:], ["c", "a", "b"])
+        self.check_function(plan, ["a", "b", "c"], lambda s: s["a"] if s["c"] else s["b"])
+
+    def test_release_base_builds_from_two_input_gates(self):
+        new = ["AND2x2_ASAP7_75t_R gy (.A(ra_q), .B(rb_q), .Y(ab));", "AND2x2_ASAP7_75t_R gz (.A(ab), .B(rc_q), .Y(ry_d));"]
+        change = '[names]\na = "u_unit.ra"\nb = "u_unit.rb"\nc = "u_unit.rc"\n[registers]\n"u_unit.ry" = "a & b & c"\n'
+        result, plan = self.plan(unit_netlist(REGISTERS, BASE_LOGIC, OLD_SPARES, flop=False),
+                                 unit_netlist(REGISTERS, new), change)
+        self.assertEqual(result.returncode, 0, result.stdout + result.stderr)
+        self.assertLessEqual(set(self.kinds(plan)), {"INV", "NAND2", "NOR2"})
+        self.check_function(plan, ["ra", "rb", "rc"], lambda s: s["ra"] & s["rb"] & s["rc"])
+
+    # rn is new: it takes a & c, and ry its old next state or rn
+    NEW_REGISTER = ["AND2x2_ASAP7_75t_R gy (.A(ra_q), .B(rb_q), .Y(ab));", "OR2x2_ASAP7_75t_R gz (.A(ab), .B(rn_q), .Y(ry_d));",
+                    "AND2x2_ASAP7_75t_R gn (.A(ra_q), .B(rc_q), .Y(rn_d));",
+                    "DFFHQNx1_ASAP7_75t_R \\u_unit.rn$_DFF_P_  (.CLK(clk), .D(rn_d), .QN(rn_n));",
+                    "INVx1_ASAP7_75t_R irn (.A(rn_n), .Y(rn_q));"]
+    NEW_REGISTER_CHANGE = ('[names]\na = "u_unit.ra"\nb = "u_unit.rb"\nc = "u_unit.rc"\nn = "u_unit.rn"\n'
+                           '[registers]\n"u_unit.ry" = "D | n"\n'
+                           '[new_registers]\n"u_unit.rn" = {{ next = "{next}", clock = "u_unit.ra" }}\n')
+
+    def test_new_register_takes_spare_flop(self):
+        result, plan = self.plan(unit_netlist(REGISTERS, BASE_LOGIC), unit_netlist(REGISTERS, self.NEW_REGISTER),
+                                 self.NEW_REGISTER_CHANGE.format(next="a & c"),
+                                 registers="u_unit.ry$_DFF_P_\nu_unit.rn$_DFF_P_\n")
+        self.assertEqual(result.returncode, 0, result.stdout + result.stderr)
+        (flop,) = plan["flops"]
+        self.assertEqual((flop["register"], flop["clock_like"], flop["vectors_differing"]),
+                         ("u_unit.rn", "u_unit.ra$_DFF_P_", 0))
+        gates = {gate["name"]: gate for gate in plan["gates"]}
+        self.assertEqual(gates[flop["gate"]]["kind"], "DFF")
+        for state in itertools.product((0, 1), repeat=4):
+            values = dict(zip(["ra", "rb", "rc", "rn"], state))
+            self.assertEqual(planned(plan, flop["d_net"], values), values["ra"] & values["rc"], values)
+        self.check_function(plan, ["ra", "rb", "rc", "rn"], lambda s: (s["ra"] & s["rb"]) | s["rn"])
+        lines = read(self.tcl).splitlines()
+        self.assertIn(f"gate {flop['gate']} DFF {flop['d_net']}", lines)
+        self.assertIn(f"clock {flop['gate']} u_unit.ra$_DFF_P_", lines)
+
+    def test_new_register_with_wrong_function_fails(self):
+        result, _ = self.plan(unit_netlist(REGISTERS, BASE_LOGIC), unit_netlist(REGISTERS, self.NEW_REGISTER),
+                              self.NEW_REGISTER_CHANGE.format(next="a | c"))
+        self.assertNotEqual(result.returncode, 0)
+        self.assertIn("the patch differs from the new netlist at ['u_unit.rn']", result.stderr)
+
+    def test_new_register_without_spare_flop_fails(self):
+        result, _ = self.plan(unit_netlist(REGISTERS, BASE_LOGIC, flop=False),
+                              unit_netlist(REGISTERS, self.NEW_REGISTER), self.NEW_REGISTER_CHANGE.format(next="a & c"))
+        self.assertNotEqual(result.returncode, 0)
+        self.assertIn("eco_patch: the base has no spare DFF", result.stderr)
+
+    def test_new_register_that_the_base_has_fails(self):
+        change = self.NEW_REGISTER_CHANGE.format(next="a & c").replace('"u_unit.rn" = {', '"u_unit.rc" = {')
+        result, _ = self.plan(unit_netlist(REGISTERS, BASE_LOGIC), unit_netlist(REGISTERS, self.NEW_REGISTER), change)
+        self.assertNotEqual(result.returncode, 0)
+        self.assertIn("the base already has the new register u_unit.rc", result.stderr)
 
 
 # The patched DEF: n2 is routed again, n3 gains spare_0_inv/A by a branch

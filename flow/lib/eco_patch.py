@@ -3,17 +3,22 @@
 
 The change file gives, for each register whose next state differs, the new
 next state as a function of the old one (D) and of named signals, and each
-signal as a function of the base's registers and ports. Every subexpression
-is first looked up among the base's nets by random simulation, in either
-polarity, and only what is not found is built from inverters, NAND2 and NOR2.
-The plan is then simulated against the resynthesized netlist's next-state
-functions before it is written.
+signal as a function of the base's registers and ports. A register that the
+new netlist adds is given by its next state and a register of the base on
+the same clock, and takes a spare flop. Every subexpression is first looked
+up among the base's nets by random simulation, in either polarity, and only
+what is not found is built from the spare gates that the base carries:
+inverters, NAND2 and NOR2, and where the groups hold them NAND3, NOR3, AOI22
+and OAI22. The plan is then simulated against the resynthesized netlist's
+next-state functions before it is written.
 """
 
 import argparse
 import ast
+import functools
 import gzip
 import json
+import operator
 import random
 import re
 import sys
@@ -89,6 +94,49 @@ def normal(name):
 
 def register_name(instance):
     return instance.split("$")[0]
+
+
+SPARE = re.compile(r"^spare_\d+_([a-z]+[0-9]*?)x\d+_[rl]$")
+SPARE_KINDS = {"inv": "INV", "buf": "BUF", "nand2": "NAND2", "nor2": "NOR2", "nand3": "NAND3", "nor3": "NOR3",
+               "aoi22": "AOI22", "oai22": "OAI22", "sdfh": "DFF", "dffasrhqn": "DFF"}
+
+
+def spare_kinds(instances):
+    """Functions of the base's spare cells (spare_<group>_<cell>_<flavour>)."""
+    kinds = set()
+    for name in instances:
+        match = SPARE.match(name)
+        if match and match.group(1) in SPARE_KINDS:
+            kinds.add(SPARE_KINDS[match.group(1)])
+    return kinds
+
+
+def sizes(count, parts):
+    """Sizes of a chain of count terms cut into parts, the larger parts last."""
+    return [count // parts + (1 if index >= parts - count % parts else 0) for index in range(parts)]
+
+
+def gate_count(count, widest):
+    """Gates of a tree over count terms, literals aside, with gates of two inputs up to widest."""
+    if count == 1:
+        return 0
+    if count <= widest:
+        return 1
+    return 1 + min(sum(gate_count(size, widest) for size in sizes(count, parts)) for parts in range(2, widest + 1))
+
+
+def parts_of(terms, widest):
+    """The terms of a chain as the inputs of one gate: each on its own up to the gate's width, else cut into two
+    or, where that takes fewer gates, three parts."""
+    if len(terms) <= widest:
+        return [[term] for term in terms]
+    parts = min(range(2, widest + 1),
+                key=lambda count: (sum(gate_count(size, widest) for size in sizes(len(terms), count)), count))
+    cut, start = [], 0
+    for size in sizes(len(terms), parts):
+        cut.append(terms[start:start + size])
+        start += size
+    return cut
 
 
 class Circuit:
@@ -267,14 +315,17 @@ class Exhaustive:
 
 class Planner:
     """Builds each expression from nets of the base where it finds them, and
-    from NAND2, NOR2 and inverters where it does not. A net found by the
+    from the spare gates of kinds where it does not. A net found by the
     random vectors counts once it is proved over every combination of its
     inputs, or, where those are too many, if the vectors show the function
-    often both ways."""
+    often both ways. A register of flops (name: gate) is read from its spare
+    flop, whose only output is QN."""
 
-    def __init__(self, circuit, candidates, names):
+    def __init__(self, circuit, candidates, names, kinds=("INV", "BUF", "NAND2", "NOR2")):
         self.circuit = circuit
         self.names = names
+        self.kinds = set(kinds)
+        self.flops = {}
         self.old = {}
         self.gates = []
         self.found = []
@@ -356,6 +407,10 @@ class Planner:
         if net:
             return net
         key = (ast.dump(node), polarity)
+        if isinstance(node, ast.Name) and self.names.get(node.id, node.id) in self.flops:
+            flop = self.flops[self.names.get(node.id, node.id)]
+            self.built[key] = flop if not polarity else self.gate("INV", [flop], key)
+            return self.built[key]
         net = self.lookup(node, not polarity)
         if net:
             return self.gate("INV", [net], key)
@@ -364,24 +419,58 @@ class Planner:
         if isinstance(node, ast.Name):
             raise ValueError(f"{node.id} has no net in the base")
         kind = ast.BitAnd if isinstance(node.op, ast.BitAnd) else ast.BitOr
-        terms = operands(node, kind)
-        half = len(terms) // 2
-        halves = [join(terms[:half], kind), join(terms[half:], kind)]
+        literals = self.two_pairs(node, kind)
+        if literals:
+            return self.pairs_gate(node, kind, literals, polarity)
+        widest = 3 if {"NAND3", "NOR3"} <= self.kinds else 2
+        parts = [join(part, kind) for part in parts_of(operands(node, kind), widest)]
+        nand = "NAND3" if len(parts) == 3 else "NAND2"
+        nor = "NOR3" if len(parts) == 3 else "NOR2"
 
         # a AND b is NOR of the complements and its complement NAND, a OR b
         # NAND of the complements and its complement NOR. Where only the true
         # forms exist, the gate of the true forms and an inverter take one
-        # cell less than two inverters and the gate.
+        # cell less than an inverter on each input and the gate.
         if polarity:
-            trues = [self.lookup(half_node, True) for half_node in halves]
-            complements = [self.lookup(half_node, False) for half_node in halves]
+            trues = [self.lookup(part, True) for part in parts]
+            complements = [self.lookup(part, False) for part in parts]
             if not all(complements) and all(trues):
-                inner = self.gate("NAND2" if kind is ast.BitAnd else "NOR2", trues, (ast.dump(node), False))
+                inner = self.gate(nand if kind is ast.BitAnd else nor, trues, (ast.dump(node), False))
                 return self.gate("INV", [inner], key)
-            inputs = [self.net_for(half_node, False) for half_node in halves]
-            return self.gate("NOR2" if kind is ast.BitAnd else "NAND2", inputs, key)
-        inputs = [self.net_for(half_node, True) for half_node in halves]
-        return self.gate("NAND2" if kind is ast.BitAnd else "NOR2", inputs, key)
+            inputs = [self.net_for(part, False) for part in parts]
+            return self.gate(nor if kind is ast.BitAnd else nand, inputs, key)
+        inputs = [self.net_for(part, True) for part in parts]
+        return self.gate(nand if kind is ast.BitAnd else nor, inputs, key)
+
+    def two_pairs(self, node, kind):
+        """The four terms of (a & b) | (c & d), or of (a | b) & (c | d), where the spares hold AOI22 and OAI22 and
+        the base lacks a net for at least one of the pairs."""
+        if not {"AOI22", "OAI22"} <= self.kinds:
+            return None
+        inner = ast.BitOr if kind is ast.BitAnd else ast.BitAnd
+        terms = operands(node, kind)
+        pairs = [operands(term, inner) for term in terms]
+        if len(terms) != 2 or any(len(pair) != 2 for pair in pairs):
+            return None
+        if all(self.lookup(term, True) or self.lookup(term, False) for term in terms):
+            return None
+        return pairs[0] + pairs[1]
+
+    def pairs_gate(self, node, kind, literals, polarity):
+        """AOI22 of the literals is the complement of (a & b) | (c & d), OAI22 that of (a | b) & (c | d). The
+        other gate of the complemented literals gives the function itself, and is taken where the literals'
+        complements take fewer inverters than the gate's own."""
+        key = (ast.dump(node), polarity)
+        direct = "AOI22" if kind is ast.BitOr else "OAI22"
+        dual = "OAI22" if direct == "AOI22" else "AOI22"
+        if not polarity:
+            return self.gate(direct, [self.net_for(literal, True) for literal in literals], key)
+        missing_true = sum(1 for literal in literals if not self.lookup(literal, True))
+        missing_complement = sum(1 for literal in literals if not self.lookup(literal, False))
+        if missing_complement <= 1 + missing_true:
+            return self.gate(dual, [self.net_for(literal, False) for literal in literals], key)
+        inner = self.gate(direct, [self.net_for(literal, True) for literal in literals], (ast.dump(node), False))
+        return self.gate("INV", [inner], key)
 
     def simulate(self, name):
         """Value of a net or a planned gate's output, from the gates themselves."""
@@ -389,18 +478,28 @@ class Planner:
         if name not in gates:
             return self.circuit.value(name)
         gate = gates[name]
+        if gate["kind"] == "DFF":
+            return ~self.circuit.state(gate["register"]) & MASK
         inputs = [self.simulate(net) for net in gate["inputs"]]
         if gate["kind"] == "INV":
             return ~inputs[0] & MASK
         if gate["kind"] == "BUF":
             return inputs[0]
-        if gate["kind"] == "NAND2":
-            return ~(inputs[0] & inputs[1]) & MASK
-        return ~(inputs[0] | inputs[1]) & MASK
+        if gate["kind"] in ("NAND2", "NAND3"):
+            return ~functools.reduce(operator.and_, inputs) & MASK
+        if gate["kind"] in ("NOR2", "NOR3"):
+            return ~functools.reduce(operator.or_, inputs) & MASK
+        if gate["kind"] == "AOI22":
+            return ~((inputs[0] & inputs[1]) | (inputs[2] & inputs[3])) & MASK
+        if gate["kind"] == "OAI22":
+            return ~((inputs[0] | inputs[1]) & (inputs[2] | inputs[3])) & MASK
+        raise ValueError(f"no function for {gate['kind']}")
 
-    def gate(self, kind, inputs, key):
+    def gate(self, kind, inputs, key, **details):
+        if kind not in self.kinds:
+            raise ValueError(f"the base has no spare {kind}")
         name = f"eco_{len(self.gates)}"
-        self.gates.append({"name": name, "kind": kind, "inputs": inputs})
+        self.gates.append({"name": name, "kind": kind, "inputs": inputs, **details})
         self.built[key] = name
         return name
 
@@ -472,8 +571,9 @@ def main():
         change = tomllib.load(file)
     with open(arguments.registers) as file:
         differing = sorted(line.split()[0] for line in file if line.strip() and not line.startswith("#"))
-    differing = sorted({register_name(name).split(":")[0] for name in differing})
-    described = sorted(change["registers"])
+    added = change.get("new_registers", {})
+    differing = sorted({register_name(name).split(":")[0] for name in differing} - set(added))
+    described = sorted(change.get("registers", {}))
     if differing != described:
         sys.exit(f"eco_patch: the change file describes {described}, the comparison found {differing}")
 
@@ -481,13 +581,28 @@ def main():
     stimulus = Stimulus(arguments.seed)
     base = Circuit(read_netlist(arguments.base), functions, stimulus)
     new = Circuit(read_netlist(arguments.new), functions, stimulus)
+    kinds = spare_kinds(base.instances)
+    if not kinds:
+        sys.exit("eco_patch: the base has no spare cells")
+
+    # Registers that the new netlist adds, each on a spare flop clocked as a
+    # register of the base
+    clocks = {}
+    for register, entry in sorted(added.items()):
+        if any(is_state(cell) and register_name(name) == register for name, (cell, _) in base.instances.items()):
+            sys.exit(f"eco_patch: the base already has the new register {register}")
+        try:
+            new.next_state_net(register)
+            clocks[register] = base.next_state_net(entry["clock"])[0]
+        except KeyError as error:
+            sys.exit(f"eco_patch: new register {register}: {error.args[0]}")
 
     signals = {name: parse_expression(text) for name, text in change.get("signals", {}).items()}
     names = change.get("names", {})
 
     # Nets in the fan-in of the registers of the changed units are the
     # candidates for reuse
-    units = {register.split(".")[0] for register in described}
+    units = {register.split(".")[0] for register in described + sorted(added)}
     candidates = set()
     for instance, (cell, pins) in base.instances.items():
         if is_state(cell) and register_name(instance).split(".")[0] in units and "D" in pins:
@@ -501,7 +616,13 @@ def main():
     # patch's top layer is taken only where no other net has the function,
     # and is then joined by a branch rather than rerouted.
     high = routed_above(arguments.def_file, arguments.top_layer) if arguments.def_file else set()
-    planner = Planner(base, sorted(candidates, key=lambda net: (net in high, net)), names)
+    planner = Planner(base, sorted(candidates, key=lambda net: (net in high, net)), names, kinds)
+    try:
+        for register in sorted(added):
+            planner.flops[register] = planner.gate("DFF", [], ("flop", register), register=register,
+                                                   clock=clocks[register])
+    except ValueError as error:
+        sys.exit(f"eco_patch: {error}")
 
     rewires = []
     failures = []
@@ -524,24 +645,46 @@ def main():
                         "vectors_differing": bin(planned ^ wanted).count("1"),
                         "old_differs_in": bin(old_value ^ wanted).count("1")})
 
+    flops = []
+    for register in sorted(added):
+        node = inline(parse_expression(added[register]["next"]), signals)
+        planner.old = {"net": None}
+        planner.built = {key: net for key, net in planner.built.items() if "id='D'" not in key[0]}
+        if "D" in names_in(node):
+            failures.append(register + " (a new register has no old next state D)")
+            continue
+        gate = next(gate for gate in planner.gates if gate["name"] == planner.flops[register])
+        gate["inputs"] = [planner.net_for(node, True)]
+        planned = planner.simulate(gate["inputs"][0])
+        wanted = new.value(new.next_state_net(register)[1])
+        if planned != wanted:
+            failures.append(register)
+        flops.append({"register": register, "gate": gate["name"], "d_net": gate["inputs"][0],
+                      "clock_like": clocks[register], "vectors_differing": bin(planned ^ wanted).count("1")})
+
     used = {net for gate in planner.gates for net in gate["inputs"]}
-    plan = {"gates": planner.gates, "rewires": rewires, "found": planner.found,
+    plan = {"gates": planner.gates, "rewires": rewires, "flops": flops, "found": planner.found,
             "branched": sorted(used & high),
             "vectors": WIDTH, "seed": arguments.seed}
     if arguments.tcl:
         with open(arguments.tcl, "w") as file:
             for gate in planner.gates:
                 file.write(f"gate {gate['name']} {gate['kind']} {' '.join(gate['inputs'])}\n")
+            for item in flops:
+                file.write(f"clock {item['gate']} {item['clock_like']}\n")
             for item in rewires:
                 file.write(f"rewire {item['instance']} {item['pin']} {item['new_net']} {item['old_net']}\n")
             for net in sorted(used & high):
                 file.write(f"branch {net}\n")
     with open(arguments.out, "w") as file:
         json.dump(plan, file, indent=1)
-    kinds = {}
+    counts = {}
     for gate in planner.gates:
-        kinds[gate["kind"]] = kinds.get(gate["kind"], 0) + 1
-    print(f"eco_patch: {len(planner.gates)} gates {kinds}, {len(rewires)} pins rewired")
+        counts[gate["kind"]] = counts.get(gate["kind"], 0) + 1
+    print(f"eco_patch: {len(planner.gates)} gates {counts}, {len(rewires)} pins rewired, {len(flops)} new registers")
+    for item in flops:
+        print(f"  {item['register']}: spare flop {item['gate']} clocked as {item['clock_like']}, D from {item['d_net']}, "
+              f"differs from the new RTL's next state in {item['vectors_differing']} of {WIDTH} vectors")
     for item in rewires:
         print(f"  {item['register']}: D from {item['new_net']} (old {item['old_net']}), the old next state differs from "
               f"the new RTL's in {item['old_differs_in']} of {WIDTH} vectors, the patched in {item['vectors_differing']}")

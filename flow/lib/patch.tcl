@@ -1,13 +1,15 @@
 # Metal-only patch on the spare cells: netlist edits
 #
 # Reads the base's final database and the plan (PATCH_PLAN), maps each
-# planned gate to the nearest free spare of its function, connects it, moves
-# the changed registers' D pins to the patch, and writes the patched DEF with
-# the wiring of every net whose pins changed taken off. PATCH_NETS lists those
-# nets for the router (reroute), and the nets that keep their wiring and get
-# only a branch (branch NET PIN..).
+# planned gate to the nearest free spare of its function, and each new
+# register to the nearest free spare flop on its clock's tree, connects them,
+# moves the changed registers' D pins to the patch, and writes the patched DEF
+# with the wiring of every net whose pins changed taken off. PATCH_NETS lists
+# those nets for the router (reroute), and the nets that keep their wiring and
+# get only a branch (branch NET PIN..).
 source flow/lib/setup.tcl
 source flow/lib/checks.tcl
+source flow/lib/scan.tcl
 source flow/lib/patch_timing.tcl
 source $flow_dir/patch.tcl
 
@@ -20,12 +22,14 @@ set reports $build_dir/reports
 set gates {}
 set rewires {}
 set branch_nets {}
+set flop_clocks {}
 set channel [open $::env(PATCH_PLAN)]
 foreach line [split [read $channel] \n] {
   switch -- [lindex $line 0] {
     gate { lappend gates [lrange $line 1 end] }
     rewire { lappend rewires [lrange $line 1 end] }
     branch { lappend branch_nets [lindex $line 1] }
+    clock { dict set flop_clocks [lindex $line 1] [lindex $line 2] }
   }
 }
 close $channel
@@ -41,24 +45,30 @@ read_repair_modes base
 set patched_pins [lmap rewire $rewires {string cat [lindex $rewire 0] / [lindex $rewire 1]}]
 report_patch_timing $patched_pins $reports/patch_timing_before.rpt
 
-# Spares by group and function; a spare is free while its inputs are tied
-set spare_kinds {INV invx2 BUF bufx2 NAND2 nand2x1 NOR2 nor2x1}
+# Spares by group and function, with the pins that the patch connects and
+# the output; a spare is free while those pins are tied low. A flop's clock,
+# scan and reset pins stay as they are.
+set spare_kinds {invx2 INV bufx2 BUF nand2x1 NAND2 nor2x1 NOR2 nand3x1 NAND3 nor3x1 NOR3 aoi22x1 AOI22 oai22x1 OAI22
+  sdfhx1 DFF dffasrhqnx1 DFF}
+set kind_pins {INV A BUF A NAND2 {A B} NOR2 {A B} NAND3 {A B C} NOR3 {A B C} AOI22 {A1 A2 B1 B2} OAI22 {A1 A2 B1 B2} DFF D}
+set kind_outputs {INV Y BUF Y NAND2 Y NOR2 Y NAND3 Y NOR3 Y AOI22 Y OAI22 Y DFF QN}
 set free {}
 set group_place {}
 foreach inst [$block getInsts] {
   if {![regexp {^spare_(\d+)_([a-z0-9]+)_([rl])$} [$inst getName] -> group cell flavour]} continue
   set box [$inst getBBox]
   dict set group_place $group [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-  if {$cell eq "tie"} continue
+  if {![dict exists $spare_kinds $cell]} continue
+  set kind [dict get $spare_kinds $cell]
   set tied 1
-  foreach term [$inst getITerms] {
-    if {[[$term getMTerm] getSigType] ne "SIGNAL" || ![$term isInputSignal]} continue
+  foreach pin [dict get $kind_pins $kind] {
+    set term [$inst findITerm $pin]
     if {[$term getNet] eq "NULL" || [[$term getNet] getName] ne "spare_${group}_low"} {
       set tied 0
     }
   }
   if {$tied} {
-    dict lappend free $cell [list $group $flavour $inst]
+    dict lappend free $kind [list $group $flavour $inst]
   }
 }
 
@@ -80,7 +90,8 @@ proc driver_point {net} {
   error "patch: net [$net getName] has no driver"
 }
 
-# Registers that each gate feeds, for its place and flavour
+# Registers that each gate feeds, for its place and flavour, up to the flops
+# of new registers
 set feeds {}
 set fed {}
 foreach rewire $rewires {
@@ -92,13 +103,17 @@ foreach rewire $rewires {
   set box [$inst getBBox]
   set point [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
   set pending [list $gate_net]
+  set seen {}
   while {[llength $pending]} {
     set name [lindex $pending 0]
     set pending [lrange $pending 1 end]
+    if {$name in $seen} continue
+    lappend seen $name
     foreach gate $gates {
       if {[lindex $gate 0] ne $name} continue
       dict lappend feeds $name $point
       dict lappend fed $name [lindex $rewire 0]
+      if {[lindex $gate 1] eq "DFF"} continue
       foreach input [lrange $gate 2 end] {
         if {[string match eco_* $input]} {
           lappend pending $input
@@ -108,38 +123,82 @@ foreach rewire $rewires {
   }
 }
 
+# Base nets that a net of the plan comes from, through the plan's gates but
+# not through its flops
+proc plan_sources {name gates} {
+  set sources {}
+  set pending [list $name]
+  set seen {}
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {$net in $seen} continue
+    lappend seen $net
+    set gate [lsearch -inline -index 0 $gates $net]
+    if {$gate eq ""} {
+      lappend sources $net
+    } elseif {[lindex $gate 1] ne "DFF"} {
+      lappend pending {*}[lrange $gate 2 end]
+    }
+  }
+  return $sources
+}
+
 # Each gate on the free spare of its function nearest the middle of its
 # inputs' drivers and the registers it feeds. The RVT copy comes first and
 # the LVT copy of the same group next, but a gate that feeds a register of
-# patch_lvt_registers (the level's settings) takes the LVT copy first.
+# patch_lvt_registers (the level's settings) takes the LVT copy first. The
+# flops of new registers come first, each on a spare flop of the tree that
+# clocks the register named with it, placed by the drivers of the logic
+# ahead of its D and the registers it feeds, so that the gates that read it
+# find it placed.
 set output_net {}
 set placed {}
+set mapped {}
 set used {}
 set rerouted {}
 set branch_pins {}
-set connections [open $reports/patch_connections.rpt w]
-puts $connections "change net pin"
 set report [open $reports/patch_spares.rpt w]
 puts $report [format "%-8s %-6s %-24s %-6s %10s  %s" gate kind spare group "um" inputs]
-foreach gate $gates {
+set order [concat [lsearch -all -inline -index 1 $gates DFF] [lsearch -all -inline -not -index 1 $gates DFF]]
+foreach gate $order {
   set inputs [lassign $gate name kind]
   set points {}
-  foreach input $inputs {
-    if {[dict exists $placed $input]} {
-      lappend points [dict get $placed $input]
-    } else {
-      lappend points [driver_point [net_object $input]]
+  if {$kind eq "DFF"} {
+    foreach net [plan_sources [lindex $inputs 0] $gates] {
+      lappend points [driver_point [net_object $net]]
+    }
+  } else {
+    foreach input $inputs {
+      if {[dict exists $placed $input]} {
+        lappend points [dict get $placed $input]
+      } else {
+        lappend points [driver_point [net_object $input]]
+      }
     }
   }
   if {[dict exists $feeds $name]} {
     lappend points {*}[dict get $feeds $name]
   }
+  if {![llength $points]} {
+    error "patch: $name has neither inputs nor loads to place it by"
+  }
   set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
   set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
 
-  set cell [dict get $spare_kinds $kind]
+  set candidates [expr {[dict exists $free $kind] ? [dict get $free $kind] : {}}]
+  if {$kind eq "DFF"} {
+    set reference [$block findInst [dict get $flop_clocks $name]]
+    if {$reference eq "NULL"} {
+      error "patch: no register [dict get $flop_clocks $name] in the base for the clock of $name"
+    }
+    set tree [clock_tree_of [$reference findITerm CLK]]
+    set candidates [lmap spare $candidates {
+      expr {[clock_tree_of [[lindex $spare 2] findITerm CLK]] eq $tree ? $spare : [continue]}
+    }]
+  }
   set best {}
-  foreach spare [dict get $free $cell] {
+  foreach spare $candidates {
     lassign $spare group flavour inst
     lassign [dict get $group_place $group] gx gy
     set distance [expr {abs($gx - $x) + abs($gy - $y)}]
@@ -155,43 +214,50 @@ foreach gate $gates {
     }
   }
   if {$best eq ""} {
-    error "patch: no free spare $cell is left for $name"
+    error "patch: no free spare $kind is left for $name"
   }
   lassign $best distance - spare
   lassign $spare group flavour inst
-  dict set free $cell [lsearch -all -inline -not -exact [dict get $free $cell] $spare]
+  dict set free $kind [lsearch -all -inline -not -exact [dict get $free $kind] $spare]
   dict set placed $name [dict get $group_place $group]
-
-  # Inputs from the tie net to the function's nets
-  $inst setDoNotTouch 0
-  [net_object spare_${group}_low] setDoNotTouch 0
-  lappend rerouted spare_${group}_low
-  set pins [lmap term [$inst getITerms] {
-    if {[[$term getMTerm] getSigType] ne "SIGNAL" || ![$term isInputSignal]} continue
-    set term
-  }]
-  foreach term $pins input $inputs {
-    set net [expr {[dict exists $output_net $input] ? [dict get $output_net $input] : [net_object $input]}]
-    set pin "[$inst getName]/[[$term getMTerm] getName]"
-    puts $connections "cut spare_${group}_low $pin"
-    puts $connections "added [$net getName] $pin"
-    $term disconnect
-    $term connect $net
-    if {[lsearch $branch_nets [$net getName]] >= 0} {
-      dict lappend branch_pins [$net getName] "[$inst getName]/[[$term getMTerm] getName]"
-    } else {
-      lappend rerouted [$net getName]
-    }
-  }
-  set output [[$inst findITerm Y] getNet]
-  $output setDoNotTouch 0
-  dict set output_net $name $output
-  lappend rerouted [$output getName]
+  dict set mapped $name $inst
+  dict set output_net $name [[$inst findITerm [dict get $kind_outputs $kind]] getNet]
+  [dict get $output_net $name] setDoNotTouch 0
   lappend used [list $name $kind [$inst getName] $group $flavour [expr {double($distance) / $dbu}]]
   puts $report [format "%-8s %-6s %-24s %-6s %10.1f  %s" $name $kind [$inst getName] $group \
     [expr {double($distance) / $dbu}] $inputs]
 }
 close $report
+
+# Inputs from the tie net to the function's nets, in the plan's order
+set connections [open $reports/patch_connections.rpt w]
+puts $connections "change net pin"
+set flop_pins {}
+foreach gate $gates {
+  set inputs [lassign $gate name kind]
+  set inst [dict get $mapped $name]
+  regexp {^spare_(\d+)_} [$inst getName] -> group
+  $inst setDoNotTouch 0
+  [net_object spare_${group}_low] setDoNotTouch 0
+  lappend rerouted spare_${group}_low
+  foreach pin [dict get $kind_pins $kind] input $inputs {
+    set term [$inst findITerm $pin]
+    set net [expr {[dict exists $output_net $input] ? [dict get $output_net $input] : [net_object $input]}]
+    puts $connections "cut spare_${group}_low [$inst getName]/$pin"
+    puts $connections "added [$net getName] [$inst getName]/$pin"
+    $term disconnect
+    $term connect $net
+    if {[lsearch $branch_nets [$net getName]] >= 0} {
+      dict lappend branch_pins [$net getName] "[$inst getName]/$pin"
+    } else {
+      lappend rerouted [$net getName]
+    }
+  }
+  if {$kind eq "DFF"} {
+    lappend flop_pins [$inst getName]/D
+  }
+  lappend rerouted [[dict get $output_net $name] getName]
+}
 
 # Registers to the patch
 foreach rewire $rewires {
@@ -207,14 +273,14 @@ foreach rewire $rewires {
   lappend rerouted $old_net
 }
 
-# An RVT NAND2x1 or NOR2x1 of the patch whose loads lie further than
+# An RVT NAND2x1, NOR2x1 or wider gate of the patch whose loads lie further than
 # patch_buffer_distance um (the level's settings) drives them through a spare
 # buffer of its own group, since its slew on such a wire passes the limit.
 set buffer_report [open $reports/patch_buffers.rpt w]
 puts $buffer_report [format "%-24s %-24s %10s" net buffer "load um"]
 foreach item $used {
   lassign $item name kind spare_name group flavour
-  if {$flavour ne "r" || $kind ni {NAND2 NOR2}} continue
+  if {$flavour ne "r" || $kind ni {NAND2 NOR2 NAND3 NOR3 AOI22 OAI22}} continue
   set net [dict get $output_net $name]
   set driver_box [[$block findInst $spare_name] getBBox]
   set dx [expr {([$driver_box xMin] + [$driver_box xMax]) / 2}]
@@ -230,7 +296,7 @@ foreach item $used {
   if {$reach <= $patch_buffer_distance * $dbu} continue
 
   set best {}
-  foreach spare [dict get $free bufx2] {
+  foreach spare [expr {[dict exists $free BUF] ? [dict get $free BUF] : {}}] {
     lassign $spare buffer_group buffer_flavour inst
     if {$buffer_group != $group} continue
     lassign [dict get $group_place $buffer_group] gx gy
@@ -245,7 +311,7 @@ foreach item $used {
     continue
   }
   lassign [lindex $best 2] buffer_group buffer_flavour buffer
-  dict set free bufx2 [lsearch -all -inline -not -exact [dict get $free bufx2] [lindex $best 2]]
+  dict set free BUF [lsearch -all -inline -not -exact [dict get $free BUF] [lindex $best 2]]
   $buffer setDoNotTouch 0
   [net_object spare_${buffer_group}_low] setDoNotTouch 0
   set input [$buffer findITerm A]
@@ -279,6 +345,11 @@ foreach name $rerouted {
     odb::dbWire_destroy [$net getWire]
   }
 }
+
+# D pins of the new registers' flops, for the timing reports after the patch
+set channel [open $build_dir/patch_flops.txt w]
+puts $channel [join $flop_pins \n]
+close $channel
 
 set channel [open $::env(PATCH_NETS) w]
 foreach name $rerouted {

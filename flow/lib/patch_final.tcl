@@ -33,6 +33,9 @@ foreach line [split [read $channel] \n] {
   }
 }
 close $channel
+set channel [open $build_dir/patch_flops.txt]
+lappend patched_pins {*}[split [string trim [read $channel]] \n]
+close $channel
 report_patch_timing $patched_pins $reports/patch_timing_after.rpt
 foreach scene [get_scenes] {
   puts "final [get_name $scene]: setup WNS [format %.1f [worst_slack -max -scene $scene]] ps, hold WNS [format %.1f [worst_slack -min -scene $scene]] ps"
