@@ -27,6 +27,16 @@ set macro_halo 2.0
 # The strip is mostly wiring, so a moderate density keeps each unit near its pins and macros.
 set place_density 0.55
 
+# Spare cells
+# The five middle tiles of the strip hold the register file, register port,
+# TAP, MBIST controller, counter unit and request arbiter, and take groups at
+# half the pitch. The group nearest the register port clocks its flop from
+# cfg_clk. The TAP's registers stay off the chains and are cleared by
+# trst_n, so the groups over it carry a flop of that kind.
+set spare_fine_columns {4 8}
+set spare_clock_registers u_reg_port.*
+set spare_reset_registers u_tap.*
+
 # Scan
 # The top's own chains are scan_in/scan_out 48 to 63. The TAP's registers
 # stay off them, since the TAP must work while the chains shift. Chains cross

@@ -1,6 +1,7 @@
 # Global routing stage
 source flow/lib/setup.tcl
 source flow/lib/checks.tcl
+source flow/lib/spares.tcl
 
 read_design cts
 set ::clock_tree_built 1

@@ -44,11 +44,12 @@ puts "Write masks: [llength $mask_nets] tie nets kept whole"
 # since the repairs that follow buffer on the final places and take out less.
 global_placement -timing_driven -virtual_cts -routability_driven -density $place_density -keep_resize_below_overflow 0
 
+# Spare cells, placed before the repairs so that the legalizer makes room,
+# and before the chains, which take the spare scan flops
+place_spares 1.0
+
 # Scan chains
 stitch_chains $scan_chains $scan_band $scan_lockup_cell $synchronizer_first_stages
-
-# Spare cells, placed before the repairs so that the legalizer makes room
-place_spares $spare_cells $spare_tie_cell $spare_pitch 1.0
 
 # Port buffers
 # Sign-off wants a buffer at every port that switches, and the repairs keep

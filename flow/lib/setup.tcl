@@ -27,10 +27,22 @@ set setup_margin 15
 set routing_adjustment 0.25
 set filler_cells [concat {*}[lmap vt $flavours {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]
 
-# Spare cells, a group in both flavours on each tile of about spare_pitch um
-set spare_cells [concat {*}[lmap vt $flavours {list INVx2_ASAP7_75t_$vt BUFx2_ASAP7_75t_$vt NAND2x1_ASAP7_75t_$vt NOR2x1_ASAP7_75t_$vt}]]
+# Spare cells, a group of gates in both flavours, a flop and a tie cell on
+# each tile of about spare_pitch um
+# A level may lay a finer grid over some columns of tiles, give the group
+# nearest some registers a flop on their clock, and give the groups over
+# other registers a flop with their reset (spares.tcl).
+set spare_cells [concat {*}[lmap vt $flavours {list INVx2_ASAP7_75t_$vt BUFx2_ASAP7_75t_$vt NAND2x1_ASAP7_75t_$vt \
+  NOR2x1_ASAP7_75t_$vt NAND3x1_ASAP7_75t_$vt NOR3x1_ASAP7_75t_$vt AOI22x1_ASAP7_75t_$vt OAI22x1_ASAP7_75t_$vt}]]
 set spare_tie_cell TIELOx1_ASAP7_75t_R
+set spare_flop_cell SDFHx1_ASAP7_75t_R
+set spare_reset_flop_cell DFFASRHQNx1_ASAP7_75t_R
+set spare_high_cell TIEHIx1_ASAP7_75t_R
 set spare_pitch 50.0
+set spare_fine_columns {}
+set spare_fine_pitch 25.0
+set spare_clock_registers {}
+set spare_reset_registers {}
 
 # Scan
 # A level names the scan_in and scan_out bits of its own chains, the registers
