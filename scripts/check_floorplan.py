@@ -4,6 +4,7 @@
 import argparse
 import fnmatch
 import glob
+import math
 import os
 import re
 import sys
@@ -15,7 +16,10 @@ REPEATER = re.compile(r"^(BUF|INV|HB)")
 FILL = re.compile(r"^(FILLER|DECAP)")
 SPARE = re.compile(r"^spare_(\d+)_")
 TIE = re.compile(r"^TIE(LO|HI)")
-SPARE_KINDS = ("INV", "BUF", "NAND2", "NOR2")
+SPARE_KINDS = ("INV", "BUF", "NAND2", "NOR2", "NAND3", "NOR3", "AOI22", "OAI22")
+SPARE_FLOP = re.compile(r"^SDFH")
+SPARE_RESET_FLOP = re.compile(r"^DFFASRHQN")
+REGISTER = re.compile(r"^(SDF|DFF)")
 
 
 class InputError(Exception):
@@ -247,6 +251,15 @@ def read_settings(folder):
         text += "\n" + open(shared).read()
     match = re.search(r"^\s*set\s+spare_pitch\s+([\d.]+)", text, re.M)
     settings["spare_pitch"] = float(match.group(1)) if match else None
+    match = re.search(r"^\s*set\s+spare_fine_columns\s+\{\s*(\d+)\s+(\d+)\s*\}", text, re.M)
+    settings["spare_fine_columns"] = (int(match.group(1)), int(match.group(2))) if match else None
+    match = re.search(r"^\s*set\s+spare_fine_pitch\s+([\d.]+)", text, re.M)
+    settings["spare_fine_pitch"] = float(match.group(1)) if match else None
+    for name in ("spare_clock_registers", "spare_reset_registers"):
+        match = re.search(rf"^\s*set\s+{name}\s+(\S+)\s*$", text, re.M)
+        settings[name] = match.group(1) if match and match.group(1) != "{}" else None
+    if settings["spare_fine_columns"] and settings["spare_fine_pitch"] is None:
+        raise InputError("the flow settings give spare_fine_columns but no spare_fine_pitch")
     return settings
 
 
@@ -476,31 +489,66 @@ def check_partition(design, macros, settings, stage, report):
     check_chains(design, macros, settings, stage, report, own_chains=range(0, 12), partition_chains={})
 
 
-def spare_tiles(design, macros, pitch):
-    """Tiles of about pitch um over the rows' extent that rows cover by half or more, as the flow lays them."""
+def grid_tiles(box, pitch, grid, skipped=()):
+    """Tiles of about pitch um over a box, (x1, y1, x2, y2, grid, column), as the flow lays them."""
+    x1, y1, x2, y2 = box
+    columns = max(1, round((x2 - x1) / pitch))
+    rows = max(1, round((y2 - y1) / pitch))
+    width, height = (x2 - x1) / columns, (y2 - y1) / rows
+    return [(x1 + column * width, y1 + row * height, x1 + (column + 1) * width, y1 + (row + 1) * height, grid, column)
+            for row in range(rows) for column in range(columns) if column not in skipped]
+
+
+def spare_tiles(design, macros, settings):
+    """Tiles over the rows' extent that rows cover by half or more: the coarse grid, and the fine grid over
+    the coarse columns that the settings name."""
     rows = []
     for site, x, y, count_x, count_y, step in design["rows"]:
         rows.append((x, y, x + count_x * step, y + count_y * macros[site]["size"][1]))
     if not rows:
         return []
-    x1, y1 = min(r[0] for r in rows), min(r[1] for r in rows)
-    x2, y2 = max(r[2] for r in rows), max(r[3] for r in rows)
-    columns = max(1, round((x2 - x1) / pitch))
-    tile_rows = max(1, round((y2 - y1) / pitch))
-    width, height = (x2 - x1) / columns, (y2 - y1) / tile_rows
-    tiles = []
-    for row in range(tile_rows):
-        for column in range(columns):
-            tile = (x1 + column * width, y1 + row * height, x1 + (column + 1) * width, y1 + (row + 1) * height)
-            covered = sum(max(0.0, min(tile[2], r[2]) - max(tile[0], r[0])) * max(0.0, min(tile[3], r[3]) - max(tile[1], r[1]))
-                          for r in rows)
-            if covered >= 0.5 * width * height:
-                tiles.append(tile)
-    return tiles
+    box = (min(r[0] for r in rows), min(r[1] for r in rows), max(r[2] for r in rows), max(r[3] for r in rows))
+    pitch = settings["spare_pitch"]
+    fine = settings["spare_fine_columns"]
+    skipped = range(fine[0], fine[1] + 1) if fine else ()
+    tiles = grid_tiles(box, pitch, "coarse", skipped)
+    if fine:
+        width = (box[2] - box[0]) / max(1, round((box[2] - box[0]) / pitch))
+        tiles += grid_tiles((box[0] + fine[0] * width, box[1], box[0] + (fine[1] + 1) * width, box[3]),
+                            settings["spare_fine_pitch"], "fine")
+    covered_tiles = []
+    for tile in tiles:
+        covered = sum(max(0.0, min(tile[2], r[2]) - max(tile[0], r[0])) * max(0.0, min(tile[3], r[3]) - max(tile[1], r[1]))
+                      for r in rows)
+        if covered >= 0.5 * (tile[2] - tile[0]) * (tile[3] - tile[1]):
+            covered_tiles.append(tile)
+    return covered_tiles
+
+
+def register_pins(design, macros, pattern, pin):
+    """Instances of the function's registers whose names match the pattern and that have the pin."""
+    return [name for name, component in design["components"].items()
+            if REGISTER.match(component["master"]) and not SPARE.match(name)
+            and fnmatch.fnmatchcase(name, pattern) and pin in macros[component["master"]]["pins"]]
+
+
+def common(values):
+    counts = {}
+    for value in values:
+        counts[value] = counts.get(value, 0) + 1
+    return max(counts, key=counts.get) if counts else None
+
+
+def centre(design, macros, names):
+    boxes = [placed_box(design["components"][name], macros[design["components"][name]["master"]]) for name in names
+             if design["components"][name]["x"] is not None]
+    if not boxes:
+        return None
+    return (sum((b[0] + b[2]) / 2 for b in boxes) / len(boxes), sum((b[1] + b[3]) / 2 for b in boxes) / len(boxes))
 
 
 def check_spares(design, macros, settings, stage, report):
-    """One complete group of spare cells on each tile of rows, inputs tied, outputs free."""
+    """One complete group of spare cells on each tile of rows, gates tied low, each group's flop on its tree."""
     if stage == "floorplan":
         report.add("NOT DUE", "spare cells", "spares are placed after global placement")
         return
@@ -513,60 +561,135 @@ def check_spares(design, macros, settings, stage, report):
         if match:
             groups.setdefault(int(match.group(1)), []).append((name, component))
     connections = {}
+    nets_of = {}
     for net, pins in design["nets"].items():
         for pin in pins:
             connections[pin] = net
+            nets_of.setdefault(pin, []).append(net)
     problems, contents = [], None
-    centres = []
+    centres, flops = {}, {}
     for index, members in sorted(groups.items()):
-        ties = [name for name, component in members if TIE.match(component["master"])]
+        masters = {name: component["master"] for name, component in members}
+        ties = [name for name, master in masters.items() if master.startswith("TIELO")]
+        highs = [name for name, master in masters.items() if master.startswith("TIEHI")]
+        scan = [name for name, master in masters.items() if SPARE_FLOP.match(master)]
+        reset = [name for name, master in masters.items() if SPARE_RESET_FLOP.match(master)]
         if len(ties) != 1:
-            problems.append(f"group {index} has {len(ties)} tie cells")
+            problems.append(f"group {index} has {len(ties)} low tie cells")
             continue
-        tie_pins = [pin for pin, data in macros[design["components"][ties[0]]["master"]]["pins"].items()
-                    if data["use"] == "SIGNAL"]
-        tie_net = connections.get((ties[0], tie_pins[0])) if tie_pins else None
-        kinds = sorted(component["master"] for name, component in members if name not in ties)
+        if len(scan) + len(reset) != 1 or len(highs) != len(reset):
+            problems.append(f"group {index} has {len(scan)} scan flops, {len(reset)} reset flops and {len(highs)} high ties")
+            continue
+        flops[index] = (scan + reset)[0]
+        tie_net = connections.get((ties[0], "L"))
+        high_net = connections.get((highs[0], "H")) if highs else None
+        gates = sorted(master for name, master in masters.items() if name not in ties + highs + scan + reset)
         if contents is None:
-            contents = kinds
-        elif kinds != contents:
-            problems.append(f"group {index} holds {kinds}, not {contents}")
+            contents = gates
+        elif gates != contents:
+            problems.append(f"group {index} holds {gates}, not {contents}")
         for name, component in members:
             if component["x"] is None:
                 problems.append(f"{name} is not placed")
                 continue
-            if name in ties:
+            if name in ties + highs:
                 continue
             for pin, data in macros[component["master"]]["pins"].items():
-                if data["use"] != "SIGNAL":
+                if data["use"] not in ("SIGNAL", "CLOCK"):
                     continue
                 net = connections.get((name, pin))
-                if data["direction"] == "INPUT" and (tie_net is None or net != tie_net):
+                if name in scan + reset:
+                    wanted = {"D": tie_net, "SETN": high_net}.get(pin, "any")
+                    if wanted is None or (wanted != "any" and net != wanted):
+                        problems.append(f"{name}/{pin} is not tied {'high' if pin == 'SETN' else 'low'}")
+                    elif data["direction"] == "INPUT" and net is None:
+                        problems.append(f"{name}/{pin} is open")
+                elif data["direction"] == "INPUT" and (tie_net is None or net != tie_net):
                     problems.append(f"{name}/{pin} is not tied")
                 elif data["direction"] == "OUTPUT" and net is not None and len(design["nets"][net]) > 1:
                     problems.append(f"{name}/{pin} drives {len(design['nets'][net]) - 1} pins")
         placed = [placed_box(component, macros[component["master"]]) for _, component in members
                   if component["x"] is not None]
         if placed:
-            centres.append((index, sum((b[0] + b[2]) / 2 for b in placed) / len(placed),
-                            sum((b[1] + b[3]) / 2 for b in placed) / len(placed)))
+            centres[index] = (sum((b[0] + b[2]) / 2 for b in placed) / len(placed),
+                              sum((b[1] + b[3]) / 2 for b in placed) / len(placed))
     missing = [kind for kind in SPARE_KINDS if not any(re.match(kind + r"x", master) for master in contents or [])]
     if groups and missing:
         problems.append(f"groups hold no {missing}")
-    tiles = spare_tiles(design, macros, settings["spare_pitch"])
+
+    # one group on each tile, the group taken by the tile nearest it
+    tiles = spare_tiles(design, macros, settings)
     if len(groups) != len(tiles):
-        problems.append(f"{len(groups)} groups for {len(tiles)} tiles of rows at a {settings['spare_pitch']:g} um pitch")
-    # each tile holds the group that the legalizer left near it
-    margin = 5.0
-    for tile in tiles:
-        inside = [index for index, x, y in centres
-                  if tile[0] - margin <= x <= tile[2] + margin and tile[1] - margin <= y <= tile[3] + margin]
-        if not inside:
-            problems.append(f"no group on the tile at ({tile[0]:.1f}, {tile[1]:.1f}) um")
+        problems.append(f"{len(groups)} groups for {len(tiles)} tiles of rows")
+    tile_of = {}
+    for index, (x, y) in centres.items():
+        tile_of[index] = min(range(len(tiles)), key=lambda t: max(tiles[t][0] - x, 0, x - tiles[t][2])
+                             + max(tiles[t][1] - y, 0, y - tiles[t][3]), default=None)
+    for number, tile in enumerate(tiles):
+        held = [index for index, each in tile_of.items() if each == number]
+        if len(held) != 1:
+            problems.append(f"{len(held)} groups on the {tile[4]} tile at ({tile[0]:.1f}, {tile[1]:.1f}) um")
+
+    # each flop on its tree: the reset flops in the two columns over the
+    # reset registers, on their clock and reset, the flop of the group nearest
+    # the clock registers on theirs, and the others on the scan flops' tree
+    trees = {}
+
+    def tree(name):
+        if name not in trees:
+            trees[name] = clock_tree(design, macros, nets_of, name)
+        return trees[name]
+
+    scan_tree = common(tree(name) for name, component in design["components"].items()
+                       if SCAN_FLOP.match(component["master"]) and not SPARE.match(name))
+    reset_groups, clock_group = set(), None
+    if settings["spare_reset_registers"] and groups:
+        registers = register_pins(design, macros, settings["spare_reset_registers"], "RESETN")
+        middle = centre(design, macros, registers)
+        grid = "fine" if settings["spare_fine_columns"] else "coarse"
+        spans = {tile[5]: (tile[0], tile[2]) for tile in tiles if tile[4] == grid}
+        pairs = [column for column in spans if column + 1 in spans]
+        if middle is None or not pairs:
+            problems.append(f"no registers of {settings['spare_reset_registers']} or no two columns of groups for them")
+        else:
+            first = min(pairs, key=lambda column: abs((spans[column][0] + spans[column + 1][1]) / 2 - middle[0]))
+            reset_groups = {index for index, number in tile_of.items()
+                            if tiles[number][4] == grid and tiles[number][5] in (first, first + 1)}
+            reset_tree = common(tree(name) for name in registers)
+            reset_net = common(clock_tree(design, macros, nets_of, name, "RESETN") for name in registers)
+            for index in sorted(reset_groups):
+                flop = flops.get(index)
+                if flop is None or not SPARE_RESET_FLOP.match(design["components"][flop]["master"]):
+                    problems.append(f"group {index} over {settings['spare_reset_registers']} has no reset flop")
+                elif tree(flop) != reset_tree or clock_tree(design, macros, nets_of, flop, "RESETN") != reset_net:
+                    problems.append(f"{flop} is not on the clock ({reset_tree}) and reset ({reset_net}) of "
+                                    f"{settings['spare_reset_registers']}")
+    if settings["spare_clock_registers"] and groups:
+        registers = [name for name in register_pins(design, macros, settings["spare_clock_registers"], "CLK")
+                     if SCAN_FLOP.match(design["components"][name]["master"])]
+        middle = centre(design, macros, registers)
+        others = [index for index in centres if index not in reset_groups]
+        if middle is None or not others:
+            problems.append(f"no registers of {settings['spare_clock_registers']} or no group for their clock")
+        else:
+            clock_group = min(others, key=lambda index: math.hypot(centres[index][0] - middle[0],
+                                                                   centres[index][1] - middle[1]))
+            clock_tree_wanted = common(tree(name) for name in registers)
+            if flops.get(clock_group) is None or tree(flops[clock_group]) != clock_tree_wanted:
+                problems.append(f"group {clock_group}, nearest {settings['spare_clock_registers']}, has no flop on "
+                                f"the tree of {clock_tree_wanted}")
+    for index, flop in sorted(flops.items()):
+        is_reset = SPARE_RESET_FLOP.match(design["components"][flop]["master"])
+        if is_reset and index not in reset_groups:
+            problems.append(f"{flop} is a reset flop away from the groups over the reset registers")
+        elif not is_reset and index != clock_group and tree(flop) != scan_tree:
+            problems.append(f"{flop} is on the tree of {tree(flop)}, not of {scan_tree}")
     cells = sum(len(members) for members in groups.values())
-    report.add("FAIL" if problems else "PASS", "spare cells", "; ".join(problems[:5]) or
-               f"{cells} spares in {len(groups)} groups of {len(contents or []) + 1}, one on each of {len(tiles)} tiles, "
-               f"inputs tied, outputs free")
+    detail = (f"{cells} spares in {len(groups)} groups of {len(contents or [])} gates, a flop and ties, one on each of "
+              f"{len(tiles)} tiles, gates tied, outputs free; {len(flops)} flops, {len(reset_groups)} with a reset")
+    if clock_group is not None:
+        detail += f", group {clock_group} on the tree of {tree(flops[clock_group])}"
+    report.add("FAIL" if problems else "PASS", "spare cells", "; ".join(problems[:5]) or detail)
 
 
 def check_pins(design, rules, report):
@@ -621,11 +744,11 @@ def check_pass_through_levels(design, partitions, report):
                    f"{len(offsets)} tm pins within {max(offsets):.3f} um of the partitions' own (0.1)")
 
 
-def clock_tree(design, macros, nets_of, instance):
+def clock_tree(design, macros, nets_of, instance, pin="CLK"):
     """The clock tree of a register: the first driver behind its clock pin that is not a buffer,
-    inverter or clock gate, or the port."""
+    inverter or clock gate, or the port. Given another pin, the same for the net on it."""
     seen = set()
-    net = next(iter(nets_of.get((instance, "CLK"), [])), None)
+    net = next(iter(nets_of.get((instance, pin), [])), None)
     while net is not None and net not in seen:
         seen.add(net)
         driver = None

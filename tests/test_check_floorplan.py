@@ -30,29 +30,50 @@ def line_of(output, check):
     return next((line for line in output.splitlines() if f" {check}:" in line), "")
 
 
-SPARE_GROUP = (("invx2_r", "INVx2", ("A",), "Y"), ("bufx2_r", "BUFx2", ("A",), "Y"),
-               ("nand2x1_r", "NAND2x1", ("A", "B"), "Y"), ("nor2x1_r", "NOR2x1", ("A", "B"), "Y"))
+SPARE_GATES = (("invx2_r", "INVx2", ("A",)), ("bufx2_r", "BUFx2", ("A",)), ("nand2x1_r", "NAND2x1", ("A", "B")),
+               ("nor2x1_r", "NOR2x1", ("A", "B")), ("nand3x1_r", "NAND3x1", ("A", "B", "C")),
+               ("nor3x1_r", "NOR3x1", ("A", "B", "C")), ("aoi22x1_r", "AOI22x1", ("A1", "A2", "B1", "B2")),
+               ("oai22x1_r", "OAI22x1", ("A1", "A2", "B1", "B2")))
 
 
-def spare_groups(xs, y=1080, untied=None):
-    """Components and nets of spare groups at these x (nm); untied names a spare whose input A floats."""
-    components, nets = [], []
-    for group, x in enumerate(xs):
-        tie = f"spare_{group}_tie"
-        loads = []
-        for suffix, kind, inputs, output in SPARE_GROUP:
+def spare_groups(groups, nets, untied=None, without=None):
+    """Components of spare groups, each (x, y, flop), where flop is ("scan", clock net) or ("reset", clock net,
+    reset net), their connections added to nets (name: pins). untied names a spare pin (NAME/PIN) left open,
+    without a gate left out."""
+    components = []
+    for group, (x, y, flop) in enumerate(groups):
+        low = f"spare_{group}_low"
+        nets.setdefault(low, [f"( spare_{group}_tie L )"])
+        for suffix, kind, inputs in SPARE_GATES:
             name = f"spare_{group}_{suffix}"
+            if name == without:
+                continue
             components.append(f"- {name} {kind}_ASAP7_75t_R + PLACED ( {x} {y} ) N ;")
-            loads += [f"( {name} {pin} )" for pin in inputs if not (name == untied and pin == "A")]
-            nets.append(f"- {name}_y ( {name} {output} ) ;")
-            x += 432
-        components.append(f"- {tie} TIELOx1_ASAP7_75t_R + PLACED ( {x} {y} ) N ;")
-        nets.append(f"- spare_{group}_low ( {tie} L ) {' '.join(loads)} ;")
-    return components, nets
+            nets[low] += [f"( {name} {pin} )" for pin in inputs if f"{name}/{pin}" != untied]
+            nets[f"{name}_y"] = [f"( {name} Y )"]
+            x += 648
+        if flop[0] == "scan":
+            name = f"spare_{group}_sdfhx1_r"
+            components.append(f"- {name} SDFHx1_ASAP7_75t_R + PLACED ( {x} {y} ) N ;")
+            connections = {"CLK": flop[1], "SE": "scan_en", "SI": f"{name}_si"}
+        else:
+            name = f"spare_{group}_dffasrhqnx1_r"
+            high = f"spare_{group}_high"
+            components.append(f"- {name} DFFASRHQNx1_ASAP7_75t_R + PLACED ( {x} {y} ) N ;")
+            components.append(f"- spare_{group}_tie_high TIEHIx1_ASAP7_75t_R + PLACED ( {x + 1404} {y} ) N ;")
+            nets[high] = [f"( spare_{group}_tie_high H )"]
+            connections = {"CLK": flop[1], "RESETN": flop[2], "SETN": high}
+        if f"{name}/D" != untied:
+            nets[low].append(f"( {name} D )")
+        for pin, net in connections.items():
+            nets.setdefault(net, []).append(f"( {name} {pin} )")
+        nets[f"{name}_qn"] = [f"( {name} QN )"]
+        components.append(f"- spare_{group}_tie TIELOx1_ASAP7_75t_R + PLACED ( {x + 1566} {y} ) N ;")
+    return components
 
 
 def partition_def(chain_lengths, orients, unstitched=0, spares=(), untied=None):
-    """A partition with a row of 128x64 macros along its north edge, scan chains of the given lengths and
+    """A partition with a row of 128x64 macros along its north edge, scan chains of the given lengths on clk and
     spare groups at the given x."""
     lines = ["VERSION 5.8 ;", 'BUSBITCHARS "[]" ;', "DESIGN lse_partition ;", "UNITS DISTANCE MICRONS 1000 ;",
              "DIEAREA ( 0 0 ) ( 100000 80000 ) ;", "ROW ROW_0 asap7sc7p5t 1080 1080 N DO 1800 BY 1 STEP 54 0 ;"]
@@ -60,6 +81,7 @@ def partition_def(chain_lengths, orients, unstitched=0, spares=(), untied=None):
     for index, orient in enumerate(orients):
         x = 2000 + 10000 * index + (2000 if index % 2 else 0)
         components.append(f"- u_ram{index} fakeregfile_128x64 + FIRM ( {x} 45400 ) {orient} ;")
+    clocked = []
     flop = 0
     for chain, length in enumerate(chain_lengths):
         previous = ("PIN", f"scan_in[{chain}]")
@@ -72,17 +94,69 @@ def partition_def(chain_lengths, orients, unstitched=0, spares=(), untied=None):
             name = f"flop{flop}"
             components.append(f"- {name} SDFHx1_ASAP7_75t_R + PLACED ( {1080 + 1404 * (flop % 60)} 1080 ) N ;")
             nets.append(f"- {net} ( {previous[0]} {previous[1]} ) ( {name} SI ) ;")
+            clocked.append(f"( {name} CLK )")
             previous, net, flop = (name, "QN"), f"n{flop}", flop + 1
         nets.append(f"- so{chain} ( {previous[0]} {previous[1]} ) ( PIN scan_out[{chain}] ) ;")
     for _ in range(unstitched):
         components.append(f"- flop{flop} SDFHx1_ASAP7_75t_R + PLACED ( {1080 + 1404 * (flop % 60)} 1080 ) N ;")
         flop += 1
-    spare_components, spare_nets = spare_groups(spares, untied=untied)
-    components += spare_components
-    nets += spare_nets
+    pins.append("- clk + NET clk + DIRECTION INPUT + USE SIGNAL + LAYER M5 ( -12 0 ) ( 12 84 ) + PLACED ( 60000 0 ) N ;")
+    spare_nets = {"clk": ["( PIN clk )"] + clocked}
+    components += spare_groups([(x, 1080, ("scan", "clk")) for x in spares], spare_nets, untied=untied)
+    nets += [f"- {name} {' '.join(connections)} ;" for name, connections in spare_nets.items()]
     lines.append(f"COMPONENTS {len(components)} ;")
     lines += components + ["END COMPONENTS", f"PINS {len(pins)} ;"] + pins + ["END PINS"]
     lines += [f"NETS {len(nets)} ;"] + nets + ["END NETS", "END DESIGN"]
+    return "\n".join(lines) + "\n"
+
+
+# Rows of 145.8 x 50.0 um from (1.08, 1.08) make three coarse tiles of
+# 48.6 um, and the fine grid over the second and third four columns of
+# 24.3 um and two rows of 25.0 um. The TAP's registers stand about x = 95 um,
+# so the groups of the fine columns from 74.0 to 122.6 um are its own, and
+# the port's registers about x = 20 um, by the coarse group of the first tile.
+FINE_TILES = [(52000 + 24300 * column, 1080 + 25000 * row) for column in range(4) for row in range(2)]
+
+
+def spare_layout(reset_columns=(1, 2), clock_group=0, moves=None, untied=None, without=None):
+    """A partition with the fine spare grid, the TAP's registers on tck and trst_n, the port's on cfg_clk and
+    a core register on clk. reset_columns are the fine columns whose groups hold reset flops, clock_group the
+    group whose scan flop is on cfg_clk; moves shift groups (index: (dx, dy) nm)."""
+    lines = ["VERSION 5.8 ;", 'BUSBITCHARS "[]" ;', "DESIGN lse_partition ;", "UNITS DISTANCE MICRONS 1000 ;",
+             "DIEAREA ( 0 0 ) ( 148000 60000 ) ;", "ROW ROW_0 asap7sc7p5t 1080 1080 N DO 2700 BY 185 STEP 54 270 ;"]
+    pins = [f"- {name} + NET {name} + DIRECTION INPUT + USE SIGNAL + LAYER M5 ( -12 0 ) ( 12 84 ) "
+            f"+ PLACED ( {60000 + 1000 * index} 0 ) N ;"
+            for index, name in enumerate(("clk", "cfg_clk", "tck", "trst_n", "scan_en"))]
+    nets = {name: [f"( PIN {name} )"] for name in ("clk", "cfg_clk", "tck", "trst_n", "scan_en")}
+    components = []
+    for index, (kind, prefix, x, clock) in enumerate((("DFFASRHQNx1", "u_tap", 94000, "tck"),
+                                                       ("DFFASRHQNx1", "u_tap", 96000, "tck"),
+                                                       ("SDFHx1", "u_port", 19000, "cfg_clk"),
+                                                       ("SDFHx1", "u_core", 130000, "clk"),
+                                                       ("SDFHx1", "u_core", 132000, "clk"))):
+        name = f"{prefix}.state{index}"
+        components.append(f"- {name} {kind}_ASAP7_75t_R + PLACED ( {x} 20000 ) N ;")
+        nets[clock].append(f"( {name} CLK )")
+        if prefix == "u_tap":
+            nets["trst_n"].append(f"( {name} RESETN )")
+    groups = [(21000, 26080, None)]
+    for column, (x, y) in enumerate(FINE_TILES):
+        groups.append((x, y + 10000, None))
+    moves = moves or {}
+    placed = []
+    for index, (x, y, _) in enumerate(groups):
+        column = (index - 1) // 2
+        if index and column in reset_columns:
+            flop = ("reset", "tck", "trst_n")
+        else:
+            flop = ("scan", "cfg_clk" if index == clock_group else "clk")
+        dx, dy = moves.get(index, (0, 0))
+        placed.append((x + dx, y + dy, flop))
+    components += spare_groups(placed, nets, untied=untied, without=without)
+    lines.append(f"COMPONENTS {len(components)} ;")
+    lines += components + ["END COMPONENTS", f"PINS {len(pins)} ;"] + pins + ["END PINS"]
+    lines += [f"NETS {len(nets)} ;"] + [f"- {name} {' '.join(pins)} ;" for name, pins in nets.items()]
+    lines += ["END NETS", "END DESIGN"]
     return "\n".join(lines) + "\n"
 
 
@@ -216,20 +290,76 @@ class CheckFloorplanTest(unittest.TestCase):
         layout = self.write(partition_def([20] * 12, ["FN", "N"], spares=(24000, 73000)))
         code, output = run_check(layout, settings="tests/cases/floorplan_partition_settings")
         self.assertTrue(line_of(output, "spare cells").startswith("PASS"), output)
-        self.assertIn("10 spares in 2 groups of 5", line_of(output, "spare cells"))
+        self.assertIn("20 spares in 2 groups of 8 gates, a flop and ties", line_of(output, "spare cells"))
 
     def test_missing_spare_group_fails(self):
         layout = self.write(partition_def([20] * 12, ["FN", "N"], spares=(24000,)))
         code, output = run_check(layout, settings="tests/cases/floorplan_partition_settings")
         self.assertEqual(code, 1)
         self.assertIn("1 groups for 2 tiles", line_of(output, "spare cells"))
-        self.assertIn("no group on the tile at (49.7, 1.1) um", line_of(output, "spare cells"))
+        self.assertIn("0 groups on the coarse tile at (49.7, 1.1) um", line_of(output, "spare cells"))
 
     def test_untied_spare_fails(self):
-        layout = self.write(partition_def([20] * 12, ["FN", "N"], spares=(24000, 73000), untied="spare_1_nand2x1_r"))
+        layout = self.write(partition_def([20] * 12, ["FN", "N"], spares=(24000, 73000), untied="spare_1_nand2x1_r/A"))
         code, output = run_check(layout, settings="tests/cases/floorplan_partition_settings")
         self.assertEqual(code, 1)
         self.assertIn("spare_1_nand2x1_r/A is not tied", line_of(output, "spare cells"))
+
+    def test_spare_flop_with_open_data_fails(self):
+        layout = self.write(partition_def([20] * 12, ["FN", "N"], spares=(24000, 73000), untied="spare_0_sdfhx1_r/D"))
+        code, output = run_check(layout, settings="tests/cases/floorplan_partition_settings")
+        self.assertEqual(code, 1)
+        self.assertIn("spare_0_sdfhx1_r/D is not tied low", line_of(output, "spare cells"))
+
+    def test_fine_grid_with_reset_and_clock_groups_passes(self):
+        code, output = run_check(self.write(spare_layout()), settings="tests/cases/floorplan_spare_settings")
+        self.assertTrue(line_of(output, "spare cells").startswith("PASS"), output)
+        self.assertIn("one on each of 9 tiles", line_of(output, "spare cells"))
+        self.assertIn("9 flops, 4 with a reset, group 0 on the tree of cfg_clk", line_of(output, "spare cells"))
+
+    def test_reset_flops_away_from_tap_fail(self):
+        code, output = run_check(self.write(spare_layout(reset_columns=(2, 3))),
+                                 settings="tests/cases/floorplan_spare_settings")
+        self.assertEqual(code, 1)
+        self.assertIn("group 3 over u_tap.* has no reset flop", line_of(output, "spare cells"))
+        self.assertIn("spare_7_dffasrhqnx1_r is a reset flop away from the groups over the reset registers",
+                      line_of(output, "spare cells"))
+
+    def test_reset_flop_on_other_clock_fails(self):
+        text = spare_layout().replace("( spare_3_dffasrhqnx1_r CLK )", "").replace(
+            "- clk ( PIN clk )", "- clk ( PIN clk ) ( spare_3_dffasrhqnx1_r CLK )")
+        code, output = run_check(self.write(text), settings="tests/cases/floorplan_spare_settings")
+        self.assertEqual(code, 1)
+        self.assertIn("spare_3_dffasrhqnx1_r is not on the clock (tck) and reset (trst_n) of u_tap.*",
+                      line_of(output, "spare cells"))
+
+    def test_reset_flop_tied_off_fails(self):
+        text = spare_layout().replace(" ( spare_3_dffasrhqnx1_r RESETN )", "").replace(
+            "- spare_3_high ( spare_3_tie_high H )", "- spare_3_high ( spare_3_tie_high H ) ( spare_3_dffasrhqnx1_r RESETN )")
+        self.assertIn("- spare_3_high ( spare_3_tie_high H ) ( spare_3_dffasrhqnx1_r RESETN )", text)
+        code, output = run_check(self.write(text), settings="tests/cases/floorplan_spare_settings")
+        self.assertEqual(code, 1)
+        self.assertIn("spare_3_dffasrhqnx1_r is not on the clock (tck) and reset (trst_n) of u_tap.*",
+                      line_of(output, "spare cells"))
+
+    def test_cfg_clk_flop_in_far_group_fails(self):
+        code, output = run_check(self.write(spare_layout(clock_group=7)), settings="tests/cases/floorplan_spare_settings")
+        self.assertEqual(code, 1)
+        self.assertIn("group 0, nearest u_port.*, has no flop on the tree of cfg_clk", line_of(output, "spare cells"))
+        self.assertIn("spare_7_sdfhx1_r is on the tree of cfg_clk, not of clk", line_of(output, "spare cells"))
+
+    def test_two_groups_on_one_fine_tile_fail(self):
+        code, output = run_check(self.write(spare_layout(moves={6: (0, -25000)})),
+                                 settings="tests/cases/floorplan_spare_settings")
+        self.assertEqual(code, 1)
+        self.assertIn("2 groups on the fine tile at (98.3, 1.1) um", line_of(output, "spare cells"))
+        self.assertIn("0 groups on the fine tile at (98.3, 26.1) um", line_of(output, "spare cells"))
+
+    def test_group_without_a_kind_fails(self):
+        code, output = run_check(self.write(spare_layout(without="spare_4_aoi22x1_r")),
+                                 settings="tests/cases/floorplan_spare_settings")
+        self.assertEqual(code, 1)
+        self.assertIn("group 4 holds", line_of(output, "spare cells"))
 
     def test_crossing_with_lockup_latch_passes(self):
         layout = self.write(two_tree_def(lockup_latch=True))
