@@ -12,7 +12,7 @@ import sys
 STAGES = ("floorplan", "place", "scan", "route")
 SCAN_FLOP = re.compile(r"^SDF")
 LOCKUP_LATCH = re.compile(r"^DLL|^DHL")
-REPEATER = re.compile(r"^(BUF|INV|HB)")
+REPEATER = re.compile(r"^(BUF|INV|HB|CKINV)")
 FILL = re.compile(r"^(FILLER|DECAP)")
 SPARE = re.compile(r"^spare_(\d+)_")
 TIE = re.compile(r"^TIE(LO|HI)")

@@ -1,6 +1,7 @@
 """Self-test of scripts/check_floorplan.py on small hand-made layouts."""
 
 import os
+import re
 import subprocess
 import sys
 import tempfile
@@ -316,6 +317,21 @@ class CheckFloorplanTest(unittest.TestCase):
         self.assertTrue(line_of(output, "spare cells").startswith("PASS"), output)
         self.assertIn("one on each of 9 tiles", line_of(output, "spare cells"))
         self.assertIn("9 flops, 4 with a reset, group 0 on the tree of cfg_clk", line_of(output, "spare cells"))
+
+    # The tree builder's inverters stand between the port and the spare flops
+    def test_flops_behind_clock_inverters_pass(self):
+        text = spare_layout()
+        clk = next(line for line in text.splitlines() if line.startswith("- clk ( PIN clk )"))
+        pins = re.findall(r"\( (\S+ \S+) \)", clk)
+        spares = [pin for pin in pins if pin.startswith("spare_")]
+        tree = ["- clk " + " ".join(f"( {pin} )" for pin in pins if pin not in spares) + " ( tree_0 A ) ;",
+                "- tree_0_y ( tree_0 Y ) ( tree_1 A ) ;",
+                "- tree_1_y ( tree_1 Y ) " + " ".join(f"( {pin} )" for pin in spares) + " ;"]
+        text = text.replace(clk, "\n".join(tree)).replace(
+            "END COMPONENTS", "- tree_0 CKINVDCx9p33_ASAP7_75t_R + PLACED ( 60000 30000 ) N ;\n"
+            "- tree_1 CKINVDCx9p33_ASAP7_75t_R + PLACED ( 70000 30000 ) N ;\nEND COMPONENTS")
+        code, output = run_check(self.write(text), settings="tests/cases/floorplan_spare_settings")
+        self.assertTrue(line_of(output, "spare cells").startswith("PASS"), output)
 
     def test_reset_flops_away_from_tap_fail(self):
         code, output = run_check(self.write(spare_layout(reset_columns=(2, 3))),
