@@ -1701,10 +1701,14 @@ ECO stage's repair afterwards. A coarser grid would put the spares out of
 reach of most paths, and a finer one would add area for little gain.
 
 The core is cut into tiles of about 50 um in each direction (the core's width
-and height over 50 um, rounded). A tile that rows cover by less than half
-gets no group, because macros, the partitions or the channels between them
-fill it and no logic there needs a spare. The group stands at the point of its
-tile nearest the middle that a row holds, and the legalizer puts it on sites.
+and height over 50 um, rounded). Over the top's control logic, its five
+middle tiles of the strip (x = 203 to 456 um, holding the register file, the
+register port, the TAP, the MBIST controller, the counter unit and the
+request arbiter), the tiles are about 25 um instead. A tile that rows cover
+by less than half gets no group, because macros, the partitions or the
+channels between them fill it and no logic there needs a spare. The group
+stands at the point of its tile nearest the middle that a row holds, and the
+legalizer puts it on sites. Groups are numbered from west to east.
 
 .. list-table::
    :header-rows: 1
@@ -1716,59 +1720,41 @@ tile nearest the middle that a row holds, and the legalizer puts it on sites.
    * - partition
      - 3 x 2, 46.7 x 50.0 um
      - 5 (the middle tile of the north half is macros)
-   * - top
-     - 12 x 3, 50.5 x 57.2 um
-     - 12, all in the south strip
+   * - top, 50 um grid
+     - 12 x 3, 50.5 x 57.2 um, less the five middle columns
+     - 7, all in the south strip
+   * - top, 25 um grid
+     - 10 x 7, 25.3 x 24.5 um, over x = 203 to 456 um
+     - 30, the three rows over the strip
 
-A group holds one inverter (``INVx2``), one buffer (``BUFx2``), one ``NAND2x1``
-and one ``NOR2x1`` in each of the two flavours that the flow uses, RVT and LVT,
-and one ``TIELOx1``. An inverter with a NAND2 or a NOR2 makes any two-input
-function, the buffer drives a new load or adds delay for hold, and the LVT
-copies serve a fix on a slow path. The tie cell holds every input of the group
-low, as the function's own constants are held, so no input floats and the
-spares draw only leakage. A group is nine cells and 0.66 um2, so a partition
-carries 45 spares and the top 108, 288 over the whole block, under 0.1% of
-the cell area.
+From the middle of a 25 um tile to its farthest corner is about 25 um, so
+there a spare and the wire back add at most about 50 um. Eight tile middles
+lie within 50 um of the register file, which gives eight flops (one on
+``cfg_clk``) and 16 gates of each kind there. That holds revision 1.1's 24
+gates and 7 buffers together with a new register bit (one flop and about 15
+gates for its decode, next state and read-back). The partition keeps its
+five groups at 50 um, since no change has needed a partition spare so far.
 
-Every spare is named ``spare_<group>_<cell>`` (``spare_3_nand2x1_l``), its tie
-net ``spare_<group>_low`` and each output net ``spare_<group>_<cell>_y``. The
-flow places them after global placement and marks them and their nets
-dont_touch, so that the repairs leave them. The placement and final stages
-count them apart from the function's cells (``reports/place_spares.rpt`` and
-``reports/final_spares.rpt``), and the floorplan check finds one complete,
-tied group on each tile.
-
-Revision 1.1 changes no base layer and uses these groups as they are. Its
-patch took 31 of the top's 96 spares besides the tie cells (9 inverters,
-5 NAND2, 10 NOR2 and 7 buffers) from groups 4 to 8 in the middle of the
-strip, and none of the partitions' spares. The patch stage puts a buffer of
-the gate's own group behind every RVT NAND2 or NOR2 whose load lies more than
-40 um away, and all seven such gates of the patch needed one. The two groups
-either side of the register file (6 and 7) are now used up, and within
-100 um of the register file two NAND2 and one buffer are left, so the next
-change there would find its gates 100 to 170 um away. The patch already
-showed what that costs. A ``NOR2x1`` in group 8 and the buffer behind it
-take 120 ps at SS to reach ``read_q[2]`` over 106 um, far above the 19 ps
-estimated above for the wire alone, and that register's setup slack fell
-from 284.5 to 55.0 ps. Two LVT ``NOR2x1``, which the buffer rule leaves
-out, take 286 ps in series with 105 and 52 um of wire on the way to
-``read_q[1]``. No group holds a flop, so no late change can add a
-register bit. A 12-bit address compare built from the address bits takes 16
-to 19 of these gates, and revision 1.1's two compares took 6 and 4 only
-because the base already held the zero tests of the upper address bits. The
-inventory by group and unit is in revision 1.1's run record.
-
-The plan below is for the next revision that changes the base. Every group
-gains a ``NAND3x1``, a ``NOR3x1``, an ``AOI22x1`` and an ``OAI22x1`` in each
-flavour, and one scan flop (``SDFHx1``) on the ``clk`` tree with its D tied
-low. The three-input gates shorten a wide compare (12 bits against 0x000 in
-seven gates: four NOR3, two NAND2 and one NOR2), and an ``AOI22`` with an
-inverter makes a multiplexer bit where today's gates need three NAND2. The
-spare flop sits in the scan chain of its region, so a flop taken by a change
-is scanned like every other. The TAP's registers are not scanned and are
-cleared by ``trst_n`` (see Scan), so the groups over the TAP carry a
-``DFFASRHQNx1`` on ``tck`` with its reset on ``trst_n`` instead. The group
-nearest the register port clocks its flop from ``cfg_clk``.
+A group holds an inverter (``INVx2``), a buffer (``BUFx2``), a ``NAND2x1``,
+a ``NOR2x1``, a ``NAND3x1``, a ``NOR3x1``, an ``AOI22x1`` and an ``OAI22x1``
+in each of the two flavours that the flow uses, RVT and LVT, one flop and a
+``TIELOx1``. An inverter with a NAND2 or a NOR2 makes any two-input function,
+the buffer drives a new load or adds delay for hold, and the LVT copies
+serve a fix on a slow path. The three-input gates shorten a wide compare (12
+bits against 0x000 in seven gates: four NOR3, two NAND2 and one NOR2), and
+an AOI22 with an inverter makes a multiplexer bit where two-input gates need
+three NAND2. The flop lets a change add a register bit. It is a scan flop
+(``SDFHx1``) on the ``clk`` tree, and it sits in the scan chain of its
+region, so a flop taken by a change is scanned like every other. The group
+nearest the register port clocks its flop from ``cfg_clk``, and the chains
+take that flop with the other ``cfg_clk`` flops, behind the lockup latch.
+The TAP's registers are not scanned and are cleared by ``trst_n`` (see
+Scan), so the six groups over the TAP (the two columns of 25 um tiles over
+x = 229 to 279 um) carry a ``DFFASRHQNx1`` on ``tck`` instead, with its reset
+on ``trst_n``, its set pin held by a ``TIEHIx1`` of the group and no chain.
+The low tie cell holds every input of the gates and the flop's D, as the
+function's own constants are held, so no input floats and the spares draw
+only leakage.
 
 .. list-table::
    :header-rows: 1
@@ -1789,31 +1775,58 @@ nearest the register port clocks its flop from ``cfg_clk``.
    * - ``SDFHx1`` (``DFFASRHQNx1`` over the TAP)
      - 1
      - 0.365 (0.379)
-     - 0.365
-   * - ``TIELOx1``
-     - 1
+     - 0.365 (0.379)
+   * - ``TIELOx1`` (and ``TIEHIx1`` over the TAP)
+     - 1 (2)
      - 0.044
-     - 0.044
+     - 0.044 (0.087)
    * - group
-     - 18 cells
+     - 18 cells (19)
      -
-     - 2.245
+     - 2.245 (2.304)
 
-The areas are the kit's cell sizes on the 0.27 um row. Where the top's
-control logic sits, over its five middle 50 um tiles (x = 203 to 456 um,
-holding the register file, the register port, the TAP, the MBIST controller,
-the counter unit and the request arbiter), the pitch is 25 um, which gives
-three rows of ten tiles of 25.3 x 24.5 um over the strip. The TAP's groups
-are the six in the two columns over it (x = 229 to 279 um). From the middle
-of such a tile to its farthest corner is about 25 um, so a spare and the
-wire back add at most about 50 um. Eight tile middles then lie within 50 um
-of the register file, which gives eight flops (one on ``cfg_clk``) and 16
-gates of each kind there. That holds revision 1.1's 24 gates and 7 buffers
-together with a new register bit (one flop and about 15 gates for its
-decode, next state and read-back). The rest of the top keeps its seven
-groups at 50 um, and the
-partition its five, now with the new contents, since no change has needed a
-partition spare so far.
+The areas are the kit's cell sizes on the 0.27 um row.
+
+Every spare is named ``spare_<group>_<cell>`` (``spare_3_nand3x1_l``), its tie
+nets ``spare_<group>_low`` and ``spare_<group>_high``, and each output net
+``spare_<group>_<cell>_y``, or ``_qn`` for a flop. The flow places them after
+global placement and before the scan chains, which take the scan flops. The
+gates, the tie cells and their nets are dont_touch, so that the repairs leave
+them. The flops are not, because the clock tree builder stops at a dont_touch
+sink. The repairs remove no flop, and the output of a TAP group's flop, which
+nothing reads, is dont_touch as well. A scan flop's output is a link of its
+chain and stays free for hold repair. Since the flops are free, the repairs
+may size them up, and at the top 9 of the 31 scan flops, and in the partition
+one of five, went to x2 to x4. The placement and final stages count the spares
+apart from the function's cells (``reports/place_spares.rpt`` and
+``reports/final_spares.rpt``). The floorplan check finds one complete, tied
+group on each tile, the reset flops in the two columns over the TAP on its
+clock and reset, and the flop of the group nearest the register port on
+``cfg_clk``. An own check traces every spare flop of the top's latest netlist
+to its clock and reset ports and to its chain's scan output.
+
+Revision 1.1 changed no base layer and used release 1.0's groups as they
+were: an inverter, a buffer, a NAND2 and a NOR2 in each flavour and a tie
+cell, nine cells and 0.66 um2 a group. Its patch took 31 of the top's 96
+spares besides the tie cells (9 inverters, 5 NAND2, 10 NOR2 and 7 buffers)
+from groups 4 to 8 in the middle of the strip, and none of the partitions'
+spares. The patch stage puts a buffer of the gate's own group behind every
+RVT NAND2 or NOR2 whose load lies more than 40 um away, and all seven such
+gates of the patch needed one. The two groups either side of the register
+file (6 and 7) were then used up, and within 100 um of the register file two
+NAND2 and one buffer were left, so the next change there would have found
+its gates 100 to 170 um away. The patch showed what that costs. A
+``NOR2x1`` in group 8 and the buffer behind it take 120 ps at SS to reach
+``read_q[2]`` over 106 um, far above the 19 ps estimated above for the wire
+alone, and that register's setup slack fell from 284.5 to 55.0 ps. Two LVT
+``NOR2x1``, which the buffer rule leaves out, take 286 ps in series with 105
+and 52 um of wire on the way to ``read_q[1]``. No group held a flop, so no
+late change could add a register bit. A 12-bit address compare built from
+the address bits takes 16 to 19 of those gates, and revision 1.1's two
+compares took 6 and 4 only because the base already held the zero tests of
+the upper address bits. The inventory by group and unit is in revision 1.1's
+run record. Revision 1.2 builds both levels anew with the groups described
+above.
 
 .. list-table::
    :header-rows: 1
@@ -1821,38 +1834,50 @@ partition spare so far.
 
    * - Level
      - Groups, release 1.0
-     - Groups, next base
+     - Groups, release 1.2
      - Cell area (um2)
      - Spares, release 1.0
-     - Spares, next base
+     - Spares, release 1.2
    * - top
      - 12
      - 37
-     - 5,130
+     - 5,125
      - 7.9 um2 (0.15%)
-     - 83.2 um2 (1.6%)
+     - 83.8 um2 (1.6%)
    * - partition
      - 5
      - 5
-     - 6,562
+     - 6,572
      - 3.3 um2 (0.05%)
      - 11.2 um2 (0.17%)
    * - whole block
      - 32
      - 57
-     - 31,378
+     - 31,412
      - 21.0 um2 (0.07%)
-     - 128.1 um2 (0.41%)
+     - 128.8 um2 (0.41%)
 
-The cell areas are the placed cells of T9 and P9 without taps, fill and
-macros (run table), and the whole block counts the partition four times.
-The new spares fit easily, since the top has 38,833 um2 of rows, most of
-them in the strip, for its 5,130 um2 of cells. The spare flops add 37 clock
-sinks at the top, 0.6% of its 6,489 sequential cells, and 5 in each
-partition. Two parts of the flow must change with them. The patch stage
-builds its logic from INV, NAND2 and NOR2 alone (it adds only buffers) and
-gives only new next states of existing registers, and the spares are placed
-after the chains are stitched, so a spare flop would miss its chain.
+Release 1.2's figures come from both levels built to their final stage with
+the flow of commit a00ed09: the placed cells without taps, fill and macros,
+and the spares as they stand there, the resized flops included. The whole
+block counts the partition four times. The release 1.0 figures rest on the
+cell areas of T9 and P9. The top carries 672 spares (31 groups of 18 and the
+six TAP groups of 19) and a partition 90. The spare flops add 37 clock sinks
+at the top, 0.6% of its 6,526 sequential cells, and 5 to a partition's 10,633.
+Every stage's netlist from placement to the final one holds all of them. The
+partition's chains are 886 to 887 flops long and the top's 403 to 404, with
+the top's two lockup latches as before. The new spares fit easily, since the
+top has 38,833 um2 of rows, most of them in the strip, for its 5,125 um2 of
+cells.
+
+The patch stage plans a change in the kinds that the base's groups hold. It
+takes a NAND3 or NOR3 for a chain of three terms, an AOI22 or OAI22 for an
+AND-OR of two pairs, and gives a register that the new netlist adds the
+nearest free spare flop on the tree of a register of the base that the
+change file names, with its D from the planned logic and its QN to the
+loads. A spare flop is free while its D is on the group's low tie net. Its
+clock, scan and reset pins stay as they are, so a flop taken by a change
+keeps its place in its chain.
 
 Rate and lifetime
 -----------------
