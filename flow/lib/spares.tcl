@@ -355,17 +355,6 @@ proc place_spares {margin} {
   return $cells
 }
 
-# Marks the spare nets dont_touch again after a repair that had them free,
-# all but the scan flops' outputs, which carry a chain
-proc hold_spare_nets {} {
-  foreach net [[ord::get_db_block] getNets] {
-    if {![string match spare_* [$net getName]]} continue
-    set driver [$net getFirstOutput]
-    if {$driver ne "NULL" && [string match SDFH* [[[$driver getInst] getMaster] getName]]} continue
-    $net setDoNotTouch 1
-  }
-}
-
 # Spares of the level, counted apart: groups, cells by master
 proc report_spares {file} {
   set counts {}
