@@ -91,3 +91,9 @@ reason = "preq_ctx[7] is the unused top bit of the eight-bit context field at 12
 what = "unread_input"
 names = ["prsp_ctx[7]", "part_id"]
 reason = "prsp_ctx[7] is the unused top bit of the context field at 128 contexts; the top puts the partition number into the tag, so part_id is not read inside"
+
+# Power at the sustained workload, revision 1.2's target for a partition
+# (specification, Targets of revision 1.2)
+[[goal]]
+figure = "power_mw"
+max = 58.5
