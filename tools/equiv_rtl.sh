@@ -1,11 +1,17 @@
 #!/usr/bin/env bash
-# Equivalence of two RTL trees at one level (TOP WORK_DIR "CLOCKS" "BLACKBOXES" GOLDEN_ROOT CANDIDATE_ROOT "FILES")
+# Equivalence of two RTL trees at one level (TOP WORK_DIR "CLOCKS" "BLACKBOXES" GOLDEN_ROOT CANDIDATE_ROOT "FILES" ["MODELS"])
 #
 # eqcheck takes no word-level design as its candidate, and with registers
 # paired it leaves the partition's multipliers undecided between RTL and a
 # netlist. Each tree is therefore synthesized alike, each RTL is proved equal
 # to its own netlist with registers free, and the two netlists are compared
 # register by register. Only exit 0 of all three is a proof.
+#
+# A box is compared at its pins, so a clock gate added in front of a register
+# file's clock pin reads as a difference. Both trees therefore take the same
+# behavioural models of the register files (MODELS) in place of their
+# Liberty, and each macro is synthesized as registers whose clock gates the
+# pair proof takes as enables.
 set -euo pipefail
 top=$1
 work=$2
@@ -14,6 +20,7 @@ blackboxes=$4
 golden_root=$(realpath "$5")
 candidate_root=$(realpath "$6")
 patterns=$7
+read -ra models <<< "${8:-}"
 threads=${EQUIVALENCE_THREADS:-4}
 read -ra pattern_list <<< "$patterns"
 export LC_ALL=C
@@ -35,7 +42,18 @@ for vt in $VT_FLAVOURS; do
     libs+=("in/lib/${file%.gz}")
   done
 done
+model_sources=()
+for model in "${models[@]}"; do
+  if [[ ! -f $model ]]; then
+    echo "equiv_rtl: no model $model"
+    exit 4
+  fi
+  model_sources+=("$(realpath "$model")")
+done
 for cell in fakeregfile_128x64 fakeregfile_64x64; do
+  if (( ${#model_sources[@]} )) && grep -qw "^module $cell" "${model_sources[@]}"; then
+    continue
+  fi
   cp "$lib_dir/$cell.lib" "$work/in/lib/$cell.lib"
   libs+=("in/lib/$cell.lib")
 done
@@ -61,6 +79,7 @@ for side in golden candidate; do
     fi
     sources+=("${matches[@]}")
   done
+  sources+=("${model_sources[@]}")
   printf '%s\n' "${sources[@]}" > in/${side}_files.txt
 
   gatesyn ref --top "$top" $lib_flags "${box_flags[@]}" --findings in/${side}_ref.findings -o in/${side}_ref.v "${sources[@]}" \
