@@ -10,6 +10,8 @@ import unittest
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CODE = re.compile(r"localparam logic \[31:0\] (ID_VALUE|IDCODE_VALUE) = (32'h[0-9A-F_]+);")
 OUTCOME = "localparam logic [1:0] OUTCOME_HOP_ERROR = 2'b10;"
+READ_GATE = ".enable      (macro_ren),"
+READ_DATA = re.compile(r"^u_store\.(g_key\[[01]\]\.u_ram|u_line_ram)\.u_macro\.rdata_out\[\d+\]\$")
 
 
 def setting(name):
@@ -25,9 +27,10 @@ def codes(root):
 
 
 def prove(top, name, clocks, golden, candidate, files):
-    """Exit of the proof script and the exit of each of its proofs."""
+    """Exit of the proof script, the exit of each of its proofs and the golden's differing points."""
     work = os.path.join(setting("REVISION_TESTS"), name)
-    command = [os.path.join(ROOT, setting("EQUIVALENCE_RTL")), top, work, clocks, "", golden, candidate, files]
+    command = [os.path.join(ROOT, setting("EQUIVALENCE_RTL")), top, work, clocks, "", golden, candidate, files,
+               setting("REVISION_MODELS")]
     result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True)
     print(result.stdout + result.stderr)
     proofs = {}
@@ -37,7 +40,11 @@ def prove(top, name, clocks, golden, candidate, files):
             proofs[proof] = int(status)
     with open(os.path.join(work, "pair.json")) as report:
         failing = json.load(report)["diagnosis"]["failing"]
-    return result.returncode, proofs, sorted({point["golden"].split(".")[0] for point in failing})
+    return result.returncode, proofs, [point["golden"] for point in failing]
+
+
+def units(points):
+    return sorted({point.split(".")[0] for point in points})
 
 
 class RevisionProofFaults(unittest.TestCase):
@@ -51,13 +58,13 @@ class RevisionProofFaults(unittest.TestCase):
         # the release's package keeps its own codes, which the tree has changed
         self.assertEqual(len(codes(self.release)), 2)
         self.assertNotEqual(codes(self.release), codes(ROOT))
-        status, proofs, units = prove("chibaite_lse", "codes_left_out", "clk cfg_clk tck", self.release, ROOT,
-                                      setting("REVISION_CHIP_FILES"))
+        status, proofs, points = prove("chibaite_lse", "codes_left_out", "clk cfg_clk tck", self.release, ROOT,
+                                       setting("REVISION_CHIP_FILES"))
         self.assertEqual(status, 1)
         self.assertEqual(proofs, {"golden": 0, "candidate": 0, "pair": 1})
         # the proof stops at its first difference, which lies where a code is read
-        self.assertTrue(units, "the failing proof names no differing point")
-        self.assertLessEqual(set(units), {"u_reg_file", "u_tap"})
+        self.assertTrue(points, "the failing proof names no differing point")
+        self.assertLessEqual(set(units(points)), {"u_reg_file", "u_tap"})
 
     def test_one_bit_changed(self):
         changed = os.path.join(self.scratch, "changed")
@@ -68,11 +75,30 @@ class RevisionProofFaults(unittest.TestCase):
         self.assertEqual(text.count(OUTCOME), 1)
         with open(package, "w") as out:
             out.write(text.replace(OUTCOME, OUTCOME.replace("2'b10", "2'b11")))
-        status, proofs, units = prove("lse_partition", "one_bit_changed", "clk", self.release, changed,
-                                      setting("REVISION_PARTITION_FILES"))
+        status, proofs, points = prove("lse_partition", "one_bit_changed", "clk", self.release, changed,
+                                       setting("REVISION_PARTITION_FILES"))
         self.assertEqual(status, 1)
         self.assertEqual(proofs, {"golden": 0, "candidate": 0, "pair": 1})
-        self.assertTrue(units, "the failing proof names no differing point")
+        self.assertTrue(points, "the failing proof names no differing point")
+
+    def test_read_gate_on_write_enable(self):
+        # the context store's register files read only in cycles that also write
+        changed = os.path.join(self.scratch, "read_gate")
+        shutil.copytree(os.path.join(ROOT, "rtl"), os.path.join(changed, "rtl"))
+        wrapper = os.path.join(changed, "rtl", "common", "lse_ram_128x64.sv")
+        with open(wrapper) as source:
+            text = source.read()
+        self.assertEqual(text.count(READ_GATE), 1)
+        with open(wrapper, "w") as out:
+            out.write(text.replace(READ_GATE, READ_GATE.replace("macro_ren", "macro_wen")))
+        status, proofs, points = prove("lse_partition", "read_gate", "clk", self.release, changed,
+                                       setting("REVISION_PARTITION_FILES"))
+        self.assertEqual(status, 1)
+        self.assertEqual(proofs, {"golden": 0, "candidate": 0, "pair": 1})
+        # the differences lie in the read data of those register files alone
+        self.assertTrue(points, "the failing proof names no differing point")
+        for point in points:
+            self.assertRegex(point, READ_DATA)
 
 
 if __name__ == "__main__":
