@@ -38,9 +38,11 @@ def prove(top, name, clocks, golden, candidate, files):
         for line in lines:
             proof, status, _seconds = line.split()
             proofs[proof] = int(status)
+    # The comparison lists the differences of every failing run, where the
+    # diagnosis is left out of some.
     with open(os.path.join(work, "pair.json")) as report:
-        failing = json.load(report)["diagnosis"]["failing"]
-    return result.returncode, proofs, [point["golden"] for point in failing]
+        differences = json.load(report)["comparison"]["differences"]
+    return result.returncode, proofs, [point["golden"] for point in differences]
 
 
 def units(points):
