@@ -1349,10 +1349,14 @@ specification (Revisions) gives what software sees.
 ``make equiv-revision`` proves the RTL of both levels equal to release 1.1's,
 which it reads from the repository's history by commit, after writing this
 tree's two codes into that copy of the package. Registers are paired one to
-one and clock gates are taken as enables, so a later change for power that
-gates more clocks can still pass it. ``make test-equiv-revision`` shows the
-proof failing with the release's codes left in place and with one bit of an
-outcome code changed.
+one and clock gates are taken as enables, so revision 1.2's clock gates on the
+register files' port clocks (Memories) pass it. Both trees read the project's
+behavioural models of the register files, so that the gated clocks are proved
+through the memories rather than compared at the macros' pins. The proof
+therefore rests on those models, which are the same in both releases.
+``make test-equiv-revision`` shows the proof failing with the release's codes
+left in place, with one bit of an outcome code changed, and with a register
+file's read gate opened by its write enable.
 
 Targets of revision 1.2
 -----------------------
