@@ -13,6 +13,12 @@ workload = "test=workload"
 from_ns = "sustained_from_ns"
 to_ns = "sustained_to_ns"
 
+# Power of the whole block at the sustained workload, partitions included,
+# revision 1.2's target (specification, Targets of revision 1.2)
+[[goal]]
+figure = "power_mw"
+max = 272.0
+
 # Modes, one SDC each
 [[mode]]
 name = "func"
