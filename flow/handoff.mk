@@ -19,7 +19,13 @@ HANDOFF_REVISION := $(shell python3 scripts/handoff/manifest.py --revision-of $(
 # git describe would give a tag's name in place of the commit. A revision
 # that could not be read is recorded empty, which the manifest refuses.
 handoff_record = @mkdir -p $(HANDOFF_DIR)/records && printf '%s\t%s\t%s\t%s\t%s\t%s\n' '$(1)' '$(2)' '$(3)' '$(4)' \
-  "$$(git describe --always --dirty --abbrev=7 --exclude='*')" '$(HANDOFF_REVISION)' > $(HANDOFF_DIR)/records/$(subst /,_,$(1)).tsv
+  "$(handoff_checkout)" '$(HANDOFF_REVISION)' > $(HANDOFF_DIR)/records/$(subst /,_,$(1)).tsv
+
+# Commit of the checkout, marked dirty when a tracked file differs from it.
+# The sign-off record is left out of that test, because the release's
+# recorded runs renew runs/signoff.csv while the hand-off is made beside them,
+# and no hand-off file is made from it.
+handoff_checkout = $$(git describe --always --abbrev=7 --exclude='*')$$(git diff --quiet HEAD -- . ':(exclude)runs/signoff.csv' || echo -dirty)
 
 # Commit of the checkout, rewritten only when it changes. A rule that
 # depends on it copies and records its file again at a new commit, so that
@@ -27,7 +33,7 @@ handoff_record = @mkdir -p $(HANDOFF_DIR)/records && printf '%s\t%s\t%s\t%s\t%s\
 HANDOFF_COMMIT = $(HANDOFF_DIR)/records/commit.txt
 $(HANDOFF_COMMIT): FORCE
 	@mkdir -p $(@D)
-	@git describe --always --dirty --abbrev=7 --exclude='*' > $@.new$$PPID
+	@echo "$(handoff_checkout)" > $@.new$$PPID
 	@if cmp -s $@.new$$PPID $@; then rm $@.new$$PPID; else mv $@.new$$PPID $@; fi
 
 # Views of a level, as its own hand-off folder holds them
