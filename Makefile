@@ -66,6 +66,7 @@ help:
 	@echo "                     as the base of a metal-only change"
 	@echo "make frozen-start    release 1.0's final top DEF, rebuilt from its commit (FROZEN_START_COMMIT)"
 	@echo "                     into build/frozen, the start of the top's frozen check"
+	@echo "make south-pins      the top's south edge pin table, from the frozen start (committed)"
 
 # Testbench, mutants and coverage through the sign-off command
 .PHONY: bench bench-lse_partition mutants coverage coverage-lse_partition

@@ -17,7 +17,9 @@ and are covered by runs P9 and T9. C11 was found by the testbench on the
 routed netlists of the hand-off set. F1 to F4 were found by reading release
 1.0: F1 its timing exceptions, against the rule that a false path inside one
 clock needs a proof or a testbench assertion, F2 its release run's own
-checks, F3 its spare cells and F4 its hand-off views.
+checks, F3 its spare cells and F4 its hand-off views. G1 to G5 are the
+findings of the review of revision 1.2's plan, a new base layout of both
+levels for less power and fewer placed cells.
 
 Testbench runs are named by their ``test`` plusarg. Their results and
 figures come from the bench check of the whole sign-off runs P9 and T9
@@ -526,9 +528,72 @@ the run table.
        master). Gate counts from the patch planner's own
        split into INV, NAND2 and NOR2. The plan's areas from the kit's cell
        sizes.
-     - open until the next base. 65 of the top's 96 spares are left (15 INV,
-       19 NAND2, 14 NOR2, 17 BUF) and all 160 of the partitions'. The
-       plan takes 37 groups and 83.2 um2 at the top (1.6% of its cell area)
-       and 128.1 um2 over the block (0.41%). It is not built, and the patch
-       stage, the spares' place in the flow and the floorplan check's group
-       test must change with it.
+     - built in revision 1.2 (run V2): 37 groups and 672 spare cells at the
+       top, 30 of the groups on the 25 um grid over its five middle tiles,
+       with 31 scan flops and 6 reset flops on ``tck``, and five groups of 18
+       in each partition, 1,032 spare cells over the block. The patch stage
+       plans in the new kinds and a spare flop for a new register bit
+       (self-tests), the spares stand ahead of the chains, and the floorplan
+       check knows the new groups. Release 1.1 keeps its 65 unused spares.
+   * - G1
+     - With ``BASE_COMMIT`` set, the build would ship release 1.0's
+       partition with the 1.1 patch, and with it empty nothing would rebuild
+       the start of the top's ``[frozen]`` check.
+     - high
+     - ``BASE_COMMIT`` is empty by default, so both levels build from the
+       tree. ``FROZEN_START_COMMIT`` and ``make frozen-start`` rebuild release
+       1.0's final top DEF from history into ``build/frozen``, apart from the
+       base, and ``make signoff`` and ``make release`` build it before the
+       top's run. ``[frozen]`` keeps ports, pins, pin order and outline
+       against it, with nothing excepted.
+     - The top's ``frozen`` check in the release run, reading the rebuilt
+       DEF while both levels build from the tree. The check on release 1.1's
+       top (pass, 4 of 4) and on a copy with ``cfg_ack`` moved 1.44 um (fail
+       on pins and pin order).
+     - {{G1}}
+   * - G2
+     - Codes kept at release 1.1's would have the manifest say 1.1 and let a
+       test program load 1.1's chain map on a 1.2 die.
+     - high
+     - ID 0x4C53_4503 and IDCODE 32'h30C5_E001 in the RTL package, which the
+       bench, the own checks and the hand-off take them from.
+       ``make equiv-revision`` proves the RTL equal to release 1.1's with the
+       codes as the only difference besides the register files' clock gates.
+     - The locked bench's ID and IDCODE tests on the package's values, the
+       hand-off manifest's revision, ``make equiv-revision`` and its failing
+       tests (``make test-equiv-revision``).
+     - {{G2}}
+   * - G3
+     - A power target that missed, listed in ``signoff/pending``, would
+       leave both levels SIGNOFF OPEN and stop both release runs.
+     - medium
+     - A met power target goes into its level's configuration as a bounded
+       ``[[goal]]`` on ``power_mw``, a missed one stays out of it, and the
+       project's target report judges all five targets.
+     - ``own-check-targets`` and its self-tests, which fail on a figure over
+       its bound, a missing figure or report and an unreadable DEF. The
+       goals in both configurations.
+     - {{G3}}
+   * - G4
+     - Spare scan flops over the TAP would add crossings from ``clk`` to
+       ``tck`` without lockup latches, and a TAP bit without ``trst_n``.
+     - medium
+     - The six groups over the TAP carry a ``DFFASRHQNx1`` on ``tck`` with
+       its reset on ``trst_n``, outside every chain, and the chain and
+       balance checks leave them out. The group nearest the register port
+       clocks its flop from ``cfg_clk``.
+     - The scan own checks (chains, balance, lockups), the floorplan check's
+       group test and ``own-check-spare-flops`` on the routed top, whose
+       self-tests fail on a TAP flop on ``clk``, on falling ``tck`` and with
+       its reset tied off.
+     - {{G4}}
+   * - G5
+     - A change of the RTL for power could drop either mutant draw below 26
+       of 30 with no way to answer it in the locked bench.
+     - medium
+     - Each such change is run through the mutants of both levels before it
+       lands.
+     - The mutant runs of both levels on the register files' clock gates
+       (run record W1 to V2).
+     - pass. 26 of 30 at each level, control 90%, as in release 1.1. The one
+       new survivor is equivalent (run record).

@@ -32,3 +32,9 @@ $(FROZEN_START): $(FROZEN_DIR)/commit.txt
 	  views-handoff-lse_partition build/chibaite_lse/final.def
 	cp $(FROZEN_SOURCE)/build/chibaite_lse/final.def $@
 	@echo "frozen start: done at $$(date -u +%H:%M:%S)"
+
+# The top's south edge pins as that DEF holds them, which the top's floorplan
+# places. The table is committed, so that a layout needs no frozen start.
+.PHONY: south-pins
+south-pins: $(FROZEN_START)
+	python3 scripts/frozen_pins.py $(FROZEN_START) > flow/chibaite_lse/south_pins.tsv

@@ -1,7 +1,7 @@
 # Top level layout, with the partitions as hard macros
 
 TOP_SDC = $(wildcard constraints/chibaite_lse/*.sdc)
-TOP_FLOW = $(FLOW_LIB) $(filter-out %/eco.tcl,$(wildcard flow/chibaite_lse/*.tcl)) $(TOP_SDC)
+TOP_FLOW = $(FLOW_LIB) $(filter-out %/eco.tcl,$(wildcard flow/chibaite_lse/*.tcl)) flow/chibaite_lse/south_pins.tsv $(TOP_SDC)
 LAYOUT_TOP = $(BUILD_ROOT)/chibaite_lse
 
 # Partition abstract and timing views, as its views stage writes them

@@ -231,18 +231,24 @@ proc place_level_with {pattern inst_name edge_x} {
 place_level_with tm_in_* [lindex $partitions 0] 0
 place_level_with tm_out_* [lindex $partitions 3] $die_width
 
-# South edge pins by interface, west to east
-# Key and result ports at the west end by key dispatch and the reorder window, the register
-# port, TAP, test ports, clocks and resets in the middle, and the memory ports at the east end
-# by the arbiter and response ingress.
-set south_pins {
-  {0.01 0.13} {key_* res_*}
-  {0.42 0.62} {clk rst_n cfg_* tck tms tdi tdo trst_n test_mode scan_*}
-  {0.72 0.99} {mreq_* mrsp_*}
+# South edge pins where release 1.0 put them
+# The block's abstract is frozen since release 1.0: the key and result ports at the west end,
+# the register port, TAP, test ports, clocks and resets in the middle, and the memory ports at
+# the east end. The pin placer moves them with any change of the netlist or of the partitions'
+# pins (357 of 845 moved in revision 1.2's first layout), so they come from the table of
+# release 1.0's final DEF, made by scripts/frozen_pins.py.
+set table [open flow/chibaite_lse/south_pins.tsv]
+foreach line [split [read $table] "\n"] {
+  if {$line eq "" || [string index $line 0] eq "#"} continue
+  lassign [split $line "\t"] name layer x y width height
+  place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+  foreach pin [[$block findBTerm $name] getBPins] {
+    $pin setPlacementStatus PLACED
+  }
 }
-foreach {span patterns} $south_pins {
-  set begin [expr {[lindex $span 0] * $die_width}]
-  set end [expr {[lindex $span 1] * $die_width}]
-  set_io_pin_constraint -pin_names [get_ports $patterns] -region [format "bottom:%.2f-%.2f" $begin $end]
+close $table
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND} && [$bterm getFirstPinPlacementStatus] eq "NONE"} {
+    error "pin [$bterm getName] has no place"
+  }
 }
-place_pins -hor_layers M4 -ver_layers M5 -min_distance 4 -min_distance_in_tracks
