@@ -252,3 +252,34 @@ foreach bterm [$block getBTerms] {
     error "pin [$bterm getName] has no place"
   }
 }
+
+# Write masks of the reorder macros on a tie cell of their own
+# Synthesis puts every constant 1 of the top on one tie net: the reorder
+# macros' 256 write-mask pins, the TAP's set pins and the partitions'
+# numbers, spread over the die. The placement keeps a write-mask net whole,
+# and one tie cell cannot drive the rest within the slew limit (T13: 54 pins
+# at up to 3.9 ns), so the masks move to a tie cell of their own and the
+# other pins are left to the repairs.
+set split 0
+foreach net_name [lsort -unique [lmap pin [get_pins -quiet -hierarchical */wmask_in*] {get_full_name [get_nets -of_objects $pin]}]] {
+  set net [$block findNet $net_name]
+  set driver ""
+  set masks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[string match wmask_in* [[$iterm getMTerm] getName]]} {
+      lappend masks $iterm
+    }
+  }
+  if {[llength $masks] + 1 == [llength [$net getITerms]] && [llength [$net getBTerms]] == 0} continue
+  set tie [odb::dbInst_create $block [[$driver getInst] getMaster] write_mask_tie_$split]
+  set mask_net [odb::dbNet_create $block write_mask_$split]
+  [$tie findITerm [[$driver getMTerm] getName]] connect $mask_net
+  foreach iterm $masks {
+    $iterm disconnect
+    $iterm connect $mask_net
+  }
+  puts "Write masks: [llength $masks] pins moved from $net_name to write_mask_$split"
+  incr split
+}
