@@ -550,7 +550,9 @@ the run table.
        DEF while both levels build from the tree. The check on release 1.1's
        top (pass, 4 of 4) and on a copy with ``cfg_ack`` moved 1.44 um (fail
        on pins and pin order).
-     - {{G1}}
+     - pass. T14's ``frozen`` check passed 4 of 4 against release 1.0's
+       DEF rebuilt in R1, both levels built from the tree (T13's too). R1's
+       T12 had failed it on 357 moved pins, which commit 87347b6 mends.
    * - G2
      - Codes kept at release 1.1's would have the manifest say 1.1 and let a
        test program load 1.1's chain map on a 1.2 die.
@@ -562,7 +564,10 @@ the run table.
      - The locked bench's ID and IDCODE tests on the package's values, the
        hand-off manifest's revision, ``make equiv-revision`` and its failing
        tests (``make test-equiv-revision``).
-     - {{G2}}
+     - pass. The bench's ID and IDCODE tests on the package's codes pass at
+       both levels (P12, T14), R1's hand-off manifest names revision 1.2, and
+       E2 proves the RTL equal to release 1.1's with the codes as the only
+       difference besides the port clock gates.
    * - G3
      - A power target that missed, listed in ``signoff/pending``, would
        leave both levels SIGNOFF OPEN and stop both release runs.
@@ -573,7 +578,11 @@ the run table.
      - ``own-check-targets`` and its self-tests, which fail on a figure over
        its bound, a missing figure or report and an unreadable DEF. The
        goals in both configurations.
-     - {{G3}}
+     - pass. The partition's goal held 36.474 mW against 58.5 in P12 and
+       the top's 169.40 mW against 272 in T14. The target report on T14's
+       build failed on the placed-cell target alone (156,014 against
+       150,000), which stays out of both configurations and is listed in
+       ``signoff/pending`` under the project's own key.
    * - G4
      - Spare scan flops over the TAP would add crossings from ``clk`` to
        ``tck`` without lockup latches, and a TAP bit without ``trst_n``.
@@ -586,7 +595,11 @@ the run table.
        group test and ``own-check-spare-flops`` on the routed top, whose
        self-tests fail on a TAP flop on ``clk``, on falling ``tck`` and with
        its reset tied off.
-     - {{G4}}
+     - pass in R1 (T12's layout): scan shift over 64 chains with 2
+       lockup latches, the floorplan check's group test, and
+       ``own-check-spare-flops`` (6 flops on ``tck`` and ``trst_n`` off the
+       chains, 30 on ``clk`` and 1 on ``cfg_clk`` in chains). The same checks passed again on
+       T14's layout at 28e90ec.
    * - G5
      - A change of the RTL for power could drop either mutant draw below 26
        of 30 with no way to answer it in the locked bench.

@@ -308,6 +308,138 @@ area with macros, in um2. A dash means the stage did not produce that figure.
      - 0
      - -
      - `E1, P11, T11 <e1-p11-t11-revision-1-1.rst>`__
+   * - W1
+     - both
+     - 561aca5
+     - release 1.1 measured again: power by group, unit and kind at the
+       typical and slow corners, placed cells by kind and step
+     - as P11, T11
+     - 0
+     - as P11, T11
+     - -
+     - -
+     - as P11, T11
+     - `W1 to T14 <w1-t14-revision-1-2.rst>`__
+   * - X1 to X8
+     - both
+     - aa9ea51 to b5f1179
+     - revision 1.2's flow and RTL changes, each judged at global route
+       against the one before
+     - partition +24.1 to +37.4, top +42.8 to +77.5
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `W1 to T14 <w1-t14-revision-1-2.rst>`__
+   * - V1
+     - lse_partition
+     - b6bb25c
+     - trial sign-off of the partition, ``sdc`` failed on the inputs' later
+       minimum delay
+     - +41.1
+     - 0
+     - +10.1
+     - none left
+     - 0
+     - -
+     - `W1 to T14 <w1-t14-revision-1-2.rst>`__
+   * - V2
+     - lse_partition
+     - 062cf41
+     - trial sign-off of the partition, only ``record`` failed; layout equal
+       to P12's
+     - +39.2
+     - 0
+     - +9.8
+     - none left
+     - 0
+     - 8,282
+     - `W1 to T14 <w1-t14-revision-1-2.rst>`__
+   * - R0
+     - both
+     - 6ef08f0
+     - first release run of revision 1.2, stopped after the hand-off refused
+       two files stamped with a changed checkout
+     - as P12
+     - 0
+     - as P12
+     - -
+     - 0
+     - as P12
+     - `W1 to T14 <w1-t14-revision-1-2.rst>`__
+   * - P12
+     - lse_partition
+     - 2dd232a
+     - revision 1.2 in release run R1: the partition's recorded sign-off,
+       SIGNOFF PASS
+     - +39.2
+     - 0
+     - +9.8
+     - none left
+     - 0
+     - 8,282
+     - `W1 to T14 <w1-t14-revision-1-2.rst>`__
+   * - P12r
+     - lse_partition
+     - 2dd232a
+     - sign-off's release run on P12's build, SIGNOFF PASS, the record check
+       among its 29
+     - as P12
+     - 0
+     - as P12
+     - -
+     - 0
+     - as P12
+     - `W1 to T14 <w1-t14-revision-1-2.rst>`__
+   * - T12
+     - chibaite_lse
+     - 2dd232a
+     - the top's recorded sign-off in R1, stopped after ``frozen`` failed on
+       357 moved pins
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `W1 to T14 <w1-t14-revision-1-2.rst>`__
+   * - T13
+     - chibaite_lse
+     - 87347b6
+     - the top with its pins from release 1.0's DEF: ``frozen`` passed,
+       ``electrical`` failed on a tie net of 311 pins; stopped
+     - -
+     - -
+     - -
+     - none left
+     - 0
+     - -
+     - `W1 to T14 <w1-t14-revision-1-2.rst>`__
+   * - T14
+     - chibaite_lse
+     - 28e90ec
+     - the top's write masks on a tie cell of their own, recorded sign-off,
+       SIGNOFF PASS
+     - +92.8
+     - 0
+     - +10.1
+     - none left
+     - 0
+     - 63,975
+     - `W1 to T14 <w1-t14-revision-1-2.rst>`__
+   * - E2
+     - both
+     - 2dd232a
+     - RTL of both levels against release 1.1's, codes aside
+       (``make equiv-revision``), equal
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `W1 to T14 <w1-t14-revision-1-2.rst>`__
 
 Other records:
 
