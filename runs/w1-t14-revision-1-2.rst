@@ -304,16 +304,17 @@ register files' fixed 17.5 mW.
    * - X6
      - a749227
      - Global placement leaves the netlist to the repairs after it
-       (``-keep_resize_below_overflow 0``), since its own rebuffering left
-       cells that later repair could not remove (repair by step).
+       (``-keep_resize_below_overflow 0``), since the repairs after it buffer
+       on the final places (repair by step: the timing-driven placer's
+       1,055 buffers a partition and 4,555 at the top).
      - top 27,792 to 27,613 placed cells, setup WNS +42.8 to +77.5 ps;
        partition 31,082 to 31,003, +24.1 to +28.5 ps
    * - X7
      - b5f1179
-     - Input ports are buffered by ``HB4xp67``, since 8,549 of release
-       1.1's 15,477 hold cells stand between an input port with a minimum
-       delay of 0 and its register (hold repair by the clocks at the path's
-       ends).
+     - Input ports are buffered by ``HB4xp67``, since 8,605 of release
+       1.1's 15,477 hold cells stand in the trees behind an input port with
+       a minimum delay of 0 (hold repair by the clocks at the path's ends;
+       the commit's message gives 8,549 from the first count).
      - partition hold cells 1,680 to 1,461, placed cells 31,731 to 31,377,
        setup WNS +37.4 to +26.0 ps
    * - X8
@@ -416,8 +417,9 @@ empty build folder, the router on eight threads and sign-off on every core.
 
 T12's ``frozen`` check found 357 of the top's 845 south-edge pins moved from
 release 1.0's places and 209 changes of order, all of them in the groups
-that the pin placer spreads over the south edge (key and result ports,
-register port, test ports, memory requests)::
+that the pin placer spreads over the south edge (165 key and result pins,
+81 of the register port, 47 scan and TAP pins, 62 memory pins and the
+clocks and resets)::
 
     fail pins: 357 changes: cfg_ack (was M5 329.424 0.0 329.448 0.084,
       is M5 335.952 0.0 335.976 0.084), ...
@@ -515,20 +517,21 @@ the margin of revision 1.2; top +72.1 to +92.8 ps). Hold moved from +8.5 to
 +9.8 ps in the partition. The wire length fell by 16,442 um in the partition
 with fewer buffers and rose by 1,758 um at the top. Synthesized cells rose
 by 16 in the partition and 1,019 at the top, with the port clock gates and
-the untraced growth of the top's logic below. Timed endpoints rose with the
-clock gates' enables (partition 101,087 to 101,182, top 74,941 to 75,160),
+the untraced growth of the top's logic below. Timed endpoints rose, with the
+new clock gates and spare flops among them (partition 101,087 to 101,182,
+top 74,941 to 75,160),
 and cell area fell (partition 6,562 to 6,503 um2, top 5,130 to 4,807 um2).
 
 Revision proof (E2)
 ===================
 
-``make equiv-revision`` at commit 2dd232a (the RTL is the same at 87347b6)
+``make equiv-revision`` at commit 2dd232a (the RTL is the same at 87347b6 and 28e90ec)
 read release 1.1's RTL from commit 7f72049 with ``git archive``, wrote
 revision 1.2's two codes into that copy's package and proved each level of
 this tree equal to it. Both trees take this tree's behavioural models of the
 register files in place of the macros' views, so that each bit of the arrays
 is a register and a clock gate before a port clock is taken as the enable of
-those registers. The run took 1,323 s on four threads, and every proof ended
+those registers. The run took 1,323 s, and every proof ended
 with exit 0 (equivalent): the partition's pair proof paired 52,324
 registers, with 14 cells of the new netlist unpaired, as many as its new port
 clock gates, and the top's 247,643, with 1,250 and 1,314 cells unpaired, as
