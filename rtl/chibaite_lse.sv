@@ -93,7 +93,7 @@ module chibaite_lse
   // register port crossing
   logic                                   cfg_request;
   logic                                   cfg_write;
-  logic [11:0]                            cfg_address;
+  logic [11:2]                            cfg_address;
   logic [31:0]                            cfg_write_data;
   logic                                   cfg_done;
   logic [31:0]                            cfg_read_data;

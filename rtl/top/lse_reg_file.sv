@@ -17,7 +17,7 @@ module lse_reg_file
   // from the cfg_clk side
   input  logic                          request,
   input  logic                          write,
-  input  logic [11:0]                   address,
+  input  logic [11:2]                   address,
   input  logic [31:0]                   write_data,
   output logic                          done,
   output logic [31:0]                   read_data,
@@ -115,18 +115,18 @@ module lse_reg_file
       hop_limit <= 4'd4;
       counter_age <= 8'd4;
     end else begin
-      flush <= write_access && address == REG_CTRL && write_data[1];
+      flush <= write_access && address == REG_CTRL[11:2] && write_data[1];
       if (write_access) begin
         case (address)
-          REG_CTRL:
+          REG_CTRL[11:2]:
             enable <= write_data[0];
-          REG_BANK: begin
+          REG_BANK[11:2]: begin
             bank_shift <= write_data[4:0];
             bank_mask <= write_data[11:8];
           end
-          REG_HOP_LIMIT:
+          REG_HOP_LIMIT[11:2]:
             hop_limit <= write_data[3:0];
-          REG_COUNTER_AGE:
+          REG_COUNTER_AGE[11:2]:
             counter_age <= write_data[7:0];
           default: begin
           end
@@ -138,21 +138,21 @@ module lse_reg_file
   // wide registers, clocked only when written or reset
   lse_clock_gate u_base_gate (
     .clk         (clk),
-    .enable      (!engine_rst_n || (write_access && address == REG_TABLE_BASE)),
+    .enable      (!engine_rst_n || (write_access && address == REG_TABLE_BASE[11:2])),
     .test_enable (test_enable),
     .gated_clk   (base_clk)
   );
 
   lse_clock_gate u_size_gate (
     .clk         (clk),
-    .enable      (!engine_rst_n || (write_access && address == REG_TABLE_SIZE)),
+    .enable      (!engine_rst_n || (write_access && address == REG_TABLE_SIZE[11:2])),
     .test_enable (test_enable),
     .gated_clk   (size_clk)
   );
 
   lse_clock_gate u_counter_base_gate (
     .clk         (clk),
-    .enable      (!engine_rst_n || (write_access && address == REG_COUNTER_BASE)),
+    .enable      (!engine_rst_n || (write_access && address == REG_COUNTER_BASE[11:2])),
     .test_enable (test_enable),
     .gated_clk   (counter_base_clk)
   );
@@ -175,34 +175,34 @@ module lse_reg_file
   // read data
   always_comb begin
     case (address)
-      REG_ID:
+      REG_ID[11:2]:
         read_next = ID_VALUE;
-      REG_CTRL:
+      REG_CTRL[11:2]:
         read_next = {31'b0, enable};
       // Revision 1.1: idle also waits out a table load and a flush
-      REG_STATUS:
+      REG_STATUS[11:2]:
         read_next = {27'b0, flush_busy, mbist_active, idle && !table_busy && !flush_busy, table_busy, enable};
-      REG_TABLE_BASE:
+      REG_TABLE_BASE[11:2]:
         read_next = table_base;
-      REG_TABLE_SIZE:
+      REG_TABLE_SIZE[11:2]:
         read_next = size_q;
-      REG_BANK:
+      REG_BANK[11:2]:
         read_next = {20'b0, bank_mask, 3'b0, bank_shift};
-      REG_HOP_LIMIT:
+      REG_HOP_LIMIT[11:2]:
         read_next = {28'b0, hop_limit};
-      REG_COUNTER_BASE:
+      REG_COUNTER_BASE[11:2]:
         read_next = counter_base;
-      REG_COUNTER_AGE:
+      REG_COUNTER_AGE[11:2]:
         read_next = {24'b0, counter_age};
-      REG_KEYS:
+      REG_KEYS[11:2]:
         read_next = keys;
-      REG_HITS:
+      REG_HITS[11:2]:
         read_next = hits;
-      REG_MISSES:
+      REG_MISSES[11:2]:
         read_next = misses;
-      REG_HOP_ERRORS:
+      REG_HOP_ERRORS[11:2]:
         read_next = hop_errors;
-      REG_RESTARTS:
+      REG_RESTARTS[11:2]:
         read_next = restarts;
       default:
         read_next = '0;
@@ -218,7 +218,7 @@ module lse_reg_file
   assign read_data = read_q;
 
   // table update, also run after every reset and engine clear
-  assign table_write = write_access && (address == REG_TABLE_BASE || address == REG_TABLE_SIZE || address == REG_BANK);
+  assign table_write = write_access && (address == REG_TABLE_BASE[11:2] || address == REG_TABLE_SIZE[11:2] || address == REG_BANK[11:2]);
 
   always_ff @(posedge clk) begin
     if (!engine_rst_n) begin

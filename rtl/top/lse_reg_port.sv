@@ -18,7 +18,7 @@ module lse_reg_port (
   // toward clk
   output logic        request,
   output logic        write,
-  output logic [11:0] address,
+  output logic [11:2] address,
   output logic [31:0] write_data,
   input  logic        done,
   input  logic [31:0] read_data
@@ -84,7 +84,7 @@ module lse_reg_port (
   always_ff @(posedge clk) begin
     if (state == PORT_IDLE) begin
       write <= cfg_we;
-      address <= cfg_addr;
+      address <= cfg_addr[11:2];
       write_data <= cfg_wdata;
     end
   end
