@@ -96,9 +96,12 @@ module lse_reg_file
   assign access = request_sync && !done_q && engine_rst_n;
   assign write_access = access && write;
 
+  // The reset keeps an acknowledge that is already up until the request falls,
+  // so that the cfg_clk half never sees a pulse and read_q is not loaded again
+  // for an access it may be taking.
   always_ff @(posedge clk) begin
     if (!rst_n)
-      done_q <= 1'b0;
+      done_q <= done_q && request_sync;
     else if (access)
       done_q <= 1'b1;
     else if (!request_sync)
