@@ -3,6 +3,8 @@
 // data registers is cleared asynchronously by trst_n, so the TAP is in
 // Test-Logic-Reset with IDCODE selected even while tck is stopped. The data
 // registers share one 36-bit shift register, entered at the selected length.
+// The instruction and the MBIST start level change on the falling edge of tck
+// in Update-IR and Update-DR, as IEEE 1149.1 has it.
 module lse_tap
   import lse_pkg::*;
 (
@@ -102,17 +104,12 @@ module lse_tap
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
       ir_shift <= '0;
-      ir <= IR_IDCODE;
     end else begin
       case (state)
-        TEST_LOGIC_RESET:
-          ir <= IR_IDCODE;
         CAPTURE_IR:
           ir_shift <= 4'b0101;
         SHIFT_IR:
           ir_shift <= {tdi, ir_shift[3:1]};
-        UPDATE_IR:
-          ir <= ir_shift;
         default: begin
         end
       endcase
@@ -139,11 +136,8 @@ module lse_tap
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
       dr <= '0;
-      start_q <= 1'b0;
     end else begin
       case (state)
-        TEST_LOGIC_RESET:
-          start_q <= 1'b0;
         CAPTURE_DR: begin
           if (select_idcode)
             dr <= {4'b0, IDCODE_VALUE};
@@ -159,6 +153,25 @@ module lse_tap
           dr[30:1] <= dr[31:2];
           dr[0] <= select_one_bit ? tdi : dr[1];
         end
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  // latched instruction and start level, on the falling edge
+  always_ff @(negedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      ir <= IR_IDCODE;
+      start_q <= 1'b0;
+    end else begin
+      case (state)
+        TEST_LOGIC_RESET: begin
+          ir <= IR_IDCODE;
+          start_q <= 1'b0;
+        end
+        UPDATE_IR:
+          ir <= ir_shift;
         UPDATE_DR: begin
           if (select_ctrl)
             start_q <= dr[0];
