@@ -90,7 +90,7 @@ reason = "raw resets, each into its own two-flop synchronizer, which the at-spee
 [[crossing]]
 scheme = "other"
 from = ["trst_n"]
-reason = "IEEE 1149.1 clears the TAP asynchronously; trst_n is released with tck stopped, and the TAP is not scanned"
+reason = "IEEE 1149.1 clears the TAP asynchronously. trst_n is released with tck stopped or with tms high, and while the TAP stays in Test-Logic-Reset the D input of every flop that trst_n clears equals its reset value, so a flop that leaves reset late cannot take another state; the TAP is not scanned"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -129,7 +129,7 @@ reason = "fail map, held while done is up, captured into the status data registe
 
 [[crossing]]
 scheme = "other"
-from = ["u_part*.rbuf_release"]
+from = ["u_part*.rbuf_release[0]"]
 to = ["u_rsp_crossbar.release_q"]
 reason = "the partition drives rbuf_release[0] with a constant 0 (slots are freed two at a time), so its timing view has no arc for that bit and the top takes it for an unclocked input; nothing crosses"
 
