@@ -429,8 +429,9 @@ engine clear at the end of MBIST.
      - RO
      - 0x0000_0002
      - [0] enable. [1] table_busy. [2] idle: no key in the engine, no result
-       waiting, and neither a table load nor a flush running. [3]
-       mbist_active. [4] flush_busy.
+       waiting, no table load running, and 0 while flush_busy is 1. [3]
+       mbist_active. [4] flush_busy: 1 while an entry is marked by a flush or
+       an ADD of any cause waits in the counter unit.
    * - 0x010
      - TABLE_BASE
      - RW
@@ -490,8 +491,10 @@ engine clear at the end of MBIST.
 The five statistics registers are 32-bit counters that wrap. KEYS counts a key
 when the key port takes it, and HITS, MISSES and HOP_ERRORS count a result
 when the result port hands it over. STATUS reads 0x0000_0002 after reset until
-the table load that follows every reset has finished, about 50 ``clk`` cycles
-after the reset ends, and 0x0000_0004 from then on. Because ``idle`` stays 0
+the table load that follows every reset has finished, 52 ``clk`` cycles after
+the reset ends, and 0x0000_0004 from then on. After a table write to an idle
+engine ``table_busy`` is 1 for 53 cycles. A write while keys are in the
+address pipelines adds the cycles until they are empty. Because ``idle`` stays 0
 while a table load or a flush runs, software that polls ``idle`` before it
 changes the table also waits out a load that a reset or an engine clear
 started. TABLE_SIZE reads back the
@@ -609,10 +612,12 @@ MBIST at the TAP
 
 The drain in step 3 lasts until the keys already accepted have finished and
 their results have left the result port, so it needs ``res_ready`` from the
-receiver. Once the drain is over, the test itself takes about 1,560 ``clk``
-cycles. Every macro is tested at once, and each sequencer takes two cycles for
-each address of each of the six elements, 6 x 128 x 2 = 1,536 cycles. The
-clear after it lasts four cycles. ``key_ready`` stays low from the start until
+receiver. Once the drain is over, done rises in the controller exactly 1,547
+``clk`` cycles later, and MBIST_STATUS shows it two or three ``tck`` cycles
+after that, through the TAP's status synchronizer.
+Every macro is tested at once, and each sequencer takes two cycles for each
+address of each of the six elements, 6 x 128 x 2 = 1,536 cycles. The start,
+the result registers and the four-cycle clear take the other 11. ``key_ready`` stays low from the start until
 step 7. Registers written through the register port while MBIST is active are
 lost to the clear.
 
@@ -863,9 +868,10 @@ Resets
        are abandoned, which is safe because the controller shares the reset.
        The pass-through control is cleared in all stages. The configuration,
        statistics, merge table and credit counts return to their reset values,
-       and a running MBIST is aborted. A start level still high when the reset
-       ends does not start MBIST again. The table load that follows every reset
-       keeps ``table_busy`` at 1 for about 50 cycles after it. A register
+       and a running MBIST is aborted. A start level that is high when the reset
+       ends does not start MBIST, whenever it rose, so software drops it and
+       raises it again. The table load that follows every reset
+       keeps ``table_busy`` at 1 for 52 cycles after it. A register
        access waits unacknowledged until the reset ends and is then performed.
        An access cut by the reset in the ``clk`` half is performed again after
        it, so a write takes effect after the reset or is lost to it, and the

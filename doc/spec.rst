@@ -542,7 +542,8 @@ An entry leaves the table as an ADD request whose operand is its count:
 * when its count reaches 0xFFFF,
 * when a new index finds the table full (the entry with the greatest age goes,
   the lowest slot on a tie),
-* when its age reaches ``COUNTER_AGE``, unless that is 0,
+* when its age is at or above ``COUNTER_AGE``, unless that is 0, so that
+  lowering the limit sends the older entries at once,
 * when a flush has marked it,
 * and during the MBIST drain, when every entry goes.
 
@@ -560,8 +561,7 @@ next cycle.
 A flush write marks the entries that are valid at that moment, and they leave
 one by one. A hit on a marked entry still adds to it until it leaves. Other
 hits allocate entries as usual, and the flush does not cover them. A second
-flush write marks the entries valid then. ``STATUS.flush_busy`` is 1 while an
-entry is marked or an ADD waits in the unit. Counter ``c`` lives in the 64-bit
+flush write marks the entries valid then. Counter ``c`` lives in the 64-bit
 word ``c[2:0]`` of line ``COUNTER_BASE + c[31:3]``, and its bank is formed from
 ``BANK`` as for a READ, both from the registers' values as the ADD leaves the
 unit. After a flush with
@@ -1100,8 +1100,11 @@ register that switches the macro multiplexers. In ``shift``, ``scan_en`` is held
 at 1 by the tester but left free in the constraints, so that its distribution
 to every scan flop is timed against ``tck``, since sign-off rejects a scan enable
 held constant in every mode. The clock multiplexers' selects are held at 1
-instead. The tester stops both functional clocks while it changes ``scan_en``.
-In ``shift`` all ports are timed against ``tck`` at 40% of its period. Every
+instead. The clock multiplexers need ``clk``, ``cfg_clk`` and ``tck`` all
+stopped low whenever ``test_mode`` or ``scan_en`` changes, so the tester stops
+the three clocks low, changes the controls, and then clocks only what the mode
+uses: ``tck`` for shift, ``clk`` and ``cfg_clk`` for capture, and the
+functional clocks on leaving test mode. In ``shift`` all ports are timed against ``tck`` at 40% of its period. Every
 mode must close.
 
 
@@ -1931,7 +1934,9 @@ and gives what the RTL takes for a key alone.
 
 The last part is eight cycles to the reorder write and two more to the output
 register, since a result written to the head slot is released in the cycle it
-is written. The testbench reads 34 as ``engine_cycles_per_key`` in runs P9
+is written. A miss or a hop-limit error is decided at a bucket instead, and its
+result reaches ``res_data`` 13 cycles after that bucket's last beat. This
+figure has no budget of its own, because such a key makes no record read. The testbench reads 34 as ``engine_cycles_per_key`` in runs P9
 and T9. The sustained
 workload for throughput and power is two-read traversals at a 1,000-cycle
 latency, and there the response port is busy in every cycle, so 500 buckets
