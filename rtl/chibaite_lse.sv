@@ -803,6 +803,61 @@ module chibaite_lse
     pass_data: assert property (@(posedge clk_core) disable iff (off) chain_data[p + 1] === $past(chain_data[p]));
     pass_ctrl: assert property (@(posedge clk_core) disable iff (off) chain_ctrl[p + 1] === ($past(part_rst_n[p]) ? $past(chain_ctrl[p]) : 16'd0));
   end
+
+  // register crossing
+  // The acknowledge level holds until the request level falls. The read
+  // data holds from the rise of the acknowledge level until the request has
+  // been seen low at two clk edges, because cfg_clk may load cfg_rdata at
+  // any of its edges up to the fall of the request.
+  logic        cfg_checked = 1'b0;
+  logic        cfg_request_before;
+  logic        cfg_done_before;
+  logic        cfg_read_armed;
+  logic [31:0] cfg_read_before;
+
+  always @(posedge clk_core) begin
+    if (cfg_checked && scan_shift === 1'b0) begin
+      ack_held: assert (!(cfg_done_before === 1'b1 && cfg_done === 1'b0 && cfg_request_before === 1'b1))
+        else $error("register acknowledge level fell while the request level was high");
+      read_held: assert (!(cfg_read_armed === 1'b1 && cfg_read_data !== cfg_read_before))
+        else $error("register read data changed from %h to %h between the rise of the acknowledge level and the fall of the request level",
+                    cfg_read_before, cfg_read_data);
+    end
+    cfg_read_armed = (cfg_done === 1'b1 && cfg_request === 1'b1) ||
+                     (cfg_read_armed === 1'b1 && (cfg_request === 1'b1 || cfg_request_before === 1'b1));
+    cfg_read_before = cfg_read_data;
+    cfg_request_before = cfg_request;
+    cfg_done_before = cfg_done;
+    cfg_checked = scan_shift === 1'b0;
+  end
+
+  // TAP latched outputs
+  // IEEE 1149.1 changes the instruction and the start level on the falling
+  // edge of tck in Update-IR and Update-DR, so a rising edge may change them
+  // only from Test-Logic-Reset.
+  logic       tap_checked = 1'b0;
+  logic       tap_from_reset;
+  logic [3:0] tap_ir_before;
+  logic       tap_start_before;
+
+  always @(posedge tck) begin
+    tap_ir_before = u_tap.ir;
+    tap_start_before = tap_start;
+    tap_from_reset = u_tap.state == 4'd0 || trst_n !== 1'b1;
+    tap_checked = 1'b1;
+  end
+
+  always @(negedge trst_n) begin
+    tap_from_reset = 1'b1;
+  end
+
+  always @(negedge tck) begin
+    if (tap_checked && !tap_from_reset) begin
+      tap_update_on_fall: assert (u_tap.ir === tap_ir_before && tap_start === tap_start_before)
+        else $error("TAP instruction %b to %b, start level %b to %b, on a rising edge of tck", tap_ir_before, u_tap.ir,
+                    tap_start_before, tap_start);
+    end
+  end
 `endif
 
   assign scan_out[63:48] = '0;
