@@ -27,6 +27,11 @@ proc check_endpoints {} {
     set name [string trim $line]
     if {$name eq ""} continue
     if {[string match "*unconstrained endpoint*" $section]} {
+      # An input that nothing reads, such as the register address's byte
+      # offset, has no path to time.
+      set port [get_ports -quiet [string map {[ \\[ ] \\]} $name]]
+      if {$port ne "" && [get_property $port direction] eq "input"
+          && [llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port]]] == 0} continue
       set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
       if {$pin ne ""} {
         set slack [get_property $pin slack_max]
