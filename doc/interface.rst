@@ -968,7 +968,9 @@ Requests that meet
    * - ``rst_n``, ``cfg_rst_n`` or ``trst_n`` in the middle of a transfer
      - As in the reset table above.
    * - MBIST start under traffic
-     - Key acceptance stops a few cycles after the start level rises, keys
+     - The start level rises on the falling edge of ``tck`` in Update-DR, and
+       ``key_ready`` is 0 from the fourth rising ``clk`` edge after it, or the
+       fifth where the start level's synchronizer takes it a cycle late. Keys
        already accepted finish and their results leave, the merge table is
        flushed, and the test starts only when every context, reorder slot and
        credit is back and the flush's ADDs have left. The pass-through bus
