@@ -278,12 +278,11 @@ the run table.
      - high
      - The lookup sees the table as the add in progress leaves it: an
        allocation matches with count 1, an increment shows the new count, and
-       a saturated entry no longer matches. A lookup waits while an eviction
-       executes.
+       a saturated or evicted entry no longer matches.
      - The counter model and its planted faults. ``test=counters``: runs of
        hits on one counter back to back, eviction from a full table and a
        flush under traffic. Every run checks the counter totals after a flush.
-     - pass. 61,736 states without error, and the lookup without the bypass
+     - pass. 63,712 states without error, and the lookup without the bypass
        is reported.
    * - L1
      - A TAP reset through ``tms`` (five ``tck`` cycles with ``tms`` high)

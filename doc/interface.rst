@@ -917,8 +917,8 @@ Requests that meet
      - Both count. The add bypasses the pending update, and the memory total
        after a flush equals the number of hits.
    * - A hit on an index whose entry is being evicted in the same cycle
-     - The lookup waits for the eviction, and the hit then allocates a new
-       entry. It is counted once.
+     - The lookup sees the entry gone, and the hit allocates a new entry. It
+       is counted once.
    * - A hit on an index whose entry has reached 0xFFFF
      - The saturated entry no longer matches and leaves as an ADD with operand
        0xFFFF. The hit allocates a new entry and is counted once.

@@ -532,10 +532,10 @@ and its bypass close in one cycle.
 
 The lookup sees the table as the add in progress will leave it. An entry being
 allocated matches with count 1, an entry being incremented shows its new
-count, and an entry that this add saturates no longer matches. Two hits on one
-index in consecutive cycles therefore both count. A lookup waits while an
-eviction executes and in the cycle of an age tick, because both change the
-table late in the cycle.
+count, and an entry that this add saturates or evicts no longer matches. Two
+hits on one index in consecutive cycles therefore both count. A lookup waits
+in the cycle of an age tick, because the tick changes the victim order late in
+the cycle.
 
 An entry leaves the table as an ADD request whose operand is its count:
 
@@ -549,14 +549,15 @@ An entry leaves the table as an ADD request whose operand is its count:
 
 A saturated entry stops matching at once and waits for its own eviction, so a
 hit on its index in the meantime allocates a new entry. Evictions other than a
-full table's victim use the add stage in cycles in which no lookup can go, one
-per cycle. Each ADD then passes two registers on its way to the arbiter, and the
-add stage holds while the first of them is still full. Age is counted in ticks of 256 cycles,
-stops at 255 and is cleared only when an entry is allocated, so
-``COUNTER_AGE`` = 4 sends any count to memory within about 1,000 cycles. The
-victim order is kept as one flop for each pair of entries, updated with the
-ages, so a miss needs no age comparison and can follow another miss in the
-next cycle.
+full table's victim are picked one per cycle. While an eviction and a lookup
+both wait, they take the add stage in turn, so neither a burst of evictions nor
+a hit in every cycle can hold the other back. Each ADD then passes two
+registers on its way to the arbiter, and the add stage holds while the first of
+them is still full. Age is counted in ticks of 256 cycles, stops at 255 and is
+cleared only when an entry is allocated, so ``COUNTER_AGE`` = 4 sends any count
+to memory within about 1,000 cycles. The victim order is kept as one flop for
+each pair of entries, updated with the ages, so a miss needs no age comparison
+and can follow another miss in the next cycle.
 
 A flush write marks the entries that are valid at that moment, and they leave
 one by one. A hit on a marked entry still adds to it until it leaves. Other
@@ -596,7 +597,7 @@ Protocol model checks
 
 The message flow and the counter unit's pipeline are model-checked with two
 Murphi models. ``make model`` runs them outside
-CI, and ``make model-mutants`` runs 22 copies with a planted bug each, every
+CI, and ``make model-mutants`` runs 23 copies with a planted bug each, every
 one of which is reported with the error it must cause.
 
 The message model covers key dispatch, the access engine, the partition request
@@ -609,8 +610,8 @@ an empty reorder slot) is an error. The counter model runs the counter unit
 cycle by cycle, with the hit input register, the lookup stage, the add stage,
 the ADD queue, age ticks and flush. Its only bypass is the one of the pending
 update, and it holds a stage only while the ADD queue is full or, for new hits,
-while a flush runs. Both run at the smallest size at which requests
-collide.
+while a flush runs or an aged entry has its turn. Both run at the smallest size
+at which requests collide.
 
 .. list-table:: Sizes
    :header-rows: 1
@@ -680,8 +681,8 @@ collide.
      - deadlock, as expected
    * - counter
      - takes the queue's ADD with a credit in any cycle
-     - 61,736
-     - 6 s
+     - 63,712
+     - 5 s
      - no error
 
 .. list-table:: Checks
@@ -704,7 +705,7 @@ collide.
      - Results leave in key order. Beat 1 of a READ follows its beat 0.
    * - deadlock
      - No state is stuck. The engine always drains, and a flush always ends
-       with its ADDs sent.
+       with its ADDs sent. An aged entry lets at most one hit go ahead of it.
 
 Rules found
 -----------
@@ -768,9 +769,10 @@ crossbar is deeper than the grant rule allows so that a wrong grant shows up at
 the partition, and a hit merges into an entry, needs a new one or is a miss,
 freely. In the counter model a hit that brings its count to the limit leaves
 with its entry in the same add stage, as one ADD of the full count. Evictions
-for a flush, then for age, take the lookup stage ahead of hits, a flush holds
-new hits until the table is empty, and the add and lookup stages hold while the
-ADD queue is full.
+for a flush take the lookup stage ahead of hits, and a flush holds new hits
+until the table is empty. Evictions for age and hits take the lookup stage in
+turn while both wait. The add and lookup stages hold while the ADD queue is
+full.
 
 The RTL's counter unit keeps rule 7 but differs from these decisions.
 
@@ -792,10 +794,10 @@ The RTL's counter unit keeps rule 7 but differs from these decisions.
      - Marks the entries valid at the write and evicts those. Hits go on and
        may add to a marked entry before it leaves.
    * - eviction and lookup
-     - Evictions take the lookup stage first, and the lookup sees the evicted
-       entry gone.
-     - Lookups go first and evictions use free cycles. A lookup waits while an
-       eviction executes.
+     - Evictions for a flush go first, and evictions for age take turns with
+       hits. The lookup sees the evicted entry gone.
+     - Every eviction takes turns with lookups, and the lookup sees the
+       evicted entry gone. A lookup waits in the cycle of an age tick.
    * - ADD queue
      - 1 entry
      - 2 registers

@@ -58,6 +58,10 @@ var
   input: Input;
   flushing: boolean;
 
+  -- the last use of the lookup stage was an eviction, and a hit went ahead of an aged entry
+  evicted_last: boolean;
+  hit_passed: boolean;
+
   -- hits taken from the result path and not yet added in memory
   owed: array [Index] of 0..OWED_MAX;
 
@@ -163,6 +167,8 @@ begin
   input.valid := false;
   undefine input.index;
   flushing := false;
+  evicted_last := false;
+  hit_passed := false;
   for i: Index do
     owed[i] := 0;
   end;
@@ -234,7 +240,7 @@ ruleset offer: 0..INDICES; tick: boolean; credit: boolean; flush: boolean do
         next.valid := true;
         next.op := Evict;
         next.slot := EvictSlot(view, false);
-      elsif Aged(view) then
+      elsif Aged(view) & !(input.valid & evicted_last) then
         next.valid := true;
         next.op := Evict;
         next.slot := EvictSlot(view, true);
@@ -261,6 +267,19 @@ ruleset offer: 0..INDICES; tick: boolean; credit: boolean; flush: boolean do
       if next.valid & next.op = Evict then
         next.index := view[next.slot].index;
         next.count := view[next.slot].count;
+      end;
+
+      -- age evictions and hits take turns, so an aged entry lets at most one hit go first
+      if Aged(view) & next.valid & next.op = Hit then
+        if hit_passed then
+          error "aged entry passed over by a second hit";
+        end;
+        hit_passed := true;
+      else
+        hit_passed := false;
+      end;
+      if next.valid then
+        evicted_last := next.op = Evict;
       end;
     end;
 

@@ -79,6 +79,8 @@ module lse_counter_unit
   logic                                any_vacant;
   logic                                evict_in_stage;
   logic                                look_ok;
+  logic                                look_turn;
+  logic                                evict_ready;
 
   // victim order
   logic [ENTRIES-1:0][ENTRIES-1:0]     ahead;
@@ -169,7 +171,7 @@ module lse_counter_unit
   assign op_index = index[op_slot];
   assign alloc_exec = op_exec && op_kind == OP_ALLOC;
   assign inc_exec = op_exec && op_kind == OP_INC;
-  assign evict_exec = op_exec && op_kind == OP_EVICT && evict_wanted[op_slot];
+  assign evict_exec = op_exec && op_kind == OP_EVICT;
   assign add_load = evict_exec || (alloc_exec && op_victim);
   assign stage_free = !op_valid || op_exec;
 
@@ -180,7 +182,7 @@ module lse_counter_unit
     assign pending_alloc[i] = alloc_exec && op_slot == 4'(i);
     assign pending_inc[i] = inc_exec && op_slot == 4'(i);
     assign pending_evict[i] = evict_exec && op_slot == 4'(i);
-    assign valid_after[i] = pending_alloc[i] || valid[i];
+    assign valid_after[i] = pending_alloc[i] || (valid[i] && !pending_evict[i]);
     assign saturated_after[i] = pending_inc[i] ? almost_saturated[i] : saturated[i] && !pending_alloc[i];
     assign match[i] = valid_after[i] && !saturated_after[i] && (pending_alloc[i] ? same_as_pending : index[i] == look_cidx);
     assign vacant[i] = !valid_after[i];
@@ -192,14 +194,20 @@ module lse_counter_unit
   assign any_match = match != '0;
   assign any_vacant = vacant != '0;
 
-  // A lookup waits while an eviction executes, because the eviction is only
-  // confirmed late in the cycle, and in a tick cycle, whose age steps can
-  // change the victim order under it.
+  // A lookup waits in a tick cycle, whose age steps can change the victim
+  // order under it.
   assign evict_in_stage = op_valid && op_kind == OP_EVICT;
-  assign look_ok = !evict_in_stage && !tick;
+  assign look_ok = !tick;
 
-  assign take_look = look_valid && look_ok && stage_free;
-  assign take_evict = pick_valid && stage_free && !(look_valid && look_ok);
+  // While both wait, lookups and evictions take the add stage in turn, so
+  // neither a burst of evictions nor a stream of hits holds the other back.
+  // op_kind keeps the last use of the stage.
+  // A pick whose entry the add stage reallocates is dropped, so an eviction
+  // in the add stage always removes the entry it was picked for.
+  assign evict_ready = pick_valid && !(alloc_exec && op_slot == pick_slot);
+  assign look_turn = op_kind == OP_EVICT;
+  assign take_look = look_valid && look_ok && stage_free && (look_turn || !evict_ready);
+  assign take_evict = evict_ready && stage_free && !(look_valid && look_turn);
   assign look_load = queue_valid && (!look_valid || take_look);
 
   always_ff @(posedge clk) begin
@@ -377,9 +385,9 @@ module lse_counter_unit
 
   assign victim_slot = encode(victim);
 
-  // eviction pick, one a cycle, checked again when it executes
+  // eviction pick, one a cycle
   assign pick_mask = (evict_in_stage ? ENTRIES'(1) << op_slot : '0) | (take_evict ? ENTRIES'(1) << pick_slot : '0);
-  assign pick_candidates = evict_wanted & ~pick_mask;
+  assign pick_candidates = evict_wanted & ~pick_mask & ~pending_alloc;
   assign pick_first = pick_candidates & (~pick_candidates + 1'b1);
 
   always_ff @(posedge clk) begin
