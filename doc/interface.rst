@@ -358,7 +358,7 @@ What the engine assumes of the memory controller
   below holds only up to it.
 * For the full rate, the controller sends a beat within 29 cycles of the credit
   that allows it (when it has one ready), and returns a request credit within
-  about 39 cycles of receiving the request. Slower loops lower the rate but do not
+  29 cycles of receiving the request. Slower loops lower the rate but do not
   stop the port.
 
 

@@ -1185,7 +1185,8 @@ of run T9 (own check), without cell delays.
 Power
 =====
 
-The supply enters from bumps at 50 um pitch for each rail over the whole block.
+The supply enters from one array of bumps at 50 um pitch over the whole block,
+with ``VDD`` and ``VSS`` on alternate sites, so each rail has 24 bumps.
 Each bump is given to the top's power analysis as several points over its pad
 footprint on the M9 straps, because a single point per bump overstates the drop
 by about two. The top grid is an M8/M9 mesh that reaches down through M7 and M6
@@ -1967,10 +1968,13 @@ free slots to exceed the 32 credits outstanding, so a partition can hold up to
 slows the port. Without a backlog a beat holds its slot for about seven cycles,
 so about 24 beats of compare backlog fit before that happens.
 
-The request port carries at most 0.5 READs per cycle plus up to one ADD per hit
-key, 0.75 requests per cycle in all. 32 request credits cover a loop of about
-42 cycles at that rate, and three of them are on our side, so the controller
-has 39 cycles to return a credit. Four credits toward a top request queue cover
+The request port carries 0.5 READs per cycle on average plus up to one ADD per
+hit key. While record beats arrive back to back, each result frees a slot for a
+new key and each hit sends an ADD, so the port then carries one request per
+cycle. 32 request credits cover a loop of 32 cycles at that peak, and three of
+them are on our side, so the controller has 29 cycles to return a credit. With
+one ADD per hit key at a 1,000-cycle latency, credits returned 29 cycles after
+the request give 500 buckets per 1,000 cycles and 30 cycles give 495. Four credits toward a top request queue cover
 a loop of eight cycles at one READ every two cycles, the whole port's rate,
 which one partition can reach in bursts. Without contention that loop is six
 cycles. A partition sends at most one result every four cycles on average, and
