@@ -808,7 +808,9 @@ module chibaite_lse
   // The acknowledge level holds until the request level falls. The read
   // data holds from the rise of the acknowledge level until the request has
   // been seen low at two clk edges, because cfg_clk may load cfg_rdata at
-  // any of its edges up to the fall of the request.
+  // any of its edges up to the fall of the request. A netlist powers up and
+  // leaves scan shift with random handshake registers, so the checks start
+  // only once both levels have been seen low together.
   logic        cfg_checked = 1'b0;
   logic        cfg_request_before;
   logic        cfg_done_before;
@@ -828,7 +830,12 @@ module chibaite_lse
     cfg_read_before = cfg_read_data;
     cfg_request_before = cfg_request;
     cfg_done_before = cfg_done;
-    cfg_checked = scan_shift === 1'b0;
+    if (scan_shift !== 1'b0) begin
+      cfg_checked = 1'b0;
+    end else if (!cfg_checked && cfg_request === 1'b0 && cfg_done === 1'b0) begin
+      cfg_checked = 1'b1;
+      cfg_read_armed = 1'b0;
+    end
   end
 
   // TAP latched outputs
