@@ -72,6 +72,11 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "scan lockup latch (DLLx1, open while its clock is low) where a chain passes from a clk flop to a cfg_clk flop; in shift both trees carry tck and can be apart by more than the scan step's hold, so the latch holds the bit for half a cycle"
 
+[[allow]]
+what = "unread_input"
+names = ["cfg_addr[0]", "cfg_addr[1]"]
+reason = "the register address is a byte address of 32-bit words, and the interface specification (Register port) ignores cfg_addr[1:0]"
+
 # Crossings
 # Drafts from the RTL, to be checked against crossings/unlisted.toml of the
 # first run on the top's netlist.
