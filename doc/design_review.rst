@@ -19,7 +19,9 @@ routed netlists of the hand-off set. F1 to F4 were found by reading release
 clock needs a proof or a testbench assertion, F2 its release run's own
 checks, F3 its spare cells and F4 its hand-off views. G1 to G5 are the
 findings of the review of revision 1.2's plan, a new base layout of both
-levels for less power and fewer placed cells.
+levels for less power and fewer placed cells. H1 to H6 were found by reading
+revision 1.2 at commit 78d5df3 against the requirements, the specification and
+IEEE 1149.1, and are mended at the release run R2.
 
 Testbench runs are named by their ``test`` plusarg. Their results and
 figures come from the bench check of the whole sign-off runs P9 and T9
@@ -609,3 +611,84 @@ the run table.
        (run record W1 to V2).
      - pass. 26 of 30 at each level, control 90%, as in release 1.1. The one
        new survivor is equivalent (run record).
+   * - H1
+     - Write 0x1234_5678 to TABLE_BASE and read 0x011, 0x012 and 0x013: each
+       read returns 0, and a write of 9 to 0x01F leaves HOP_LIMIT at 4. The
+       register file compared all twelve address bits with the register
+       addresses, where the interface specification ignores ``cfg_addr[1:0]``.
+     - medium
+     - The register port keeps bits 11:2 alone, and every decode of the
+       register file (read data, writes, flush, table write, clock-gate
+       enables) compares the word address.
+     - ``test=directed``: that case, then every register written and read at
+       byte offsets 1 to 3. It failed with 13 errors on the RTL before the fix.
+     - pass in the bench of P13 and T15.
+   * - H2
+     - A 1 scanned into MBIST_CTRL: ``key_ready`` fell 31 ``clk`` cycles after
+       the falling edge of ``tck`` in Update-DR with a 60 ns ``tck`` and 13
+       with a 20 ns one, because the TAP loaded the start level and the
+       instruction on the rising edge that leaves the update state.
+     - medium
+     - The instruction and the start level are loaded on the falling edge of
+       ``tck`` in Update-IR and Update-DR. Test-Logic-Reset and ``trst_n``
+       clear them as before.
+     - ``test=mbist``: cycles to ``key_ready`` low at a 60 ns, a 20 ns and a
+       stopped ``tck``, which must agree. The assertion
+       ``tap_update_on_fall`` on every rising ``tck`` edge outside
+       Test-Logic-Reset, which fired in the first instruction scan before the
+       fix.
+     - pass. 4 cycles in all three cases (P13 and T15 bench).
+   * - H3
+     - Keys that hit in their first bucket with records over 16 counter
+       indices, every cycle, at a 1,000-cycle latency: 496.1 buckets per 1,000
+       cycles at ``COUNTER_AGE`` 4 and 493.5 at 1. A burst of age evictions
+       held every lookup until its last entry was in, the hit queue stayed
+       full for up to 29 cycles and the reorder window released late.
+     - high
+     - While an eviction and a lookup both wait they take the add stage in
+       turn. An eviction is confirmed when it is taken, so the lookup sees the
+       entry gone and no longer waits for the add stage.
+     - ``test=workload``: the two eviction workloads held to 500 (499.9 and
+       493.5 before the fix). The counter model's check that an aged entry
+       lets at most one hit go ahead of it, which the planted fault "hits
+       first" trips.
+     - pass. 500 at both ages (P13 and T15 bench). The model passes with
+       63,712 states.
+   * - H4
+     - A read of TABLE_BASE (0xFFFF_FFFF) with ``rst_n`` falling as the
+       request reaches ``clk``: the reset cleared the acknowledge level while
+       the request was high, so ``cfg_clk`` could see a one-cycle pulse and load
+       ``cfg_rdata`` while ``clk`` read again and reloaded the read data with
+       0, in 28 of 280 cases within one ``clk`` period of that edge.
+     - medium
+     - The reset keeps an acknowledge level that is up until the request
+       falls, so the read data is not loaded again for that access.
+     - ``test=resets``: 280 reads cut by ``rst_n`` (40 ``cfg_clk`` phases, resets
+       of 4 to 10 cycles), each acknowledged with 0xFFFF_FFFF or 0. The
+       assertions ``ack_held`` and ``read_held``, which fired in 147 and 104
+       of the 280 before the fix. The value check was seen to fail on a copy
+       whose TABLE_BASE resets to 0xF0.
+     - pass (P13 and T15 bench).
+   * - H5
+     - The top's IR check took 36 bumps a rail, each rail on its own 50 um
+       grid with ``VSS`` half a pitch off, so bumps of the two rails stood
+       35.4 um apart. A 50 um array holds 48 sites over the die for both
+       rails together.
+     - medium
+     - The power sources stand on one 50 um array of 12 x 4 sites, with the
+       rails on alternate sites (24 bumps a rail), written by
+       ``scripts/power_bumps.py``. The specification and the integration
+       notes give the pattern.
+     - The top's ``ir`` check and the own scan-shift IR check, with those
+       sources.
+     - pass: ``ir`` passed in T15 (run record U1 to T15).
+   * - H6
+     - The crossing entry for ``u_part*.rbuf_release`` named the bus, so bit
+       1, a clocked register, was waived in every mode with bit 0. The
+       ``trst_n`` entry's reason held only for a release with ``tck``
+       stopped, while the integration notes also allow one with ``tms`` high.
+     - low
+     - The entry names bit 0 alone, and the ``trst_n`` reason covers both
+       releases.
+     - The top's ``crossings`` check, which now judges bit 1.
+     - pass, 19 of 19 (U3).
