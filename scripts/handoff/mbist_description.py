@@ -41,7 +41,7 @@ def instructions():
     idcode = find(r"localparam logic \[31:0\] IDCODE_VALUE = 32'h([0-9A-Fa-f_]+);", PACKAGE).group(1).replace("_", "")
     ir_bits = int(find(r"logic \[(\d+):0\]\s+ir;", TAP).group(1)) + 1
     capture_ir = find(r"CAPTURE_IR:\s*ir_shift <= \d+'b([01]+);", TAP).group(1)
-    reset_ir = find(r"if \(!trst_n\) begin\s*ir_shift <= '0;\s*ir <= IR_(\w+);", TAP).group(1)
+    reset_ir = find(r"always_ff @\(negedge tck or negedge trst_n\) begin\s*if \(!trst_n\) begin\s*ir <= IR_(\w+);", TAP).group(1)
     dr_bits = int(find(r"logic \[(\d+):0\] dr;", TAP).group(1)) + 1
     idcode_bits = int(find(r"dr\[(\d+)\] <= select_idcode \? tdi", TAP).group(1)) + 1
     find(r"dr\[0\] <= select_one_bit \? tdi", TAP)
@@ -239,8 +239,9 @@ def main():
         f"  2. IR scan of {ir_bits}'b{control[0]} (MBIST_CTRL): tms 1, 1, 0, 0, then the {ir_bits} code bits from bit 0",
         f"     with tms = 1 on the last, then tms 1, 0.",
         f"  3. DR scan of 1: tms 1, 0, 0, then tdi = 1 with tms = 1, then tms 1, 0. Update-DR raises the",
-        "     start level. The controller first drains the engine (keys already taken finish and their",
-        "     results leave, so res_ready must be given), then starts every sequencer.",
+        "     start level at the falling edge of tck. The controller first drains the engine (keys already",
+        "     taken finish and their results leave, so res_ready must be given), then starts every",
+        "     sequencer.",
         f"  4. IR scan of {ir_bits}'b{status[0]} (MBIST_STATUS).",
         f"  5. DR scans of {status[1]} bits, tdi = 0, until bit 0 (done) reads 1. Bit 2 (active) is 1 until then.",
         "  6. Take fail and the fail map from that same scan.",
