@@ -7,10 +7,6 @@
 SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
-# Release whose layouts a metal-only change patches (flow/base.mk), set on
-# the command line for such a change. Empty, both levels build from this tree.
-BASE_COMMIT ?=
-
 # Release whose final top starts the top's frozen check (flow/frozen.mk)
 FROZEN_START_COMMIT ?= 379516435d8a7dbb2f51e031618bbcc48f287168
 
@@ -20,7 +16,6 @@ include flow/top.mk
 include model/model.mk
 include scripts/own_checks/own_checks.mk
 include flow/handoff.mk
-include flow/base.mk
 include flow/workload.mk
 include flow/revision.mk
 include flow/frozen.mk
@@ -62,8 +57,6 @@ help:
 	@echo "make power-ss-LEVEL  its workload power at the slow corner, for leakage by instance"
 	@echo "make signoff         both levels to GDS, the whole run on each (partition beside the top layout), own checks"
 	@echo "make release         every level's sign-off recorded and its release run, make handoff, the own checks"
-	@echo "make base BASE_COMMIT=HASH   that release's layouts, rebuilt from its commit into build/base,"
-	@echo "                     as the base of a metal-only change"
 	@echo "make frozen-start    release 1.0's final top DEF, rebuilt from its commit (FROZEN_START_COMMIT)"
 	@echo "                     into build/frozen, the start of the top's frozen check"
 	@echo "make south-pins      the top's south edge pin table, from the frozen start (committed)"
@@ -169,11 +162,10 @@ signoff: handoff-lse_partition
 # Release run
 # The whole sign-off with its figures recorded, sign-off's release run of
 # each level, which compares them with that record, the hand-off set and the
-# own checks. The partition's recorded run goes beside the top's layout (with
-# BASE_COMMIT set, the base's top layout and the patch), the hand-off, the
-# own checks and the frozen check's start, and its release run beside the
-# top's recorded run, which takes up to 36 GB against the partition's few. The
-# top's release run goes last, alone.
+# own checks. The partition's recorded run goes beside the top's layout, the
+# hand-off, the own checks and the frozen check's start, and its release run
+# beside the top's recorded run, which takes up to 36 GB against the
+# partition's few. The top's release run goes last, alone.
 .PHONY: release release-lse_partition release-chibaite_lse
 release-lse_partition:
 	$(SIGNOFF_RUN) signoff/lse_partition.toml --release --out $(SIGNOFF_OUT)/lse_partition.release

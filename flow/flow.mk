@@ -5,13 +5,6 @@ VT_FLAVOURS ?= R L
 BUILD_ROOT ?= build
 export PLATFORM_DIR VT_FLAVOURS BUILD_ROOT
 
-# Release build that a metal-only revision starts from (flow/base.mk)
-BASE_DIR = $(BUILD_ROOT)/base
-BASE_SOURCE = $(BASE_DIR)/source
-BASE_BUILD = $(BASE_SOURCE)/build
-BASE_PARTITION = $(BASE_BUILD)/lse_partition
-BASE_TOP = $(BASE_BUILD)/chibaite_lse
-
 .PHONY: FORCE
 FORCE:
 
@@ -37,14 +30,12 @@ SYNTH_PARTITION = $(BUILD_ROOT)/synth/lse_partition
 .PHONY: synth-lse_partition
 synth-lse_partition: $(SYNTH_PARTITION)/lse_partition.v
 
-ifeq ($(BASE_COMMIT),)
 $(SYNTH_PARTITION)/inputs.sha256: $(PARTITION_RTL) $(PARTITION_SDC) $(SYNTH_SCRIPT) FORCE
 	$(hash_inputs)
 
 $(SYNTH_PARTITION)/lse_partition.v: $(SYNTH_PARTITION)/inputs.sha256
 	$(SYNTHESIZE) lse_partition $(@D) constraints/lse_partition/flow.sdc $(PARTITION_RTL) > $(@D)/synth.log 2>&1 \
 	  || { tail -20 $(@D)/synth.log; exit 1; }
-endif
 
 # Top synthesis, with the partition as a hardened block timed by its slow view
 CHIP_RTL = $(PARTITION_RTL) $(sort $(wildcard rtl/top/*.sv)) rtl/chibaite_lse.sv
@@ -83,7 +74,6 @@ KIT_CELL_GDS = $(foreach vt,$(VT_FLAVOURS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(
 MACROS_WITHOUT_LAYOUT = fakeregfile_.*
 STREAM = klayout -zz -r flow/lib/stream_gds.py -rd lyt=$(KIT_LYT) -rd allow_empty="$(MACROS_WITHOUT_LAYOUT)"
 
-ifeq ($(BASE_COMMIT),)
 $(LAYOUT_PARTITION)/floorplan.sha256: $(SYNTH_PARTITION)/lse_partition.v flow/lib/floorplan.tcl $(PARTITION_FLOW) FORCE
 	$(hash_inputs)
 
@@ -176,7 +166,6 @@ $(LAYOUT_PARTITION)/final.gds: $(LAYOUT_PARTITION)/gds.sha256
 	  -rd lefs="$(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef" \
 	  -rd gds_files="$(KIT_CELL_GDS)" -rd out=$@ > $(@D)/gds.log 2>&1 \
 	  || { tail -20 $(@D)/gds.log; exit 1; }
-endif
 
 .PHONY: final-lse_partition gds-lse_partition handoff-lse_partition
 final-lse_partition: $(LAYOUT_PARTITION)/final.odb
@@ -189,15 +178,12 @@ PARTITION_HANDOFF = $(LAYOUT_PARTITION)/handoff
 handoff-lse_partition: $(foreach corner,SS TT FF,$(PARTITION_HANDOFF)/lse_partition_$(corner).lib) $(LAYOUT_PARTITION)/final.gds \
   $(PARTITION_HANDOFF)/lse_partition_scan_chains.txt
 
-ifeq ($(BASE_COMMIT),)
 # Scan chain description, traced in the routed database
 $(PARTITION_HANDOFF)/lse_partition_scan_chains.txt: $(LAYOUT_PARTITION)/final.odb flow/lib/scan_chains.tcl
 	@mkdir -p $(@D)
 	DESIGN=lse_partition SCAN_CHAINS_FILE=$@ $(ROUTER) flow/lib/scan_chains.tcl > $(@D)/scan_chains.log 2>&1 \
 	  || { tail -20 $(@D)/scan_chains.log; exit 1; }
-endif
 
-ifeq ($(BASE_COMMIT),)
 $(PARTITION_HANDOFF)/inputs.sha256: $(LAYOUT_PARTITION)/final.odb $(LAYOUT_PARTITION)/final.spef flow/lib/views.tcl \
     constraints/lse_partition/views.sdc constraints/lse_partition/clocks.sdc constraints/lse_partition/func.sdc \
     constraints/lse_partition/ports.sdc FORCE
@@ -210,7 +196,6 @@ $(PARTITION_HANDOFF)/lse_partition_%.lib: $(PARTITION_HANDOFF)/inputs.sha256
 # The slow corner's session writes the rest of the hand-off.
 $(PARTITION_HANDOFF)/lse_partition.lef: $(PARTITION_HANDOFF)/lse_partition_SS.lib
 	@test -f $@
-endif
 
 # Timing views and abstract of the routed partition alone, as the top's
 # synthesis and placement read them

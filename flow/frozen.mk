@@ -6,8 +6,7 @@
 # repository's history into build/frozen/source, by the commit's own
 # makefiles: the partition up to its timing views and abstract, then the top
 # up to its final stage, without GDS or hand-off. The folder is apart from
-# build/base, so that a metal-only change (BASE_COMMIT) can be built in the
-# same checkout.
+# build/base, the base of a metal-only change (flow/metal_only.mk).
 
 FROZEN_DIR = $(BUILD_ROOT)/frozen
 FROZEN_SOURCE = $(FROZEN_DIR)/source

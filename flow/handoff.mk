@@ -61,10 +61,8 @@ handoff_command = make handoff-views ($(strip \
 # Views from the layouts
 # The slow corner's session of views.tcl writes the abstract, both netlists
 # and the parasitics beside its timing view.
-ifeq ($(BASE_COMMIT),)
 $(addprefix $(PARTITION_HANDOFF)/lse_partition,.v _pg.v .spef): $(PARTITION_HANDOFF)/lse_partition_SS.lib
 	@test -f $@
-endif
 
 $(addprefix $(TOP_HANDOFF)/chibaite_lse,.lef .v _pg.v .spef): $(TOP_HANDOFF)/chibaite_lse_SS.lib
 	@test -f $@

@@ -13,7 +13,6 @@ export PARTITION_VIEWS
 floorplan-chibaite_lse: $(LAYOUT_TOP)/floorplan.odb
 place-chibaite_lse: $(LAYOUT_TOP)/place.odb
 
-ifeq ($(BASE_COMMIT),)
 $(LAYOUT_TOP)/floorplan.sha256: $(SYNTH_CHIP)/chibaite_lse.v $(PARTITION_LEF) $(PARTITION_LIBS) \
     flow/lib/floorplan.tcl $(TOP_FLOW) FORCE
 	$(hash_inputs)
@@ -79,45 +78,6 @@ $(LAYOUT_TOP)/final.odb: $(LAYOUT_TOP)/final.sha256
 	rm -f $@
 	DESIGN=chibaite_lse CORNERS="SS FF" $(ROUTER) flow/lib/final.tcl > $(@D)/final.log 2>&1 \
 	  || { tail -20 $(@D)/final.log; exit 1; }
-else
-
-# Revision 1.1: release 1.0's final top (base.*), patched by metal alone on its
-# spare cells. The comparison names the registers whose next state changes,
-# eco_patch.py plans their new fan-in in the spares' functions, patch.tcl
-# makes the netlist edits, and the patch's nets are routed in a scratch
-# design where every other net's wires are fixed, then spliced back.
-PATCH_CHANGE = flow/chibaite_lse/revision_1_1.toml
-PATCH_LAYERS = M2-M4
-PATCH_LIB = flow/lib/patch.tcl flow/lib/patch_route.tcl flow/lib/patch_final.tcl flow/lib/patch_timing.tcl \
-  flow/lib/eco_patch.py flow/lib/eco_def.py flow/chibaite_lse/patch.tcl
-PATCH_LIBERTY = $(foreach vt,$(VT_FLAVOURS),$(foreach group,SEQ_$(vt)VT_SS_nldm_220123.lib INVBUF_$(vt)VT_SS_nldm_220122.lib.gz \
-  SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz AO_$(vt)VT_SS_nldm_211120.lib.gz OA_$(vt)VT_SS_nldm_211120.lib.gz,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)))
-PATCH_ENV = DESIGN=chibaite_lse PATCH_PLAN=$(LAYOUT_TOP)/patch_plan.txt PATCH_NETS=$(LAYOUT_TOP)/patch_nets.txt \
-  PATCH_LAYERS=$(PATCH_LAYERS)
-
-$(LAYOUT_TOP)/patch.sha256: $(addprefix $(LAYOUT_TOP)/base.,odb def v spef) $(BASE_DIR)/built $(SYNTH_CHIP)/chibaite_lse.v $(PARTITION_LEF) $(PARTITION_LIBS) \
-    $(PATCH_CHANGE) $(PATCH_LIB) $(ECO_DIFF_SCRIPT) $(TOP_FLOW) FORCE
-	$(hash_inputs)
-
-$(LAYOUT_TOP)/final.odb: $(LAYOUT_TOP)/patch.sha256
-	rm -f $@
-	@mkdir -p $(LAYOUT_TOP)/reports
-	$(ECO_DIFF) chibaite_lse $(LAYOUT_TOP)/patch_diff $(LAYOUT_TOP)/base.v $(BASE_BUILD)/synth/chibaite_lse/chibaite_lse.v \
-	  $(SYNTH_CHIP)/chibaite_lse.v $(CHIP_RTL) > $(LAYOUT_TOP)/patch_registers.txt
-	python3 flow/lib/eco_patch.py --base $(LAYOUT_TOP)/base.v --new $(SYNTH_CHIP)/chibaite_lse.v --change $(PATCH_CHANGE) \
-	  --registers $(LAYOUT_TOP)/patch_registers.txt $(addprefix --lib ,$(PATCH_LIBERTY)) --def $(LAYOUT_TOP)/base.def \
-	  --top-layer $(lastword $(subst -, ,$(PATCH_LAYERS))) -o $(LAYOUT_TOP)/patch_plan.json --tcl $(LAYOUT_TOP)/patch_plan.txt \
-	  > $(LAYOUT_TOP)/reports/patch_plan.rpt || { cat $(LAYOUT_TOP)/reports/patch_plan.rpt; exit 1; }
-	$(PATCH_ENV) CORNERS="SS FF" $(ROUTER) flow/lib/patch.tcl > $(@D)/patch.log 2>&1 || { tail -20 $(@D)/patch.log; exit 1; }
-	python3 flow/lib/eco_def.py hold $(LAYOUT_TOP)/patch.def $(LAYOUT_TOP)/patch_nets.txt \
-	  --layers $(shell python3 -c "a,b='$(PATCH_LAYERS)'.split('-'); print(','.join(f'M{n}' for n in range(int(a[1:]),int(b[1:])+1)))") \
-	  -o $(LAYOUT_TOP)/patch_scratch.def
-	$(PATCH_ENV) $(ROUTER) flow/lib/patch_route.tcl > $(@D)/patch_route.log 2>&1 || { tail -20 $(@D)/patch_route.log; exit 1; }
-	python3 flow/lib/eco_def.py splice $(LAYOUT_TOP)/patch.def $(LAYOUT_TOP)/patch_routed.def $(LAYOUT_TOP)/patch_nets.txt \
-	  -o $(LAYOUT_TOP)/patch_spliced.def --report $(LAYOUT_TOP)/reports/patch_wires.rpt
-	$(PATCH_ENV) CORNERS="SS FF" $(ROUTER) flow/lib/patch_final.tcl > $(@D)/patch_final.log 2>&1 \
-	  || { tail -20 $(@D)/patch_final.log; exit 1; }
-endif
 
 .PHONY: final-chibaite_lse gds-chibaite_lse
 final-chibaite_lse: $(LAYOUT_TOP)/final.odb

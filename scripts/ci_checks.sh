@@ -3,11 +3,8 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-# The layout steps build both levels from this tree's sources, even where
-# the environment names the base of a metal-only change (flow/base.mk). That
-# base's rebuild and the patch stage are make signoff's, as is the frozen
-# check's start (flow/frozen.mk).
-export BASE_COMMIT=
+# The layout steps build both levels from this tree's sources. The frozen
+# check's start (flow/frozen.mk) is make signoff's.
 
 # Core budget
 # CI_CORES sets it (all of the machine's by default). Each step's threads

@@ -26,26 +26,12 @@ OWN_CHECKS = own-check-scan-lse_partition own-check-scan-chibaite_lse own-check-
 # release start after the other own checks
 OWN_CHECKS_AFTER_TOP = own-check-targets
 
-# A metal-only revision uses the base's partition, which sign-off's frozen
-# check cannot judge (its layout would be its own start)
-ifneq ($(BASE_COMMIT),)
-OWN_CHECKS += own-check-partition-unchanged
-endif
-
-# A base built from this tree carries spare flops, and release 1.0's does not
-ifeq ($(BASE_COMMIT),)
+# Every level is built from this tree, with the spare plan's flops
 OWN_CHECKS += own-check-spare-flops
-endif
 
 .PHONY: own-checks test-own-checks $(OWN_CHECKS)
 own-checks:
 	@MAKE="$(MAKE) -f $(firstword $(MAKEFILE_LIST))" scripts/own_checks/run_checks.sh $(OWN_CHECKS_OUT) $(OWN_CHECKS)
-
-# The partition's views equal the base build's, and its cell in the top's GDS
-# leaves nothing in a layer XOR with the base's partition GDS
-own-check-partition-unchanged:
-	python3 scripts/own_checks/partition_unchanged.py --base $(BASE_PARTITION) --used $(LAYOUT_PARTITION) \
-	  --top-gds $(LAYOUT_TOP)/final.gds --out $(OWN_CHECKS_OUT)/partition_unchanged
 
 # Scan shift through every chain, with tck on the partition's clk
 own-check-scan-lse_partition:
@@ -87,22 +73,11 @@ own-check-turnaround:
 	python3 scripts/own_checks/turnaround.py $(BENCH_LOGS) --limit $(TURNAROUND_LIMIT)
 
 # Utilization, channels, die aspect and pin sides, on the placed DEF as it stands
-ifeq ($(BASE_COMMIT),)
 own-check-floorplan-lse_partition:
 	$(MAKE) --no-print-directory -o $(LAYOUT_PARTITION)/place.odb check-floorplan-lse_partition
 
 own-check-floorplan-chibaite_lse:
 	$(MAKE) --no-print-directory -o $(LAYOUT_TOP)/place.odb check-floorplan-chibaite_lse
-else
-# A metal-only revision keeps the base's placement, so its placed DEFs are checked
-own-check-floorplan-lse_partition:
-	python3 scripts/check_floorplan.py $(BASE_PARTITION)/place.def $(addprefix --lef ,$(PARTITION_LEFS)) \
-	  --settings flow/lse_partition --stage place
-
-own-check-floorplan-chibaite_lse:
-	python3 scripts/check_floorplan.py $(BASE_TOP)/place.def $(addprefix --lef ,$(TOP_LEFS)) \
-	  --settings flow/chibaite_lse --stage place
-endif
 
 # March C- on all 32 macros through the TAP, on the final routed netlists: fault-free,
 # then with MBIST_STUCK (macro path, row, bit, value) in a copy of the macro model
@@ -197,7 +172,7 @@ own-check-scan-ir-chibaite_lse:
 # checks' tests read the routed levels too.
 SELFTESTS = tests.own_checks.test_own_checks tests.own_checks.test_mbist_netlist tests.test_check_floorplan \
   tests.test_handoff_manifest tests.own_checks.test_handoff_readback tests.test_revision_codes \
-  tests.own_checks.test_shift_exceptions.ShiftAssertions tests.own_checks.test_partition_unchanged tests.test_eco_scripts \
+  tests.own_checks.test_shift_exceptions.ShiftAssertions \
   tests.own_checks.test_targets tests.test_check_workload_vcd tests.test_cell_breakdown tests.test_power_breakdown \
   tests.own_checks.test_spare_flops
 test-own-checks:
