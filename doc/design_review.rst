@@ -546,7 +546,9 @@ the run table.
        1.0's final top DEF from history into ``build/frozen``, apart from the
        base, and ``make signoff`` and ``make release`` build it before the
        top's run. ``[frozen]`` keeps ports, pins, pin order and outline
-       against it, with nothing excepted.
+       against it, with nothing excepted. The build no longer reads
+       ``BASE_COMMIT``: the base and patch stage stand in
+       ``flow/metal_only.mk``, outside the build and CI.
      - The top's ``frozen`` check in the release run, reading the rebuilt
        DEF while both levels build from the tree. The check on release 1.1's
        top (pass, 4 of 4) and on a copy with ``cfg_ack`` moved 1.44 um (fail
@@ -554,6 +556,8 @@ the run table.
      - pass. T14's ``frozen`` check passed 4 of 4 against release 1.0's
        DEF rebuilt in R1, both levels built from the tree (T13's too). R1's
        T12 had failed it on 357 moved pins, which commit 87347b6 mends.
+       T16, the top's recorded run in the release run R3, passed it 4 of 4
+       against the DEF rebuilt in R3.
    * - G2
      - Codes kept at release 1.1's would have the manifest say 1.1 and let a
        test program load 1.1's chain map on a 1.2 die.
@@ -583,7 +587,9 @@ the run table.
        the top's 169.40 mW against 272 in T14. The target report on T14's
        build failed on the placed-cell target alone (156,014 against
        150,000), which stays out of both configurations and is listed in
-       ``signoff/pending`` under the project's own key.
+       ``signoff/pending`` under the project's own key. In R3: 36.47 mW
+       (P14) and 169.25 mW (T16), and the target report failed on the
+       placed cells alone (155,652).
    * - G4
      - Spare scan flops over the TAP would add crossings from ``clk`` to
        ``tck`` without lockup latches, and a TAP bit without ``trst_n``.
@@ -600,7 +606,7 @@ the run table.
        lockup latches, the floorplan check's group test, and
        ``own-check-spare-flops`` (6 flops on ``tck`` and ``trst_n`` off the
        chains, 30 on ``clk`` and 1 on ``cfg_clk`` in chains). The same checks passed again on
-       T14's layout at 28e90ec.
+       T14's layout at 28e90ec and in R3.
    * - G5
      - A change of the RTL for power could drop either mutant draw below 26
        of 30 with no way to answer it in the locked bench.
@@ -622,7 +628,7 @@ the run table.
        enables) compares the word address.
      - ``test=directed``: that case, then every register written and read at
        byte offsets 1 to 3. It failed with 13 errors on the RTL before the fix.
-     - pass in the bench of P13 and T15.
+     - pass in the bench of P13 and T15 (R2) and of P14 and T16 (R3).
    * - H2
      - A 1 scanned into MBIST_CTRL: ``key_ready`` fell 31 ``clk`` cycles after
        the falling edge of ``tck`` in Update-DR with a 60 ns ``tck`` and 13
@@ -637,7 +643,7 @@ the run table.
        ``tap_update_on_fall`` on every rising ``tck`` edge outside
        Test-Logic-Reset, which fired in the first instruction scan before the
        fix.
-     - pass. 4 cycles in all three cases (P13 and T15 bench).
+     - pass. 4 cycles in all three cases (P13, T15, P14 and T16 bench).
    * - H3
      - Keys that hit in their first bucket with records over 16 counter
        indices, every cycle, at a 1,000-cycle latency: 496.1 buckets per 1,000
@@ -652,7 +658,7 @@ the run table.
        493.5 before the fix). The counter model's check that an aged entry
        lets at most one hit go ahead of it, which the planted fault "hits
        first" trips.
-     - pass. 500 at both ages (P13 and T15 bench). The model passes with
+     - pass. 500 at both ages (P13, T15, P14 and T16 bench). The model passes with
        63,712 states.
    * - H4
      - A read of TABLE_BASE (0xFFFF_FFFF) with ``rst_n`` falling as the
@@ -667,8 +673,9 @@ the run table.
        of 4 to 10 cycles), each acknowledged with 0xFFFF_FFFF or 0. The
        assertions ``ack_held`` and ``read_held``, which fired in 147 and 104
        of the 280 before the fix. The value check was seen to fail on a copy
-       whose TABLE_BASE resets to 0xF0.
-     - pass (P13 and T15 bench).
+       whose TABLE_BASE resets to 0xF0, and the acknowledge check on a copy
+       that drops an access in flight when ``rst_n`` falls.
+     - pass (P13, T15, P14 and T16 bench).
    * - H5
      - The top's IR check took 36 bumps a rail, each rail on its own 50 um
        grid with ``VSS`` half a pitch off, so bumps of the two rails stood
@@ -681,7 +688,8 @@ the run table.
        notes give the pattern.
      - The top's ``ir`` check and the own scan-shift IR check, with those
        sources.
-     - pass: ``ir`` passed in T15 (run record U1 to T15).
+     - pass: ``ir`` passed in T15 and in T16, 0.905% on ``VDD`` and 0.924%
+       on ``VSS`` (run record U1 to T16).
    * - H6
      - The crossing entry for ``u_part*.rbuf_release`` named the bus, so bit
        1, a clocked register, was waived in every mode with bit 0. The
@@ -691,4 +699,4 @@ the run table.
      - The entry names bit 0 alone, and the ``trst_n`` reason covers both
        releases.
      - The top's ``crossings`` check, which now judges bit 1.
-     - pass, 19 of 19 (U3).
+     - pass, 19 of 19 (U3 and T16).

@@ -1484,11 +1484,11 @@ include the repair buffers, the clock tree, the tie cells and the spares.
      - 32,487
      - 165,159
      - P9, T9
-   * - placed, spares included, revision 1.2
+   * - placed, spares included, release 1.2
      - 31,788
-     - 28,862
-     - 156,014
-     - P12, T14
+     - 28,500
+     - 155,652
+     - P14, T16
 
 Sign-off's count is 123,069 / 112,000 = 1.10 times the estimate, the
 partition 26,335 / 24,000 = 1.10 and the top 17,729 / 16,000 = 1.11. Its size
@@ -1500,9 +1500,9 @@ inverters, 815 clock buffers and 455 tie cells. The top carries 13,656 repair
 buffers on the long wires of its 609 um die. The corrected plan is therefore
 33,200 placed cells a partition and 32,500 at the top, 165,000 for the block.
 These counts rest on repair against the macros' typical-only timing views, so
-they are estimates. Revision 1.2's new base places 156,014 cells, with
+they are estimates. Release 1.2's new base places 155,652 cells, with
 fewer hold and repair buffers and 1,032 spare cells of the spare plan, so its
-plan is 31,800 placed cells a partition and 28,900 at the top. The context store fits up to 128 contexts, and more would
+plan is 31,800 placed cells a partition and 28,500 at the top. The context store fits up to 128 contexts, and more would
 need twice the macros.
 
 Partition outline

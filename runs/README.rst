@@ -440,6 +440,115 @@ area with macros, in um2. A dash means the stage did not produce that figure.
      - -
      - -
      - `W1 to T14 <w1-t14-revision-1-2.rst>`__
+   * - U1
+     - chibaite_lse
+     - 0de8acf
+     - the repaired top, stopped at the clock tree stage on the unread
+       ``cfg_addr[1:0]`` (mended in 5b50007)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `U1 to T16 <u1-t16-repairs-release.rst>`__
+   * - U2
+     - chibaite_lse
+     - 640a0ac
+     - the top with the shared bump array, before the counter repair;
+       ``crossings``, ``frozen``, ``slack``, ``electrical`` passed, ``power``
+       and ``ir`` could not run
+     - -
+     - -
+     - -
+     - not read
+     - -
+     - -
+     - `U1 to T16 <u1-t16-repairs-release.rst>`__
+   * - U3
+     - chibaite_lse
+     - 8a61428
+     - every repair; ``crossings``, ``power``, ``electrical``, ``slack``
+       and ``ir`` passed, its IR counting the partitions at 0 mW; stopped
+     - -
+     - -
+     - -
+     - not read
+     - -
+     - -
+     - `U1 to T16 <u1-t16-repairs-release.rst>`__
+   * - P13, P13r
+     - lse_partition
+     - 24e71ac
+     - release run R2: the partition's recorded and release runs, SIGNOFF
+       PASS (28 and 29 checks)
+     - not read
+     - -
+     - not read
+     - not read
+     - 0
+     - -
+     - `U1 to T16 <u1-t16-repairs-release.rst>`__
+   * - T15, T15r
+     - chibaite_lse
+     - 24e71ac
+     - release run R2: the top's recorded and release runs, SIGNOFF FAIL
+       on ``structure`` alone (unread ``cfg_addr[1:0]``, listed in 8270363)
+     - not read
+     - -
+     - not read
+     - not read
+     - -
+     - -
+     - `U1 to T16 <u1-t16-repairs-release.rst>`__
+   * - P14
+     - lse_partition
+     - 62c42d9
+     - release 1.2, release run R3: the partition's recorded sign-off,
+       SIGNOFF PASS; every figure equals P12's
+     - +39.2
+     - 0
+     - +9.8
+     - none left
+     - 0
+     - 8,282
+     - `U1 to T16 <u1-t16-repairs-release.rst>`__
+   * - P14r
+     - lse_partition
+     - 62c42d9
+     - sign-off's release run on P14's build, SIGNOFF PASS, the record
+       check among its 29
+     - as P14
+     - 0
+     - as P14
+     - -
+     - 0
+     - as P14
+     - `U1 to T16 <u1-t16-repairs-release.rst>`__
+   * - T16
+     - chibaite_lse
+     - 62c42d9
+     - release 1.2, release run R3: the top's recorded sign-off, SIGNOFF
+       PASS, ``frozen`` among its 30
+     - +100.1
+     - 0
+     - +9.2
+     - none left
+     - 0
+     - 63,959
+     - `U1 to T16 <u1-t16-repairs-release.rst>`__
+   * - T16r
+     - chibaite_lse
+     - 62c42d9
+     - sign-off's release run on T16's build, SIGNOFF PASS, the record
+       check among its 31
+     - as T16
+     - 0
+     - as T16
+     - -
+     - 0
+     - as T16
+     - `U1 to T16 <u1-t16-repairs-release.rst>`__
 
 Other records:
 
