@@ -272,24 +272,39 @@ above their bars. The survivors, from the run's ``mutants.csv``:
      - bit 2 of the dispatch count inverted in a compare with 511
      - as the top's mutant 14 in M2: equal over every count
    * - 20
-     - the read enable of a key macro's read clock gate in partition 1
-       stuck at 1
-     - none yet; not looked into
+     - the read enable at a key macro's ``ren_in`` in partition 1 stuck at
+       1
+     - reasoned, not proved: the macro samples ``ren_in`` only at a rising
+       edge of ``rclk``, which outside scan shift comes only when the same
+       enable is 1. In scan shift the gate is open, so the macro reads on
+       every ``tck`` edge; only a netlist scan test could show that
    * - 97 (control)
-     - the enable of the dispatch entry 0 clock gate stuck at 1
-     - none yet; not looked into
+     - the write of dispatch entry 0 when its pointer is 0, without a push
+     - reasoned, not proved: it corrupts a key only with both entries full,
+       which needs ``port_ready`` high while the dispatch's ready is low, and
+       both come from the same terms; a probe saw the full state in no cycle
    * - 103 (control)
      - the result merge's ``any_grant`` inverted as the condition that loads
        ``upper``
-     - none yet; not looked into
+     - observable as timing: the merge becomes a fixed-priority pick, so
+       ``res_valid`` can come later while results still leave in key order.
+       No bench check bounds the round-robin pick's wait, which the
+       specification does not give in cycles
    * - 104 (control)
      - partition 1's compare engine loads its first hold entry whatever
        ``hold_shifted[0]``
-     - none yet; not looked into
+     - not decided: it would lose a result, but needs two keys dispatched
+       to one partition in consecutive cycles, which no run reached; a
+       count of contexts and reorder slots suggests it cannot happen, not
+       finished
 
-Mutants 20, 97, 103 and 104 have neither a better test nor a reason. A test
-for them changes the bench, which is an input of every sign-off run, so it
-waits for the next revision's runs.
+These answers come from reading the RTL and from a scratch copy of it with
+counting monitors, run with the unchanged bench over its twelve runs, 24
+random seeds and two stress runs (outside the repository); the mutated RTL
+was not simulated beyond sign-off's own runs. Mutant 103 needs a better
+test (a bound on the merge's wait), and 104 a proof or a test. A test
+changes the bench, which is an input of every sign-off run, so both wait
+for the next revision's runs.
 
 The recorded runs wrote their figures into ``runs/signoff.csv``: the two
 eviction workloads' rates at both levels are new, and the top's setup, hold,
