@@ -871,11 +871,14 @@ Resets
        and a running MBIST is aborted. A start level that is high when the reset
        ends does not start MBIST, whenever it rose, so software drops it and
        raises it again. The table load that follows every reset
-       keeps ``table_busy`` at 1 for 52 cycles after it. A register
-       access waits unacknowledged until the reset ends and is then performed.
-       An access cut by the reset in the ``clk`` half is performed again after
-       it, so a write takes effect after the reset or is lost to it, and the
-       access always completes.
+       keeps ``table_busy`` at 1 for 52 cycles after it. A register access
+       that the ``clk`` half performed before the reset reached the register
+       file is not performed again: it is acknowledged with its read data from
+       before the reset, while ``rst_n`` is still low if the reset lasts long
+       enough. An access not yet performed waits unacknowledged until the
+       reset ends and is then performed. So a write takes effect after the
+       reset or is lost to it, a read returns the value from before or after
+       the reset, and the access always completes.
    * - ``cfg_rst_n``
      - Sampled by a two-flop synchronizer in ``cfg_clk``, held low for at least 4
        ``cfg_clk`` cycles with ``cfg_clk`` running. Only the ``cfg_clk`` half of
